@@ -1,0 +1,473 @@
+Interface
+=========
+
+This chapter specifies what is seen at the ports and registers of the strip (``csm_strip``) and of its tile partition
+(``csm_tile``). It is written to verify from: every outcome that a testbench checks is given here once, and where two
+requests can meet on one address or resource the outcome is stated, or the order is stated to be free.
+
+Cycles are counted in ``core_clk`` periods. An input is *in cycle n* when it is sampled at rising edge n, and an output is
+*in cycle n* when it changes just after edge n. ``NUM_THRESHOLDS`` (``T`` below) is the number of energy thresholds, a
+default in ``rtl/csm_params.vh``.
+
+Strip ports
+-----------
+
+North edge
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``fe_height``
+     - in
+     - 512
+     - Pulse height of pixel p on bits ``[8p+7:8p]``, unsigned
+   * - ``fe_hit``
+     - in
+     - 64
+     - Hit flag of pixel p on bit ``[p]``
+   * - ``fe_clk``
+     - out
+     - 4
+     - Forwarded ``core_clk``, bit t for the front ends above tile t
+
+Pixel p is ``4*column + row``, with column 0 at the west end and row 0 at the south. Tile t serves columns 4t to 4t+3,
+so its pixels are 16t to 16t+15. A pixel's height is read only in a cycle in which its hit flag is high. The inputs are
+timed against the ``fe_clk`` bit of their tile at the pin, with 5.6 ns of input delay.
+
+South edge
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``ro_data``
+     - out
+     - 32
+     - Readout stream word
+   * - ``ro_valid``
+     - out
+     - 1
+     - ``ro_data`` holds a word
+   * - ``ro_ready``
+     - in
+     - 1
+     - The receiver takes the word
+   * - ``ro_frame``
+     - in
+     - 1
+     - Frame strobe, one strobe for every cycle in which it is high
+   * - ``ref_clk``
+     - in
+     - 1
+     - 20 MHz PLL reference
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, asynchronous assertion
+   * - ``scan_clk``
+     - in
+     - 1
+     - 25 MHz shift clock, used in test mode
+   * - ``test_mode``
+     - in
+     - 1
+     - Selects ``scan_clk`` and the reset bypass
+   * - ``scan_en``
+     - in
+     - 1
+     - Shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - Scan chain inputs: bit t for tile t, bits 4 to 7 for the strip's own registers
+   * - ``scan_out``
+     - out
+     - 8
+     - Scan chain outputs, numbered as ``scan_in``
+
+The PLL supplies ``VDDA`` and ``VSSA`` have their own pins on the south edge, under the PLL. They are not ports of the RTL.
+
+The stream follows the usual valid/ready rule: a word moves in a cycle in which ``ro_valid`` and ``ro_ready`` are both
+high, and once ``ro_valid`` is high it stays high, with ``ro_data`` unchanged, until the word has moved. ``ro_valid`` is
+low while the core is in reset and during the post-reset clear.
+
+West edge
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``s_axi_aclk``
+     - out
+     - 1
+     - Forwarded ``axi_clk`` (40 MHz), shared with the slow-control neighbor
+   * - ``s_axi_aresetn``
+     - in
+     - 1
+     - AXI reset, active low, asynchronous assertion
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[7:0]``
+     - in, out, in
+     -
+     - Write address channel
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``
+     - in, out, in, in
+     -
+     - Write data channel
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``
+     - out, in, out
+     -
+     - Write response channel
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[7:0]``
+     - in, out, in
+     -
+     - Read address channel
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
+     - out, in, out, out
+     -
+     - Read data channel
+
+The AXI4-Lite ports are timed against ``s_axi_aclk`` at the pin, with 12.5 ns of input and output delay. The protection
+signals are not implemented. ``s_axi_aclk`` is ``core_clk`` gated on every second cycle, so its rising edges coincide
+with every second rising edge of ``core_clk`` and its high phase lasts one ``core_clk`` half period.
+
+AXI4-Lite register file
+-----------------------
+
+The register file serves one transfer at a time. A write takes its address and data in either order and answers with
+one response. Every response is OKAY. A read of an address that holds no register returns zero, and a write to it or to a
+read-only register changes nothing. Bytes whose ``s_axi_wstrb`` bit is low keep their value. When a write (address and
+data both present) and a read are both waiting in the same cycle, the write is served first and the read returns the
+value after the write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0xC5A101\ ``T``
+     - [31:16] 0xC5A1, [15:8] version 0x01, [7:0] ``T``
+   * - 0x04
+     - ``WINDOW``
+     - RW
+     - 4
+     - [3:0] window length in cycles. A value below 2 is stored as 2, above 8 as 8
+   * - 0x08
+     - ``COMMIT``
+     - RW
+     - 0
+     - Write 1 to bit 0: copy ``WINDOW`` and every ``THRESHOLD`` into the pending set. Read: [0] a committed set waits
+       for its strobe
+   * - 0x0C
+     - ``STATUS``
+     - RW1C
+     - 0
+     - [0] ``OVERRUN``, sticky, a frame was overrun. [1] ``QUEUE_DROP``, sticky, an event queue dropped an event.
+       [2] ``CLEARING``, read only, the post-reset clear is running
+   * - 0x10
+     - ``FRAME``
+     - RO
+     - 0
+     - [15:0] number of the current frame. [20:16] closed frames not yet streamed (0 to 16)
+   * - 0x14
+     - ``ACTIVE_WINDOW``
+     - RO
+     - 4
+     - [3:0] window length in use
+   * - 0x18
+     - ``DROP_OVERRUN``
+     - RO
+     - 0
+     - [15:0] events dropped because their frame was overrun, saturating
+   * - 0x1C
+     - ``DROP_ZERO``
+     - RO
+     - 0
+     - [15:0] events dropped because they passed no threshold, saturating
+   * - 0x20 + 4t
+     - ``DROP_QUEUE0`` to ``DROP_QUEUE3``
+     - RO
+     - 0
+     - [15:0] events of tile t dropped at its event queue, saturating
+   * - 0x30
+     - ``PLL_CFG``
+     - RW
+     - 0x34
+     - [7:0] PLL configuration. Reset by ``rst_n`` only
+   * - 0x40 + 4k
+     - ``THRESHOLD0`` to ``THRESHOLD3``
+     - RW
+     - 32, 64, 128, 256
+     - [9:0] energy threshold k, for k below ``T``
+   * - 0x50 + 4k
+     - ``ACTIVE_THRESHOLD0`` to ``ACTIVE_THRESHOLD3``
+     - RO
+     - 32, 64, 128, 256
+     - [9:0] threshold k in use, for k below ``T``
+
+Registers at and above 0x40 + 4T and 0x50 + 4T read as zero. The drop counters and ``FRAME`` are cleared by the core
+reset. The register file's other registers, apart from ``PLL_CFG``, are cleared by the AXI reset.
+
+Settings
+~~~~~~~~
+
+The window length and the thresholds are used as one set. ``WINDOW`` and ``THRESHOLDk`` are shadow registers: writing
+them changes nothing in use. A write of 1 to ``COMMIT`` copies all of them together into the pending set and sets
+``COMMIT[0]``. At the next frame strobe the pending set becomes the set in use, for the frame that the strobe opens, and
+``COMMIT[0]`` clears. A strobe with no committed set keeps the set in use. Writes to the shadow registers after a commit
+change the pending set only through another commit, which replaces it. The thresholds need not be in order.
+
+The frame strobe in cycle s divides the work as follows. A window that closes in cycle s or earlier is compared with the
+old thresholds and counted in the old frame. A window that closes in cycle s+1 or later is compared with the new ones and
+counted in the new frame. A hit in cycle s+1 or later starts or extends a window with the new length, and a window that
+is already open keeps counting down from its last load.
+
+PLL configuration
+~~~~~~~~~~~~~~~~~
+
+``PLL_CFG`` drives the PLL's eight static configuration bits. Bits [3:0] are the feedback multiplier and must be 4 for
+80 MHz from the 20 MHz reference. Bits [7:4] set the loop bandwidth, and 0 is not allowed. A value that the PLL does not
+support never locks. A write to ``PLL_CFG`` completes on the bus first: the new value reaches the PLL in the cycle after
+its write response has been accepted. A changed value makes the PLL relock. Lock falls, which asserts the core reset and
+stops ``axi_clk``, ``s_axi_aclk`` and ``fe_clk``. When lock returns, the clocks restart and the core reset is released.
+The register file keeps its contents over the relock. A value that never locks is left only by ``rst_n``, which returns
+``PLL_CFG`` to 0x34. In test mode the PLL receives 0x34 whatever the register holds.
+
+Readout stream
+--------------
+
+Every frame that is streamed starts with a header word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31:28]
+     - 0xA
+   * - [27:25]
+     - zero
+   * - [24]
+     - overrun
+   * - [23:16]
+     - number of overrun frames reported by this header, saturating at 255; zero when the overrun bit is clear
+   * - [15:0]
+     - frame number
+
+A frame that held a slot sends its header (overrun bit clear) and then 128 data words. For each tile pixel index q from
+0 to 15, and for each tile t from 0 to 3, two words of pixel ``p = 16t + q`` follow: first counter 1 in [31:16] and
+counter 0 in [15:0], then counter 3 and counter 2. Counters at and above ``T`` read as zero. Tile pixel index q is
+``4*local_column + row``. Frames are streamed in frame order.
+
+Frame control
+-------------
+
+Frame numbers count strobes from zero at the end of the core reset. The frames are counted in a ring of 16 slots, where
+each slot is one frame of all 64 pixels. A frame that is open or closed and not yet streamed holds its slot.
+
+When a strobe arrives, the current frame closes, and the next frame takes the next slot of the ring if that slot is free
+in the strobe cycle. If it is not, the next frame is *overrun*: it gets no slot, every event that it would count is
+dropped and counted in ``DROP_OVERRUN``, and ``STATUS.OVERRUN`` is set. Two frames are never counted in one slot.
+Consecutive overrun frames form a run. A run always follows a frame P that held a slot, and it is reported once, by a
+header word with the overrun bit set, the number of frames in the run and frame number P+1, sent right after P's data
+words with no data words of its own.
+
+A closed frame is streamed once every event counted in it has been written. Drain reads take the counts out and write
+zero back, and the slot is free again after its last data word has moved on the stream. A low ``ro_ready`` never stops
+event counting; it delays the stream, and frames that close meanwhile fill the ring and then overrun.
+
+Counting
+--------
+
+Each tile's events enter an event queue of 8 entries at the top. An event on the tile's port in cycle m enters the queue
+at the end of cycle m and can be counted from cycle m+1. Events of one cycle enter in lane order, lane 0 first. An event
+is dropped, and counted in one counter only, as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition, first that applies
+     - Counted in
+   * - its threshold mask is zero
+     - ``DROP_ZERO``
+   * - its frame is overrun
+     - ``DROP_OVERRUN``
+   * - the post-reset clear is running, or the queue is full
+     - ``DROP_QUEUE``\ t, and ``STATUS.QUEUE_DROP`` is set
+
+A queue that holds k events at the start of a cycle takes at most 8-k new ones in that cycle. The queue's oldest event is
+counted in each cycle in which the queue holds one and its bank's pipeline slot is not taken by a drain read; a tile
+therefore retires one event per cycle outside drain reads. Counting adds one to each counter k of the event's pixel whose
+mask bit k is set, and a counter stops at 0xFFFF. Back-to-back events to one pixel are all counted, in any spacing.
+
+Resets
+------
+
+There are three resets. Each asserts asynchronously and is released synchronously to the clock of its domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Source
+     - Clears
+     - Minimum length
+   * - Core reset
+     - ``rst_n`` low, or PLL lock low
+     - tiles, event queues, pipelines, frame control, readout, drop counters, settings in use (to the reset values)
+     - ``rst_n`` low for 50 ns (four ``core_clk`` periods)
+   * - AXI reset
+     - ``s_axi_aresetn`` low
+     - register file except ``PLL_CFG``, including the pending set
+     - two ``s_axi_aclk`` periods (50 ns)
+   * - Clock reset
+     - PLL lock low
+     - the ``axi_clk`` enable, which stops ``axi_clk`` and ``s_axi_aclk``
+     - follows lock
+
+``rst_n`` low also returns ``PLL_CFG`` to 0x34 at once, without a clock.
+
+A reset of one domain leaves the other running. During a core reset alone the register file answers every transfer.
+It reads zero in ``FRAME`` and in the drop counters, the reset values in the settings in use, and keeps a committed
+pending set, which the first strobe after the reset applies. During an AXI reset alone every AXI ready output is low, the
+pending set is lost, and the settings in use, the counts and the stream are not touched.
+
+No port accepts a transfer while the logic behind it is in reset. After ``rst_n`` rises with the PLL locked, the core
+leaves reset at the second ``core_clk`` rising edge. The pipelines then clear all 256 words of their banks, which takes
+256 cycles; ``STATUS.CLEARING`` is set, events are dropped and counted, ``ro_valid`` stays low, and strobes are taken
+(frames that close meanwhile hold no counts and are streamed after the clear). After ``s_axi_aresetn`` rises, the
+register file accepts transfers from the second ``s_axi_aclk`` rising edge on; a request that is already waiting then
+completes.
+
+In test mode (``test_mode`` high) every reset follows ``rst_n`` directly, with PLL lock and ``s_axi_aresetn`` masked, and
+every register, clock gate and SRAM is clocked by ``scan_clk``. Both SRAM chip selects are inactive while ``scan_en`` is
+high.
+
+Tile ports
+----------
+
+``csm_tile`` serves 16 pixels, 4 columns by 4 rows. Its local pixel index is ``q = 4*local_column + row``, and its global
+index is ``16t + q`` in tile t.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - ``core_clk`` in function, ``scan_clk`` in test mode
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, asynchronous assertion, released synchronously by the strip
+   * - ``fe_height``, ``fe_hit``
+     - in
+     - 128, 16
+     - Pixel q on ``[8q+7:8q]`` and ``[q]``
+   * - ``cfg_window``
+     - in
+     - 4
+     - Window length in use, 2 to 8
+   * - ``cfg_threshold``
+     - in
+     - 10T
+     - Threshold k on ``[10k+9:10k]``
+   * - ``ev_valid``
+     - out
+     - 4
+     - One event lane per 2x2 quadrant
+   * - ``ev_pixel``
+     - out
+     - 16
+     - Lane l's local pixel on ``[4l+3:4l]``
+   * - ``ev_mask``
+     - out
+     - 4T
+     - Lane l's threshold mask on ``[Tl+T-1:Tl]``
+   * - ``west_hit_in``, ``east_hit_in``
+     - in
+     - 4, 4
+     - Registered hits of the neighbor tile's edge column, bit r for row r
+   * - ``west_peak_in``, ``east_peak_in``
+     - in
+     - 32, 32
+     - Peaks of the neighbor's edge column, row r on ``[8r+7:8r]``
+   * - ``west_state_in``, ``east_state_in``
+     - in
+     - 16, 16
+     - Window state of the neighbor's edge column, row r on ``[4r+3:4r]``
+   * - ``west_hit_out``, ``east_hit_out``, ``west_peak_out``, ``east_peak_out``, ``west_state_out``, ``east_state_out``
+     - out
+     - as the inputs
+     - The same for this tile's own edge columns (column 0 west, column 3 east)
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1 each
+     - Scan chain of the tile
+
+Lane l serves local columns ``2*(l/2)`` and ``2*(l/2)+1`` and rows ``2*(l%2)`` and ``2*(l%2)+1``. The four state bits of
+an edge pixel in row r are: [0] its window is open, [1] it is held for the neighbor across the edge in row r-1, [2] held
+for the neighbor in row r, [3] held for the neighbor in row r+1. Every edge output is a register output. The hold-set bits
+are zero unless the pixel is held. The strip ties
+tile 0's west inputs and tile 3's east inputs to zero.
+
+An event whose window closes in cycle n is on the lane ports in cycle n+4, for one cycle, and its mask is the comparison
+with ``cfg_threshold`` as it is in cycle n+3. A hit in cycle n loads the ``cfg_window`` of cycle n. Events with a zero
+mask are sent too; the strip drops and counts them.
+
+Event formation
+---------------
+
+Each pixel is idle, open or held. An open pixel has a count (1 to 8) and a peak. A held pixel keeps its peak and a hold
+set, the neighbors for which its peak still counts. The neighborhood of a pixel is its eight neighbors; places beyond the
+matrix edge are tie-offs, which are never hit, open or held. For every cycle n, with W the window length in use:
+
+1. A pixel is *closing* in cycle n when it is open with count 1 and neither it nor any of its neighbors is hit in cycle n.
+2. A neighbor x *counts for* a closing pixel p when, at the start of cycle n, x is open, or x is held with p in its hold
+   set.
+3. A closing pixel p wins when its peak is larger than the peak of every neighbor that counts for it, where an equal peak
+   loses to the lower global pixel index. Every pixel of the west neighbor tile has a lower index than every pixel of the
+   tile, so a tile needs no tile number to break ties.
+4. A winner's energy is the largest of its four 2x2 sums, one for each 2x2 block of places that contains p. A sum adds
+   p's peak and the peak of each other member of the block that counts for p. Bit k of the mask is set when the energy
+   is at least threshold k.
+5. Each winner gives one event, on the lane of its quadrant, four cycles later. At most one pixel of a quadrant can win in
+   a cycle, because any two of its pixels are neighbors.
+
+At the end of cycle n the state changes:
+
+- A hit pixel that is open takes count W and the larger of its peak and its height. A hit pixel that is idle or held
+  becomes open with count W and its height as peak, and its hold set is emptied.
+- An open pixel that is not hit but has a hit neighbor takes count W.
+- An open pixel with no hit in its neighborhood and a count above 1 counts down by one.
+- A closing pixel becomes held, with the hold set of the neighbors that are open at the start of cycle n and are not
+  closing in it. If that set is empty it becomes idle.
+- A held pixel removes from its hold set every neighbor that is not open after this cycle. When the set is empty it
+  becomes idle.
+
+A window therefore lasts W cycles after its last hit in the neighborhood, and a cluster whose pixels close in different
+cycles gives one event, at its largest pixel, with the full sum. A held peak is used only by neighbors whose windows
+overlapped the held pixel's own window: a pixel that opens later ignores it in its decision and its sums, and does not
+lengthen the hold.
