@@ -150,7 +150,9 @@ The register file serves one transfer at a time. A write takes its address and d
 one response. Every response is OKAY. A read of an address that holds no register returns zero, and a write to it or to a
 read-only register changes nothing. Bytes whose ``s_axi_wstrb`` bit is low keep their value. When a write (address and
 data both present) and a read are both waiting in the same cycle, the write is served first and the read returns the
-value after the write.
+value after the write. A write address without its data does not hold back a waiting read. The ready outputs are
+registered, so each channel accepts at most one transfer every second ``s_axi_aclk`` cycle. The two low address bits are
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +234,8 @@ Settings
 The window length and the thresholds are used as one set. ``WINDOW`` and ``THRESHOLDk`` are shadow registers: writing
 them changes nothing in use. A write of 1 to ``COMMIT`` copies all of them together into the pending set and sets
 ``COMMIT[0]``. At the next frame strobe the pending set becomes the set in use, for the frame that the strobe opens, and
-``COMMIT[0]`` clears. A strobe with no committed set keeps the set in use. Writes to the shadow registers after a commit
+``COMMIT[0]`` clears. A commit that meets a strobe in the same cycle waits for the next strobe, and the strobe applies the
+set committed before it, if any. A strobe with no committed set keeps the set in use. Writes to the shadow registers after a commit
 change the pending set only through another commit, which replaces it. The thresholds need not be in order.
 
 The frame strobe in cycle s divides the work as follows. A window that closes in cycle s or earlier is compared with the
@@ -284,11 +287,12 @@ Frame numbers count strobes from zero at the end of the core reset. The frames a
 each slot is one frame of all 64 pixels. A frame that is open or closed and not yet streamed holds its slot.
 
 When a strobe arrives, the current frame closes, and the next frame takes the next slot of the ring if that slot is free
-in the strobe cycle. If it is not, the next frame is *overrun*: it gets no slot, every event that it would count is
+in the strobe cycle. A slot whose last data word moves in the strobe cycle counts as free. If it is not, the next frame is *overrun*: it gets no slot, every event that it would count is
 dropped and counted in ``DROP_OVERRUN``, and ``STATUS.OVERRUN`` is set. Two frames are never counted in one slot.
 Consecutive overrun frames form a run. A run always follows a frame P that held a slot, and it is reported once, by a
-header word with the overrun bit set, the number of frames in the run and frame number P+1, sent right after P's data
-words with no data words of its own.
+header word with the overrun bit set, the number of frames in the run and frame number P+1, with no data words of its
+own. The run header is sent after P's data words, once the run has ended, that is at the strobe that gives a frame a
+slot again; until then nothing follows P's data.
 
 A closed frame is streamed once every event counted in it has been written. Drain reads take the counts out and write
 zero back, and the slot is free again after its last data word has moved on the stream. A low ``ro_ready`` never stops

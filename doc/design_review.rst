@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed before any design work, against the specification alone. Concrete cases were worked through it
+step by step, in ordinary traffic, at limits, in errors and mode changes, and against the area, pin, timing, clock and
+power budgets. Only faults that a case could show were reported. Findings R1 to R11 come
+from the first review, and S1 to S3 from a second review of the corrected plan. Every fix below is now part of the
+specification, and the last column names the bench run, script or simulation that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Test or run
+   * - R1
+     - high
+     - One cluster along a row (p5, p9 and p13 at 100, 60 and 30, window 2) closes in three successive cycles. p5 wins
+       first and drops its peak, so p9 wins a cycle later with a sum of 90. The photon is counted twice, the second
+       time in a lower bin.
+     - A pixel whose window has closed is held. Its peak still counts in its neighbors' decisions and sums, and it
+       never competes again. The edge ports carry each edge pixel's window state, so the rule also holds across tiles.
+     - bench run clusters
+   * - R2
+     - high
+     - In shift mode the core reset followed PLL lock and the reset synchronizers were in the chains. The tiles were
+       held or cleared during shift, and every chain shifted constants.
+     - In test mode every reset synchronizer passes ``rst_n`` straight through, with lock and ``s_axi_aresetn``
+       masked. ``rst_n`` is timed against ``scan_clk`` in ``shift``.
+     - scan shift simulation
+   * - R3
+     - high
+     - ``PLL_CFG`` was clocked by ``axi_clk``, which only runs after lock, and was cleared by the AXI reset. A bad
+       value at power-up or from scan never locks, so the AXI clock never starts and the value cannot be corrected. An
+       AXI reset alone changed the PLL's static bits while it was running.
+     - ``rst_n`` resets ``PLL_CFG`` to the 80 MHz setting, and test mode holds that value. Only a write changes it,
+       and a write makes the PLL relock, which asserts the core reset and stops both AXI clocks until lock returns.
+       The PLL model does not lock on an unknown or unsupported setting.
+     - four-state reset simulation, bench run pll_cfg
+   * - R4
+     - high
+     - An AXI clock from a divider register at the west end arrives at least 1.45 ns after the core registers
+       (0.7 to 0.8 ns clock to output, 0.36 ns for the bypass mux, then its own leaves). That is outside the 0.7 ns
+       skew limit, and starting it earlier breaks the 6.0 ns insertion limit.
+     - ``axi_clk`` is ``core_clk`` through a clock gate at the same depth as every other gate, enabled every second
+       cycle (25% duty). There is no divider or bypass mux in the clock path.
+     - insertion-delay and skew script
+   * - R5
+     - medium
+     - The thresholds take 40 bits, so a change needs two AXI writes. Between them the set can be out of order, and an
+       event that carries the number of thresholds passed increments the wrong counters.
+     - An event carries a mask of the thresholds passed. The window and the thresholds are written to shadow
+       registers and go into use together at a frame strobe (see S2).
+     - bench run thresholds
+   * - R6
+     - medium
+     - With ``ro_ready`` held low, or frames shorter than 128 cycles, the 16th strobe reopened a slot that had not
+       been drained. Two exposures were added and streamed as one frame.
+     - A strobe always closes the current frame. If the next slot has not been drained, the next frame is overrun.
+       Its events are dropped and counted, a sticky bit is set, and a header reports it.
+     - bench run overrun
+   * - R7
+     - medium
+     - One drain step gives eight stream words. If the bank's slot waits for the stream, a low ``ro_ready`` stops
+       counting. If it does not wait, zero is written back before the counts have been sent.
+     - The readout engine holds one word pair per bank and grants a bank its next drain slot only after the previous
+       pair has left. The zero is written at the pipeline's fixed latency.
+     - bench run ready_toggle, bench run workload
+   * - R8
+     - medium
+     - A bank's queue and counter pipeline (about 22,000 um\ :sup:`2` of cells) placed in the 60 um gap between its
+       two SRAMs fills the gap above 90%, where global routing overflows.
+     - The pipeline sits in the channel above its bank. The gaps carry wires only, under soft blockages.
+     - global-route overflow and congestion map
+   * - R9
+     - low
+     - Tie-offs west of tile 0 and south of row 0 have lower indices than any real pixel. They win ties against a
+       real pixel with peak 0, so its hit is lost on those two matrix edges only.
+     - A tie-off carries no hit and no held peak and never competes.
+     - bench run edges
+   * - R10
+     - low
+     - The clock insertion budget took 0.4 ns for the mux and root, where the slow-corner Liberty gives 0.65 ns, and
+       left out the 5% derate. The margin against 6.0 ns is about 0.5 ns, not 1.0 ns.
+     - The budget is 5.25 ns, about 5.5 ns derated, with spine stages of 1.5 to 2 mm. The spine must not grow.
+     - insertion-delay and skew script
+   * - R11
+     - low
+     - Utilization counted the PLL with its keep-out. ``initialize_floorplan`` and the placed design count the
+       200 x 200 um macro and the taps, so the outline and the checked figure disagreed.
+     - Utilization is standard cells (taps included) and macros over the core area, with the PLL at its own size.
+     - floorplan check script
+   * - S1
+     - high
+     - Window 4, one row, columns 0 to 3. Column 1 is hit at 200 and column 2 at 20 in cycle 0, column 3 at 60 in
+       cycle 3, and column 0 at 150 in cycle 6. Column 1 wins and stays held while column 2 is open, although its
+       window closed before column 0 was hit. Column 0 loses to the old 200, and its photon is not counted. A larger
+       column 0 wins with the old 200 in its sum (420 at a height of 220).
+     - A held peak counts only for the neighbors that were open when its window closed (the hold set), and a neighbor
+       leaves the set when its own window closes. A pixel that opens later ignores it. Interface, "Event formation".
+     - bench run clusters
+   * - S2
+     - medium
+     - A frame strobe between the two AXI writes of a threshold change put a mixed set of old and new thresholds into
+       use for a whole frame.
+     - Writes go to shadow registers only. A write of 1 to ``COMMIT`` copies the window and every threshold into a
+       pending set, which the next strobe puts into use as a whole. Interface, "Settings".
+     - bench run thresholds, bench run axi
+   * - S3
+     - medium
+     - The queue changed its frame tag at the strobe, while events of windows that closed before the strobe were still
+       in the tile's pipeline. Those events were compared with the old thresholds and counted in the new frame.
+     - Windows that close in the strobe's cycle s or earlier count in the old frame with the old thresholds, and
+       those that close in s+1 or later in the new frame with the new ones. The threshold change to the tiles and the
+       queues' tag switch are delayed by the tile's fixed latency, equally for all four tiles.
+     - bench run thresholds
+
+Two points were recorded that are not faults. The SRAM model drives ``dout1`` unknown just after the rising edge, which
+timing analysis cannot see, so the capture registers must never be clocked later than ``clk1``. The budgets for the
+pixel inputs, the one-cycle window extension across a tile edge, the half-cycle SRAM capture, the far configuration
+paths, the AXI and south ports, the static IR drop and the pin pitch were recomputed and close with at least 4 ns or
+ample margin.

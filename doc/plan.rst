@@ -1,0 +1,571 @@
+Design
+======
+
+The strip (``csm_strip``) sits under the 16 x 4 pixel matrix of a photon-counting CT readout chip. In every ``core_clk``
+cycle (80 MHz) each pixel's front end delivers an 8-bit pulse height and a hit flag. The strip finds the pixel that
+collected the most charge in each cluster, sums the charge around it, sorts the event into energy bins and counts it in
+SRAM frames, which a readout engine streams south. An AXI4-Lite register file on the west edge sets the coincidence
+window, the energy thresholds and the PLL. The analog team's PLL sits inside the east end of the strip and makes
+``core_clk`` from a 20 MHz reference.
+
+The strip is built in sky130 with the sky130hd cells and the ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. What you see
+at the ports and registers is specified in the Interface chapter, and this chapter does not repeat it.
+
+Levels
+------
+
+The design has two levels. Their names are used for the RTL modules, the sign-off configurations and the build folders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Contents
+     - Planned cells
+   * - Partition
+     - ``csm_tile``
+     - 16 pixels (4 columns by 4 rows), hardened once and placed four times as ``u_tile0`` (west) to ``u_tile3`` (east)
+     - 15,000
+   * - Top
+     - ``csm_strip``
+     - Four tiles, eight SRAMs, the PLL, the event queues, counter pipelines, frame control, readout engine, AXI4-Lite
+       register file, clock and reset generation
+     - 11,000 of its own
+
+The strip therefore has about 71,000 cells. The number of energy thresholds, ``NUM_THRESHOLDS`` (``T``), moves the size
+most, because it sets the comparators and masks in every pixel's decision logic, the lane widths and the adders of the
+counter pipelines. It does not change the throughput. The planned value is 4, and 2 to 4 are accepted. It is the default
+``CSM_NUM_THRESHOLDS`` in ``rtl/csm_params.vh`` and not a module parameter, because a hardened tile is instantiated
+without parameter overrides. At the first synthesis you count the cells of both levels and keep the value that brings
+the total nearest 71,000.
+
+Data flow
+---------
+
+Pixels and tiles are numbered as in Interface, "Strip ports". Events move from each tile through its own event queue
+and counter pipeline into its SRAM bank, and frames leave through the readout engine.
+
+Tile
+~~~~
+
+Each pixel registers its inputs and holds its peak height while its coincidence window is open. A hit opens the window
+for ``W`` cycles (2 to 8, from the register file), and a hit anywhere in the eight-neighborhood reloads it, with effect
+in the next cycle. When a window closes, the pixel competes with the neighbors whose peaks count for it. The largest
+peak wins, and an equal peak loses to the lower pixel index. A pixel whose window has closed is held. Its peak keeps
+counting for the neighbors whose windows overlapped its own, so a cluster whose windows close in different cycles gives
+one event, at its largest pixel, with the full sum. A pixel that opens later ignores it. A tie-off beyond the matrix edge
+is never hit, open or held, so it never wins a tie. The rules are given cycle by cycle in Interface, "Event formation".
+
+The winner's energy is the largest of its four 2x2 corner sums, neighbor columns included. It is compared with every
+threshold, and the event carries the pixel and a mask of the thresholds passed, because the thresholds need not be in
+order. An event whose window closes in cycle n is on the tile's lane ports in cycle n+4. The front ends' dead time allows
+five cycles.
+
+The reload path (a registered hit, a nine-input OR, the reload mux and the window counter) is one cycle long and crosses
+the tile edge in both directions, so it cannot be pipelined. Tiles exchange the registered hits, held peaks and window
+state (open, and the hold set) of their edge columns, and every edge output is a register output. The same netlist sees
+a neighbor at one end and the strip's tie-off at the other in tiles 0 and 3.
+
+Any two pixels of one 2x2 quadrant are neighbors, so at most one pixel of a quadrant can win in a cycle. The tile has
+four event lanes, one per quadrant, never serializes events and needs no queue of its own.
+
+Event queue
+~~~~~~~~~~~
+
+Each tile's four lanes enter its event queue at the top, which holds 8 events, takes up to four a cycle (lane 0 first)
+and issues one. The queue cannot stall the front ends, so an event that finds it full is dropped and counted. The drop
+rules are in Interface, "Counting".
+
+Counter pipeline
+~~~~~~~~~~~~~~~~
+
+Each bank has a read-modify-write pipeline that issues one operation a cycle, on one address of both macros (a word pair
+of four 16-bit counters). The sources, in priority order, are:
+
+#. a clear operation, only during the post-reset clear, which writes zero to addresses 0 to 255 in turn,
+#. a drain operation granted by the readout engine, which reads a word pair for the stream and writes zero back,
+#. the head of the event queue, which carries the pixel, the threshold mask and the frame slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Action
+   * - I
+     - i
+     - Drives the address on read port 1 of both macros
+   * - R
+     - i+1
+     - The macros register the address at edge i+1 and read at the falling edge. ``dout1`` is valid before edge i+2.
+   * - C
+     - i+2
+     - The capture registers hold the pair, and forwarding may replace it. An event adds one to each counter whose mask
+       bit is set, stopping at 0xFFFF. A drain hands the pair to the readout engine. Drain and clear give zero.
+   * - W
+     - i+3
+     - The write register drives port 0. The macros register it at edge i+4 and write the array at the falling edge in
+       cycle i+4.
+   * - H1
+     - i+4
+     - Copy of the write (address and data), kept for forwarding
+   * - H2
+     - i+5
+     - Copy of the write, kept for forwarding
+
+A read issued in cycle j reads the array at the falling edge in cycle j+1, so it sees the write of an operation issued
+in cycle i only when j is at least i+4. At j = i+3 the read and the write meet at one falling edge, where the macro's
+result is undefined. An operation issued 1, 2 or 3 cycles after another to the same address therefore takes that
+operation's data from W, H1 or H2 in its own C stage, and the youngest match wins. Back-to-back events to one pixel are
+all counted, at any spacing.
+
+Each pipeline retires one event a cycle outside drain operations, so the four tiles retire at most 4 x 80 M = 320 M
+counts/s.
+
+Frames
+~~~~~~
+
+The frame strobe ``ro_frame`` closes the current frame in all four banks in the same cycle, so frame timing follows the
+strobe. The frames are counted in a ring of 16 slots, each holding one frame of all 64 pixels. When the slot that the
+next frame needs has not been drained, that frame is overrun. Its events are dropped and counted, a sticky status bit is
+set, and the stream reports the run of overrun frames in one header, so two exposures are never added in one slot. The
+rules are in Interface, "Frame control".
+
+A strobe in cycle s divides the work so that every event is counted in the frame whose thresholds it was compared
+with. Windows that close in cycle s or earlier count in the old frame with the old thresholds, and windows that close
+in s+1 or later count in the new frame with the new ones. The new thresholds reach the tiles' compare stage in cycle
+s+4, and the queues switch their frame tag for events that are on the lane ports in cycle s+5 or later. Both delays
+are the tile's fixed latency, the same for all four tiles. The new window length applies to hits from cycle s+1 on.
+
+Readout
+~~~~~~~
+
+A bank drains the slot of a closed frame only when its queue holds no event tagged with that slot. Events of that slot
+that are still in stages R to H2 reach the drain through forwarding. The readout engine holds one word pair per bank
+(eight stream words) and grants a bank its next drain operation only after that bank's previous pair has left on the
+stream. A low ``ro_ready`` therefore never stalls a pipeline, and no count is zeroed before it has been read. Drain
+operations are the only cycles in which a tile retires no event. The word order and the header are in Interface,
+"Readout stream".
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+   * - Macro
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8`` (479.78 x 397.5 um, 256 words of 32 bits), eight in all, behind ``csm_sram``
+   * - Bank t
+     - Two macros under tile t, addressed together
+   * - Low macro
+     - Counters 0 and 1 of a pixel
+   * - High macro
+     - Counters 2 and 3 of a pixel
+   * - Address
+     - ``{slot[3:0], q[3:0]}``, 16 frames of 16 pixels
+   * - Port 1 (read only)
+     - Counter reads and drain reads
+   * - Port 0 (read-write)
+     - Writes only
+
+The macros put read data out after the falling edge of ``clk1``, so the capture registers have half a cycle. They must
+sit at the ``dout1`` pins with no logic in front of them, on the same clock leaf as ``clk1`` and never later than it.
+The macro's model drives ``dout1`` unknown just after the rising edge, which timing analysis cannot see. The Liberty
+views of the macros are typical only, so every SRAM figure in this chapter is an estimate and carries a 10% derate.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (SDC name)
+     - Source
+     - Period
+     - Mode
+   * - ``ref_clk``
+     - Port ``ref_clk``
+     - 50 ns
+     - func
+   * - ``core_clk``
+     - PLL output pin
+     - 12.5 ns
+     - func
+   * - ``axi_clk``
+     - ``core_clk`` through a clock gate enabled every second cycle (25% duty)
+     - 25 ns
+     - func
+   * - ``s_axi_aclk``
+     - The same clock forwarded on port ``s_axi_aclk``
+     - 25 ns
+     - func
+   * - ``fe_clk0`` to ``fe_clk3``
+     - ``core_clk`` forwarded on ports ``fe_clk[3:0]``
+     - 12.5 ns
+     - func
+   * - ``scan_clk``
+     - Port ``scan_clk``
+     - 40 ns
+     - shift
+
+Every clock has a setup uncertainty of 375 ps (PLL jitter included) and a hold uncertainty of 50 ps. The PLL Liberty has
+no arc from ``ref_clk``, so ``ref_clk`` starts no path in the strip.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``csm_clock_gate``, with ``scan_en`` on the test enable.
+``axi_clk`` is made by such a gate at the same depth as the others, with its enable toggled every cycle, so it has the
+insertion delay of ``core_clk`` and needs no bypass mux in test mode. A divider register in the clock path would put the
+AXI registers at least 1 ns behind the core registers, outside the skew limit. Every ``axi_clk`` edge is also a
+``core_clk`` edge, so paths between the two clocks are timed in one ``core_clk`` period without exceptions. The clock
+mux, the synchronizers and the reset synchronizers are behind ``csm_clock_mux``, ``csm_sync`` and ``csm_reset_sync``.
+
+Resets and modes
+----------------
+
+There are three resets. The core reset comes from ``rst_n`` and from loss of PLL lock, and clears the tiles, queues,
+pipelines, frame control and readout. After it the pipelines clear their 256 words before they accept events. The AXI
+reset comes from ``s_axi_aresetn`` and returns the register file to its defaults. The clock reset follows the
+synchronized lock and holds the ``axi_clk`` enable. It is not driven by ``rst_n``, so that a core reset does not stop
+the clock shared with the slow-control neighbor. What each reset clears, its minimum length and what the other domains
+see are in Interface, "Resets". ``PLL_CFG`` and its relock sequence are in Interface, "PLL configuration".
+
+The strip has two modes, ``func`` and ``shift``. In test mode (``test_mode`` high) a clock mux passes ``scan_clk`` in
+place of the PLL output, so every register, clock gate and SRAM runs on ``scan_clk``. Every reset synchronizer then
+passes ``rst_n`` straight through, with lock and ``s_axi_aresetn`` masked, so the tester controls every reset and no
+shifted pattern reaches a clear. ``rst_n`` is therefore timed against ``scan_clk`` in ``shift``.
+
+Floorplan
+---------
+
+The strip is about 8:1, with its long edges as wide as the matrix. Its outline is fixed at RTL freeze from 50%
+utilization in the tile and 45% at the top. Utilization is the area of standard cells (taps included) and macros over
+the core area, as ``initialize_floorplan`` and the placed design count it. At the top the macros are the tiles, the
+SRAMs and the PLL at its own 200 x 200 um, and the PLL keep-out is not counted. The sizes below are derived in
+`Sizes and margins`_.
+
+::
+
+   north edge: fe_* pins in column order, fe_clk[t] in the gap west of tile t
+   +--------------------------------------------------------------------------+
+   |g| tile0          |g| tile1          |g| tile2          |g| tile3         |
+   |  channel: clock spine, event lanes, queues and pipelines (L)             |
+   |      L0   L0         L1   L1         L2   L2         L3   L3             |
+   | AXI +----+ +----+   +----+ +----+ RO +----+ +----+   +----+ +----+ +---+ |
+   |     | S  | | S  |   | S  | | S  |    | S  | | S  |   | S  | | S  | |PLL| |
+   |     +----+ +----+   +----+ +----+    +----+ +----+   +----+ +----+ +---+ |
+   |  channel: write ports, readout, south pins                               |
+   +--------------------------------------------------------------------------+
+   south edge: ro_*, scan pins, rst_n, ref_clk, VDDA and VSSA under the PLL
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Placement
+   * - Tiles
+     - Flush with the north core edge, tile t at x = 1,900t + 25 um. A 25 um channel lies west of every tile, tile 0's
+       at the west end, and carries that tile's ``fe_clk`` pin.
+   * - SRAMs
+     - Bank t centred under tile t, its two macros 60 um apart, orientation R0 so that the read ports face north and the
+       write ports south. Top edges 0.8 um above a multiple of 6.9 um.
+   * - Gaps between SRAMs
+     - Wires only, kept free of cells by soft blockages. The write ports are reached through them.
+   * - Event queue and counter pipeline of bank t
+     - In the channel above the bank, beside the capture registers at the ``dout1`` pins
+   * - Register file
+     - West end, beside the AXI pins
+   * - Readout engine, frame control, settings in use
+     - Between banks 1 and 2, beside the ``ro_*`` pins
+   * - PLL
+     - South-east corner, 25 um in from the south and east core edges, with a 25 um placement blockage around it. Its LEF
+       obstructs met1 to met4. ``ref_clk``, ``VDDA`` and ``VSSA`` are straight below it.
+   * - Clock mux and root buffer
+     - Beside the PLL's ``clk_out`` pin, on its west face
+
+``ro_frame`` acts in its own cycle on the frame control and the settings, and the settings in use feed all four tiles.
+Placing both at the centre keeps these paths short. Tiles use met1 to met4, and the top uses met1 to met5.
+
+Clock tree
+----------
+
+The PLL output goes through the test mux to a hand-placed spine in the channel between the tiles and the SRAMs, on met5
+with a double-width rule. The spine runs to the strip's centre and splits into a balanced tree with one tap per tile
+column (x = 950, 2,850, 4,750 and 6,650 um). Each tap feeds its tile's ``clk`` pin, its bank's SRAMs and registers, and
+its ``fe_clk`` pin. The tile's internal insertion delay is known from its abstract, so the top's own leaves under a tap
+are built to arrive with the tile's leaves, and the branch to the ``fe_clk`` pin is matched to them. The ``axi_clk``
+and ``s_axi_aclk`` gates hang off the west tap like any other gate. The tree builder builds only the leaves below the
+taps.
+
+Power
+-----
+
+The logic supply nets are ``VPWR`` and ``VGND``, and the PLL has its own ``VDDA`` and ``VSSA``. The tile has met1 rails
+and met4 straps, with its supply pins on met4. The top adds met4 straps and met5 straps over the whole strip and joins
+the tiles and SRAMs from met5. The chip grid feeds the strip along both long edges, and those feed points are the IR
+analysis sources. ``VDDA`` and ``VSSA`` are fed only from their own south-edge pins, by short wide straps to the PLL's
+pins, and never meet ``VPWR`` or ``VGND`` in the strip.
+
+Test
+----
+
+Both levels use full scan. The chains are stitched by placement, and no chain ends on the first stage of a
+synchronizer. Shift runs at 25 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Contents
+   * - 0 to 3
+     - ``scan_in[t]``, ``scan_out[t]``
+     - The chain of tile t
+   * - 4 to 7
+     - ``scan_in[7:4]``, ``scan_out[7:4]``
+     - The top's own registers, in four chains of about equal length
+
+The project's scan script shifts a pattern through every chain of the final netlists of both levels, with the PLL model
+unlocked.
+
+Sizes and margins
+-----------------
+
+The figures below are the plan's estimates, derived from the specification's numbers. The run records compare them
+with the measured figures.
+
+Areas
+~~~~~
+
+A cell is taken at about 12 um\ :sup:`2`. A tap (``sky130_fd_sc_hd__tapvpwrvgnd_1``, 0.46 x 2.72 um) is placed every
+28 um along each row, so taps take about 1.6% of the row area. Rows are 2.72 um high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area each (um\ :sup:`2`)
+     - Area (um\ :sup:`2`)
+   * - Tile cells
+     - 15,000
+     - 12
+     - 180,000
+   * - Tile taps (66 in each of 73 rows)
+     - 4,818
+     - 1.25
+     - 6,030
+   * - Tile core at 50% (1,875 x 198.56 um)
+     -
+     -
+     - 372,300
+   * - Tiles
+     - 4
+     - 372,300
+     - 1,489,200
+   * - SRAMs
+     - 8
+     - 190,713
+     - 1,525,700
+   * - PLL, keep-out not counted
+     - 1
+     - 40,000
+     - 40,000
+   * - Top cells
+     - 11,000
+     - 12
+     - 132,000
+   * - Top taps, over the rows left free by the macros and the PLL blockage
+     - about 54,600
+     - 1.25
+     - 68,300
+   * - Cells and macros of the strip
+     -
+     -
+     - 3,255,200
+   * - Strip core at 45% (7,600 x 952 um)
+     -
+     -
+     - 7,235,200
+
+Outline
+~~~~~~~
+
+The matrix width is not given, so the 8:1 target and the utilization set it. A core area A at 8:1 has a width of
+sqrt(8A) and a height of sqrt(A/8). The cells and macros in the table need A of about 7.23 mm\ :sup:`2` at 45%, which
+gives 7,607 x 951 um. The strip core is set at 7,600 x 952 um (350 rows), which is 7.98:1 and 45.0%. The two levels are
+sized together, because the tile width follows from the strip width.
+
+The tile pitch is a quarter of the width, 1,900 um, so every tile lies under its own four columns (475 um a column). A
+channel of 25 um, the most that the specification allows, west of each tile leaves 1,875 um for the tile. At 50% the
+tile needs 186,030 / 0.5 = 372,060 um\ :sup:`2`, or 198.4 um of height, which rounds up to 73 rows (198.56 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, south to north
+     - y from (um)
+     - y to (um)
+     - Height (um)
+   * - South channel (write ports, readout, south pins)
+     - 0
+     - 176.0
+     - 176.0
+   * - SRAM row
+     - 176.0
+     - 573.5
+     - 397.5
+   * - North channel (clock spine, event lanes, queues and pipelines)
+     - 573.5
+     - 753.44
+     - 179.94
+   * - Tiles
+     - 753.44
+     - 952.0
+     - 198.56
+
+The SRAM top edge at 573.5 um is 83 x 6.9 um + 0.8 um, the grid position nearest to two channels of equal height. Each
+bank is 2 x 479.78 + 60 = 1,019.56 um wide and centred under its tile, so its macros span x = 1,900t + 452.72 to
+1,900t + 932.50 um and 1,900t + 992.50 to 1,900t + 1,472.28 um. Banks are 880.44 um apart. The register file has
+452.72 um at the west end. The PLL spans x = 7,375 to 7,575 um and y = 25 to 225 um, and its blockage starts 177.7 um
+east of bank 3.
+
+Each tile edge carries 52 input and 52 output pins (4 hits, 32 peak bits and 16 state bits each way). On met3 at every
+second track (1.36 um) they take 141 um of the 198.56 um edge. The north edge carries 144 pixel pins over each tile,
+one every 13 um.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The farthest tap is about 7 mm of wire from the PLL (about 4 mm to the centre, then 1,900 um and 950 um down the tree).
+The spine is built in stages of 1.5 to 2 mm. The delays are at the slow corner from the Liberty, before derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Delay (ns)
+   * - Test mux and root buffer
+     - 0.65
+   * - Spine and branches to a tap
+     - 2.80
+   * - Tap to tile ``clk`` pin
+     - 0.30
+   * - Tile pin to leaf, inside the tile
+     - 1.50
+   * - Total before derate
+     - 5.25
+   * - Total with the 5% late derate
+     - 5.51
+   * - Limit, to every flop, SRAM and ``fe_clk`` pin
+     - 6.00
+   * - Margin
+     - 0.49
+
+The margin is about 0.5 ns, so the spine must not grow. Skew must stay within 0.7 ns over every flop, SRAM and
+``fe_clk`` pin of both levels.
+
+Port budgets
+~~~~~~~~~~~~
+
+A register setup of about 0.3 ns and a clock-to-output delay of about 0.7 ns at the slow corner are assumed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Constraint
+     - Budget
+     - Path it must hold
+   * - North, ``fe_height`` and ``fe_hit``
+     - Input 5.6 ns against the tile's ``fe_clk`` at the pin
+     - 12.5 - 5.6 - 0.375 - 0.3 = 6.2 ns, less up to 0.7 ns of skew between the ``fe_clk`` pin and the input register,
+       leaves 5.5 ns
+     - A few microns of wire to the tile pin below (0.3 ns kept by the top), then the tile's input register. The tile
+       gets 5.2 ns.
+   * - South, ``ro_*`` in
+     - Input 5.0 ns against ``core_clk`` at the registers' mean arrival
+     - 12.5 - 5.0 - 0.375 - 0.3 = 6.8 ns, less 0.35 ns for a register at the edge of the skew band, leaves 6.5 ns
+     - ``ro_ready`` to the readout output registers, ``ro_frame`` to frame control and the settings, all beside the pins
+   * - South, ``ro_*`` out
+     - Output 5.0 ns, same reference
+     - 12.5 - 5.0 - 0.375 - 0.7 - 0.35 = 6.1 ns
+     - Readout output registers to the pins
+   * - West, ``s_axi_*`` in
+     - Input 12.5 ns against ``s_axi_aclk`` at the pin
+     - 25 - 12.5 - 0.375 - 0.3 - 0.7 = 11.1 ns
+     - Pins to the register file beside them
+   * - West, ``s_axi_*`` out
+     - Output 12.5 ns, same reference
+     - 25 - 12.5 - 0.375 - 0.7 - 0.7 = 10.7 ns
+     - Register file to the pins
+
+Every port path is short, because each edge's logic sits beside its pins. The settings in use reach the farthest tile's
+south pins from the centre through about 3 mm of buffered wire, which takes about 1.5 ns of the period. The tiles are closed against their budgets, and the strip is then timed flat across both
+levels with extracted parasitics.
+
+Tile-to-tile exchange
+~~~~~~~~~~~~~~~~~~~~~
+
+A registered hit in one tile's edge column must reload its neighbor's window counter across the edge in the same cycle.
+The tile's port budgets split that period as follows, and the tile's configuration sets an output delay of
+12.5 - 3.0 = 9.5 ns on the edge outputs and an input delay of 3.0 + 0.5 + 0.7 = 4.2 ns on the edge inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Time (ns)
+   * - Output budget, tile ``clk`` pin to edge output port (internal insertion, register, buffer)
+     - 3.0
+   * - Channel at the top, across 25 um
+     - 0.5
+   * - Clock skew between the two tiles
+     - 0.7
+   * - Setup uncertainty
+     - 0.375
+   * - Input budget, edge input port through the nine-input OR and the reload mux to the counter, setup included
+     - 7.925
+   * - Period
+     - 12.5
+
+The receiving path is two gate levels of OR, the reload mux and the counter's next-state logic, with up to about 0.5 mm
+of wire from the edge port to a pixel of the edge column. At about 2.5 ns it leaves about 5 ns of the input budget. The
+held peaks and window state take the same budget into the winner's decision. For hold at the fast corner, the same
+0.7 ns of skew is taken against the receiving tile, and any hold buffers go into the tile, where every instance gets
+them.
+
+SRAM read capture
+~~~~~~~~~~~~~~~~~
+
+The capture path has the half period of 6.25 ns. ``dout1`` follows the falling edge of ``clk1`` by 0.34 to 0.48 ns in
+the typical Liberty, or 0.53 ns with the 10% derate. After 0.375 ns of uncertainty and 0.3 ns of setup, about 5.0 ns
+remain for the wire from the pin to its capture register.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The drops of the two levels add, so the specification's limit on ``VPWR`` and ``VGND`` is shared between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Limit
+     - Tile share
+     - Top share
+     - Loads taken for the analysis
+   * - ``VPWR``, ``VGND``
+     - 3% (48 mV at 1.60 V)
+     - 1% (16 mV)
+     - 2% (32 mV)
+     - Each SRAM at 5 mW (3.1 mA, 25 mA for all eight), the logic at the sustained workload's activity
+   * - ``VDDA``, ``VSSA``
+     - 2% (36 mV at 1.8 V)
+     -
+     - 2%
+     - The PLL at 3.6 mW (2 mA at 1.8 V)
+
+With 2 mA, the ``VDDA`` feed may have up to 18 ohm. The strap from the south pin to the PLL's pin is about 30 um of met4
+at the pin's 10 um width, well under 1 ohm, so its drop stays below 1 mV.
