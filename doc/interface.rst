@@ -439,7 +439,7 @@ tile 0's west inputs and tile 3's east inputs to zero.
 
 An event whose window closes in cycle n is on the lane ports in cycle n+4, for one cycle, and its mask is the comparison
 with ``cfg_threshold`` as it is in cycle n+3. A hit in cycle n loads the ``cfg_window`` of cycle n. Events with a zero
-mask are sent too; the strip drops and counts them.
+mask are sent too; the strip drops and counts them. ``ev_pixel`` and ``ev_mask`` are zero while ``ev_valid`` is low.
 
 Event formation
 ---------------
@@ -466,10 +466,15 @@ At the end of cycle n the state changes:
   becomes open with count W and its height as peak, and its hold set is emptied.
 - An open pixel that is not hit but has a hit neighbor takes count W.
 - An open pixel with no hit in its neighborhood and a count above 1 counts down by one.
-- A closing pixel becomes held, with the hold set of the neighbors that are open at the start of cycle n and are not
-  closing in it. If that set is empty it becomes idle.
-- A held pixel removes from its hold set every neighbor that is not open after this cycle. When the set is empty it
-  becomes idle.
+- A closing pixel becomes held, with the hold set of the neighbors that are open at the start of cycle n, those closing
+  in the same cycle included. If that set is empty it becomes idle.
+- A held pixel removes from its hold set every neighbor that is not open at the start of cycle n. When the set is empty
+  it becomes idle.
+
+A neighbor that closes therefore leaves a hold set one cycle after it closes. It is no longer open by then, so it takes
+no decision or sum from the held peak in that cycle, and the events are those of a hold set that it leaves at once. The
+extra bit is visible for that one cycle on the ``*_state_out`` ports. An idle pixel keeps its last peak (zero after
+reset) on ``*_peak_out``; the peak of a pixel that is neither open nor held for a neighbor counts for nothing.
 
 A window therefore lasts W cycles after its last hit in the neighborhood, and a cluster whose pixels close in different
 cycles gives one event, at its largest pixel, with the full sum. A held peak is used only by neighbors whose windows

@@ -1,0 +1,46 @@
+// Strip reset generation
+
+module csm_reset_gen (
+    input  wire core_clk,
+    input  wire axi_clk,
+    input  wire rst_n,
+    input  wire s_axi_aresetn,
+    input  wire clock_rst_n,
+    input  wire test_mode,
+    output wire core_rst_n,
+    output wire axi_rst_n,
+    output wire config_rst_n
+);
+
+    wire core_reset_in_n;
+
+    // Core reset from the pin or loss of lock
+    assign core_reset_in_n = rst_n & clock_rst_n;
+
+    csm_reset_sync u_core_reset_sync (
+        .clk          (core_clk),
+        .reset_in_n   (core_reset_in_n),
+        .test_mode    (test_mode),
+        .test_reset_n (rst_n),
+        .reset_out_n  (core_rst_n)
+    );
+
+    // AXI reset
+    csm_reset_sync u_axi_reset_sync (
+        .clk          (axi_clk),
+        .reset_in_n   (s_axi_aresetn),
+        .test_mode    (test_mode),
+        .test_reset_n (rst_n),
+        .reset_out_n  (axi_rst_n)
+    );
+
+    // PLL_CFG reset, from the pin alone
+    csm_reset_sync u_config_reset_sync (
+        .clk          (axi_clk),
+        .reset_in_n   (rst_n),
+        .test_mode    (test_mode),
+        .test_reset_n (rst_n),
+        .reset_out_n  (config_rst_n)
+    );
+
+endmodule
