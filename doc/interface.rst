@@ -248,8 +248,8 @@ PLL configuration
 
 ``PLL_CFG`` drives the PLL's eight static configuration bits. Bits [3:0] are the feedback multiplier and must be 4 for
 80 MHz from the 20 MHz reference. Bits [7:4] set the loop bandwidth, and 0 is not allowed. A value that the PLL does not
-support never locks. A write to ``PLL_CFG`` completes on the bus first: the new value reaches the PLL in the cycle after
-its write response has been accepted. A changed value makes the PLL relock. Lock falls, which asserts the core reset and
+support never locks. A write to ``PLL_CFG`` completes on the bus first: the new value reaches the PLL just after the
+rising edge at which its write response is accepted, so that edge is the last one before the clocks stop. A changed value makes the PLL relock. Lock falls, which asserts the core reset and
 stops ``axi_clk``, ``s_axi_aclk`` and ``fe_clk``. When lock returns, the clocks restart and the core reset is released.
 The register file keeps its contents over the relock. A value that never locks is left only by ``rst_n``, which returns
 ``PLL_CFG`` to 0x34. In test mode the PLL receives 0x34 whatever the register holds.
@@ -358,8 +358,8 @@ No port accepts a transfer while the logic behind it is in reset. After ``rst_n`
 leaves reset at the second ``core_clk`` rising edge. The pipelines then clear all 256 words of their banks, which takes
 256 cycles; ``STATUS.CLEARING`` is set, events are dropped and counted, ``ro_valid`` stays low, and strobes are taken
 (frames that close meanwhile hold no counts and are streamed after the clear). After ``s_axi_aresetn`` rises, the
-register file accepts transfers from the second ``s_axi_aclk`` rising edge on; a request that is already waiting then
-completes.
+AXI reset is released at the second ``s_axi_aclk`` rising edge, and the registered ready outputs can rise after the
+third, so a request that is already waiting is accepted at the fourth edge.
 
 In test mode (``test_mode`` high) every reset follows ``rst_n`` directly, with PLL lock and ``s_axi_aresetn`` masked, and
 every register, clock gate and SRAM is clocked by ``scan_clk``. Both SRAM chip selects are inactive while ``scan_en`` is

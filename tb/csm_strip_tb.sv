@@ -1,0 +1,1844 @@
+// Strip testbench
+
+`timescale 1ns/1ps
+`include "csm_params.vh"
+
+module csm_strip_tb;
+  import csm_model_pkg::*;
+
+  localparam int T = `CSM_NUM_THRESHOLDS;
+  localparam int PLAN = 4096;
+  localparam int RELEASE_EDGE = 3;
+  localparam int COMMIT_GAP = 4;
+  localparam int ERROR_LIMIT = 30;
+
+  // Design ports
+  logic [511:0] fe_height;
+  logic [63:0] fe_hit;
+  wire [3:0] fe_clk;
+  wire [31:0] ro_data;
+  wire ro_valid;
+  logic ro_ready;
+  logic ro_frame;
+  logic ref_clk;
+  logic rst_n;
+  logic scan_clk;
+  logic scan_en;
+  logic test_mode;
+  logic [7:0] scan_in;
+  wire [7:0] scan_out;
+  wire s_axi_aclk;
+  logic s_axi_aresetn;
+  logic s_axi_awvalid;
+  wire s_axi_awready;
+  logic [7:0] s_axi_awaddr;
+  logic s_axi_wvalid;
+  wire s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  wire s_axi_bvalid;
+  logic s_axi_bready;
+  wire [1:0] s_axi_bresp;
+  logic s_axi_arvalid;
+  wire s_axi_arready;
+  logic [7:0] s_axi_araddr;
+  wire s_axi_rvalid;
+  logic s_axi_rready;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+
+  csm_strip dut (
+    .fe_height(fe_height),
+    .fe_hit(fe_hit),
+    .fe_clk(fe_clk),
+    .ro_data(ro_data),
+    .ro_valid(ro_valid),
+    .ro_ready(ro_ready),
+    .ro_frame(ro_frame),
+    .ref_clk(ref_clk),
+    .rst_n(rst_n),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .s_axi_aclk(s_axi_aclk),
+    .s_axi_aresetn(s_axi_aresetn),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp)
+  );
+
+  csm_model model;
+  csm_random random;
+  string test_name;
+  int seed;
+  int errors;
+  real ref_period;
+  real watchdog_ns;
+
+  // Core cycle state
+  longint cycle;
+  realtime core_edge_time;
+  event tick_done;
+  bit core_reset_active;
+  int release_count;
+  bit lock_hold;
+  bit lock_loss_expected;
+  bit rst_fell;
+  longint first_cycle;
+  bit [63:0] applied_hit;
+  bit [511:0] applied_height;
+  bit applied_strobe;
+  bit move_pending;
+  bit [31:0] move_data;
+  bit moved_now;
+  bit valid_before;
+  bit [31:0] data_before;
+  longint words_moved;
+
+  // Stimulus plans, indexed by cycle
+  bit [63:0] plan_hit [PLAN];
+  bit [511:0] plan_height [PLAN];
+  bit plan_strobe [PLAN];
+  longint plan_last;
+  bit strobe_hold;
+
+  // Background traffic
+  int traffic_mode;
+  int sparse_rate;
+  bit [3:0] traffic_tiles;
+  int lattice_chance [TILES];
+  int satellite_chance;
+  longint lattice_start;
+  int lattice_period;
+  bit noise_heights;
+  int ready_mode;
+  int ready_percent;
+  int ready_run;
+  bit ready_level;
+
+  // AXI master state
+  int axi_reset_count;
+  bit axi_busy;
+  longint write_start_cycle;
+  longint write_done_cycle;
+  longint axi_last_cycle;
+  realtime axi_last_time;
+  bit axi_valid_b;
+  bit [1:0] axi_resp_b;
+  bit axi_valid_r;
+  bit [31:0] axi_data_r;
+  bit axi_ready_b_before;
+  bit axi_ready_r_before;
+
+  // Planned hits of one directed case
+  typedef struct {
+    int offset;
+    int pixel;
+    int height;
+  } case_hit_t;
+  case_hit_t case_hits [$];
+
+  // Drives set by the bench steps
+  // A value written from a class method does not always reach logic that reads it in Verilator, so the steps
+  // write these variables and then trigger pins_event, and a module process copies them to the pins.
+  typedef struct packed {
+    bit awvalid;
+    bit [7:0] awaddr;
+    bit wvalid;
+    bit [31:0] wdata;
+    bit [3:0] wstrb;
+    bit bready;
+    bit arvalid;
+    bit [7:0] araddr;
+    bit rready;
+  } axi_drive_t;
+  axi_drive_t master;
+  bit rst_n_drive;
+  bit aresetn_drive;
+  bit frame_drive;
+
+  event pins_event;
+
+  always @(pins_event) begin
+    rst_n = rst_n_drive;
+    s_axi_aresetn = aresetn_drive;
+    if (frame_drive) ro_frame = 1'b1;
+    s_axi_awvalid = master.awvalid;
+    s_axi_awaddr = master.awaddr;
+    s_axi_wvalid = master.wvalid;
+    s_axi_wdata = master.wdata;
+    s_axi_wstrb = master.wstrb;
+    s_axi_bready = master.bready;
+    s_axi_arvalid = master.arvalid;
+    s_axi_araddr = master.araddr;
+    s_axi_rready = master.rready;
+  end
+
+  // Report a mismatch
+  function automatic void error(string text);
+    errors++;
+    $display("ERROR cycle %0d (%0t): %s", cycle, $realtime, text);
+    if (errors >= ERROR_LIMIT) begin
+      $display("too many errors, stopping");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("[cycle %0d] %s", cycle, text);
+  endfunction
+
+  // Reference clock, from the period that the run is given
+  initial begin
+    ref_period = 50.0;
+    void'($value$plusargs("period_ns=%f", ref_period));
+    ref_clk = 1'b0;
+    forever #(ref_period / 2.0) ref_clk = ~ref_clk;
+  end
+
+  // Scan clock, toggling but unused in function
+  initial begin
+    scan_clk = 1'b0;
+    forever #20.0 scan_clk = ~scan_clk;
+  end
+
+  // Track the asynchronous resets
+  always @(negedge rst_n) begin
+    rst_fell = 1'b1;
+    if (model != null) model.pll_cfg = 'h34;
+  end
+
+  always @(negedge s_axi_aresetn) begin
+    axi_reset_count++;
+    if (model != null) model.registers_reset();
+  end
+
+  // Count the edges of every forwarded clock
+  int clock_edges [5];
+
+  always @(posedge fe_clk[1]) clock_edges[1]++;
+
+  always @(posedge fe_clk[2]) clock_edges[2]++;
+
+  always @(posedge fe_clk[3]) clock_edges[3]++;
+
+  always @(posedge s_axi_aclk) clock_edges[4]++;
+
+  // Core cycle: model step and stream at 1 ns, output sample at 2 ns
+  always @(posedge fe_clk[0]) begin
+    cycle = cycle + 1;
+    core_edge_time = $realtime;
+    #1;
+    core_edge();
+    #1;
+    core_sample();
+    -> tick_done;
+  end
+
+  function automatic void enter_core_reset();
+    model.core_reset();
+    move_pending = 0;
+    valid_before = 0;
+  endfunction
+
+  function automatic void core_edge();
+    bit in_reset;
+    if (fe_clk !== 4'b1111 && !lock_loss_expected && first_cycle >= 0) error($sformatf("fe_clk bits differ at a core edge: %b", fe_clk));
+    if (!rst_n || rst_fell) begin
+      if (!core_reset_active) enter_core_reset();
+      core_reset_active = 1;
+      release_count = 0;
+    end else if (core_reset_active && !lock_hold) begin
+      release_count++;
+      if (release_count >= RELEASE_EDGE) begin
+        core_reset_active = 0;
+        first_cycle = cycle;
+        model.core_release(cycle);
+      end
+    end
+    rst_fell = 0;
+    in_reset = core_reset_active || lock_hold;
+    if (!in_reset) model.step(cycle, applied_hit, applied_height, applied_strobe);
+    moved_now = move_pending && !in_reset;
+    if (moved_now) take_word(move_data);
+    move_pending = 0;
+    drive_inputs(cycle + 1);
+  endfunction
+
+  function automatic void core_sample();
+    bit in_reset;
+    in_reset = core_reset_active || lock_hold;
+    if ((in_reset || model.clearing(cycle + 1)) && ro_valid && !lock_loss_expected) error("ro_valid is high in core reset or in the post-reset clear");
+    if (valid_before && !moved_now && !in_reset && !lock_loss_expected) begin
+      if (!ro_valid) error("ro_valid fell before its word moved");
+      else if (ro_data != data_before) error($sformatf("ro_data changed from %h to %h before it moved", data_before, ro_data));
+    end
+    valid_before = ro_valid && !in_reset;
+    data_before = ro_data;
+    move_pending = ro_valid && ro_ready;
+    move_data = ro_data;
+  endfunction
+
+  // Compare one stream word with the model
+  function automatic void take_word(bit [31:0] data);
+    bit [31:0] expected;
+    bit [31:0] limit;
+    bit exact;
+    bit header;
+    int position;
+    int frame_index;
+    words_moved++;
+    if (!model.expected_word(expected, limit, exact)) begin
+      error($sformatf("stream word %h when no closed frame is due", data));
+      return;
+    end
+    position = model.stream_word;
+    frame_index = model.frames[model.stream_frame].index;
+    header = position == 0 || position > FRAME_WORDS;
+    if (position > FRAME_WORDS && data == expected)
+      note($sformatf("run header: %0d overrun frames from frame %0d", data[23:16], data[15:0]));
+    if (header || exact) begin
+      if (data != expected)
+        error($sformatf("frame %0d word %0d: expected %h, seen %h", frame_index, position, expected, data));
+    end else begin
+      for (int half = 0; half < 2; half++)
+        if (data[16 * half +: 16] > limit[16 * half +: 16])
+          error($sformatf("frame %0d word %0d: count %0d above the %0d events offered", frame_index, position,
+                          data[16 * half +: 16], limit[16 * half +: 16]));
+    end
+    model.consume_word(data, cycle);
+  endfunction
+
+  // Inputs for the next edge: plans, traffic, noise and ready
+  function automatic void drive_inputs(longint next);
+    int index;
+    bit [63:0] hit;
+    bit [511:0] height;
+    bit strobe;
+    index = int'(next % PLAN);
+    hit = plan_hit[index];
+    height = plan_height[index];
+    strobe = plan_strobe[index] || strobe_hold;
+    plan_hit[index] = 0;
+    plan_height[index] = 0;
+    plan_strobe[index] = 0;
+    traffic(next, hit, height);
+    if (next >= model.clear_end - 20 && next <= model.clear_end + 2) hit = 0;
+    if (noise_heights) begin
+      for (int p = 0; p < PIXELS; p++)
+        if (!hit[p]) height[8 * p +: 8] = 8'(random.next());
+    end
+    fe_hit = hit;
+    fe_height = height;
+    ro_frame = strobe;
+    ro_ready = next_ready();
+    applied_hit = hit;
+    applied_height = height;
+    applied_strobe = strobe;
+  endfunction
+
+  function automatic void traffic(longint next, inout bit [63:0] hit, inout bit [511:0] height);
+    if (traffic_mode == 1) begin
+      for (int p = 0; p < PIXELS; p++) begin
+        if (traffic_tiles[p / 16] && random.below(65536) < sparse_rate) begin
+          hit[p] = 1'b1;
+          height[8 * p +: 8] = 8'(random.below(256));
+        end
+      end
+    end else if (traffic_mode == 2 && next >= lattice_start && (next - lattice_start) % lattice_period == 0) begin
+      lattice(hit, height);
+    end
+  endfunction
+
+  // Hits two places apart in both directions, one per quadrant, with lower neighbors that never win
+  function automatic void lattice(inout bit [63:0] hit, inout bit [511:0] height);
+    int column_offset;
+    int row_offset;
+    bit [63:0] points;
+    column_offset = random.below(2);
+    row_offset = random.below(2);
+    points = 0;
+    for (int t = 0; t < TILES; t++) begin
+      for (int i = 0; i < 4; i++) begin
+        int p;
+        p = pixel_of(4 * t + column_offset + 2 * (i / 2), row_offset + 2 * (i % 2));
+        if (traffic_tiles[t] && random.below(100) < lattice_chance[t]) begin
+          points[p] = 1'b1;
+          hit[p] = 1'b1;
+          height[8 * p +: 8] = 8'(random.range(1, 255));
+        end
+      end
+    end
+    if (satellite_chance > 0) begin
+      for (int p = 0; p < PIXELS; p++) begin
+        if (!points[p] && traffic_tiles[p / 16] && (model.neighbor_mask[p] & points) != 0 && random.below(100) < satellite_chance) begin
+          int lowest;
+          lowest = 256;
+          for (int x = 0; x < PIXELS; x++)
+            if (points[x] && model.neighbor_mask[p][x] && int'(height[8 * x +: 8]) < lowest) lowest = height[8 * x +: 8];
+          if (lowest > 0) begin
+            hit[p] = 1'b1;
+            height[8 * p +: 8] = 8'(random.below(lowest));
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit next_ready();
+    if (ready_mode == 0) return 1'b0;
+    if (ready_mode == 1) return 1'b1;
+    if (ready_run <= 0) begin
+      ready_level = random.below(100) < ready_percent;
+      ready_run = random.range(1, ready_level ? 24 : 40);
+    end
+    ready_run--;
+    return ready_level;
+  endfunction
+
+  // Protocol and clock checks on the AXI side
+  always @(posedge s_axi_aclk) begin
+    realtime edge_time;
+    edge_time = $realtime;
+    #2;
+    if (core_edge_time != edge_time) error("s_axi_aclk rose without a core_clk edge");
+    if (axi_last_cycle >= 0 && edge_time - axi_last_time < 30.0 && cycle - axi_last_cycle != 2)
+      error($sformatf("s_axi_aclk edges %0d core cycles apart", cycle - axi_last_cycle));
+    axi_last_cycle = cycle;
+    axi_last_time = edge_time;
+    if (!s_axi_aresetn && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
+      error("an AXI ready or valid output is high during the AXI reset");
+    if (axi_valid_b && !axi_ready_b_before && s_axi_aresetn && (!s_axi_bvalid || s_axi_bresp != axi_resp_b))
+      error("s_axi_bvalid or s_axi_bresp changed before the response was taken");
+    if (axi_valid_r && !axi_ready_r_before && s_axi_aresetn && (!s_axi_rvalid || s_axi_rdata != axi_data_r))
+      error("s_axi_rvalid or s_axi_rdata changed before the data was taken");
+    axi_valid_b = s_axi_bvalid && s_axi_aresetn;
+    axi_resp_b = s_axi_bresp;
+    axi_ready_b_before = s_axi_bready;
+    axi_valid_r = s_axi_rvalid && s_axi_aresetn;
+    axi_data_r = s_axi_rdata;
+    axi_ready_r_before = s_axi_rready;
+    #5;
+    if (s_axi_aclk) error("s_axi_aclk high for longer than one core_clk half period");
+  end
+
+  // Bench steps, as class methods so that each is compiled once
+  class bench_steps;
+
+    // Cycle waits and plans
+    task wait_cycles(int count);
+      longint target;
+      target = cycle + count;
+      while (cycle < target) @(tick_done);
+    endtask
+
+    task wait_until(longint target);
+      while (cycle < target) @(tick_done);
+    endtask
+
+    function void plan_hit_at(longint when, int pixel, int height);
+      if (when < cycle + 2) error($sformatf("hit planned for cycle %0d too late", when));
+      plan_hit[when % PLAN][pixel] = 1'b1;
+      plan_height[when % PLAN][8 * pixel +: 8] = 8'(height);
+      if (when > plan_last) plan_last = when;
+    endfunction
+
+    function longint plan_strobe_at(longint when);
+      if (when < cycle + 2) when = cycle + 2;
+      plan_strobe[when % PLAN] = 1'b1;
+      if (when > plan_last) plan_last = when;
+      return when;
+    endfunction
+
+    task strobe_now();
+      longint when;
+      when = plan_strobe_at(cycle + 2);
+      wait_until(when);
+    endtask
+
+    task wait_core_ready();
+      while (core_reset_active || lock_hold) wait_cycles(1);
+      wait_until(model.clear_end + 2);
+    endtask
+
+    // Stop traffic and let every window close
+    task settle();
+      traffic_mode = 0;
+      wait_until(plan_last + 1);
+      wait_cycles(2);
+      while (!(model.pixels_idle() && model.queues_empty())) wait_cycles(1);
+      wait_cycles(12);
+    endtask
+
+    // Wait until the ring holds at most this many closed frames
+    task wait_ring(int most, int limit = 20000);
+      longint start;
+      start = cycle;
+      while (model.closed_unstreamed() > most) begin
+        wait_cycles(1);
+        if (cycle - start > limit) begin
+          error($sformatf("stream stalled with %0d closed frames", model.closed_unstreamed()));
+          return;
+        end
+      end
+    endtask
+
+    task wait_stream_idle(int limit = 20000);
+      longint start;
+      start = cycle;
+      while (!model.stream_idle()) begin
+        wait_cycles(1);
+        if (cycle - start > limit) begin
+          error($sformatf("stream did not finish frame %0d (word %0d) within %0d cycles", model.stream_frame, model.stream_word, limit));
+          return;
+        end
+      end
+      wait_cycles(6);
+      if (ro_valid) error($sformatf("stream word %h after the last closed frame", ro_data));
+    endtask
+
+    // AXI master
+    task axi_edge();
+      @(posedge s_axi_aclk);
+      #1;
+    endtask
+
+    task axi_acquire(input bit aligned);
+      while (axi_busy) axi_edge();
+      axi_busy = 1;
+      if (!aligned) axi_edge();
+    endtask
+
+    function void axi_release();
+      master.awvalid = 0;
+      master.wvalid = 0;
+      master.bready = 0;
+      master.arvalid = 0;
+      master.rready = 0;
+      -> pins_event;
+      axi_busy = 0;
+    endfunction
+
+    task axi_write(input bit [7:0] address, input bit [31:0] data, input bit [3:0] strobe, output bit done,
+                   input int order = 0, input int response_delay = 0, input bit aligned = 0);
+      bit address_done;
+      bit data_done;
+      bit address_shake;
+      bit data_shake;
+      bit response_shake;
+      int steps;
+      int resets;
+      done = 0;
+      axi_acquire(aligned);
+      resets = axi_reset_count;
+      write_start_cycle = cycle;
+      address_done = 0;
+      data_done = 0;
+      steps = 0;
+      while (!(address_done && data_done)) begin
+        master.awvalid = !address_done && (order != 2 || steps >= 2);
+        master.awaddr = address;
+        master.wvalid = !data_done && (order != 1 || steps >= 2);
+        master.wdata = data;
+        master.wstrb = strobe;
+        -> pins_event;
+        #1;
+        address_shake = s_axi_awvalid && s_axi_awready;
+        data_shake = s_axi_wvalid && s_axi_wready;
+        axi_edge();
+        if (axi_reset_count != resets || !s_axi_aresetn) begin
+          axi_release();
+          return;
+        end
+        address_done |= address_shake;
+        data_done |= data_shake;
+        steps++;
+        if (steps > 200) begin
+          error($sformatf("AXI write to %h: address or data never accepted", address));
+          axi_release();
+          return;
+        end
+      end
+      master.awvalid = 0;
+      master.wvalid = 0;
+      -> pins_event;
+      steps = 0;
+      forever begin
+        master.bready = steps >= response_delay;
+        -> pins_event;
+        #1;
+        response_shake = s_axi_bvalid && s_axi_bready;
+        if (response_shake && s_axi_bresp != 2'b00) error($sformatf("AXI write to %h: response %0d, not OKAY", address, s_axi_bresp));
+        axi_edge();
+        if (axi_reset_count != resets || !s_axi_aresetn) begin
+          axi_release();
+          return;
+        end
+        if (response_shake) break;
+        steps++;
+        if (steps > 200) begin
+          error($sformatf("AXI write to %h: no response", address));
+          axi_release();
+          return;
+        end
+      end
+      master.bready = 0;
+      -> pins_event;
+      write_done_cycle = cycle;
+      model.register_write(address, data, strobe);
+      done = 1;
+      axi_busy = 0;
+    endtask
+
+    task axi_read(input bit [7:0] address, output bit [31:0] data, output bit done,
+                  input int response_delay = 0, input bit aligned = 0);
+      bit address_shake;
+      bit response_shake;
+      int steps;
+      int resets;
+      done = 0;
+      data = 0;
+      axi_acquire(aligned);
+      resets = axi_reset_count;
+      steps = 0;
+      forever begin
+        master.arvalid = 1;
+        master.araddr = address;
+        -> pins_event;
+        #1;
+        address_shake = s_axi_arready;
+        axi_edge();
+        if (axi_reset_count != resets || !s_axi_aresetn) begin
+          axi_release();
+          return;
+        end
+        if (address_shake) break;
+        steps++;
+        if (steps > 200) begin
+          error($sformatf("AXI read of %h: address never accepted", address));
+          axi_release();
+          return;
+        end
+      end
+      master.arvalid = 0;
+      -> pins_event;
+      steps = 0;
+      forever begin
+        master.rready = steps >= response_delay;
+        -> pins_event;
+        #1;
+        response_shake = s_axi_rvalid && s_axi_rready;
+        data = s_axi_rdata;
+        if (response_shake && s_axi_rresp != 2'b00) error($sformatf("AXI read of %h: response %0d, not OKAY", address, s_axi_rresp));
+        axi_edge();
+        if (axi_reset_count != resets || !s_axi_aresetn) begin
+          axi_release();
+          return;
+        end
+        if (response_shake) break;
+        steps++;
+        if (steps > 200) begin
+          error($sformatf("AXI read of %h: no data", address));
+          axi_release();
+          return;
+        end
+      end
+      master.rready = 0;
+      -> pins_event;
+      done = 1;
+      axi_busy = 0;
+    endtask
+
+    task write_register(bit [7:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF);
+      bit done;
+      axi_write(address, data, strobe, done);
+      if (!done) error($sformatf("AXI write to %h did not complete", address));
+    endtask
+
+    task check_register(bit [7:0] address, string label = "");
+      bit [31:0] data;
+      bit [31:0] expected;
+      bit done;
+      axi_read(address, data, done);
+      expected = model.register_read(address);
+      if (!done) error($sformatf("AXI read of %h did not complete", address));
+      else if (data != expected) error($sformatf("register %h %s: expected %h, read %h", address, label, expected, data));
+    endtask
+
+    // Every register that the core does not change
+    task check_register_file();
+      check_register(8'h00, "ID");
+      check_register(8'h04, "WINDOW");
+      check_register(8'h08, "COMMIT");
+      check_register(8'h30, "PLL_CFG");
+      for (int k = 0; k < 4; k++) check_register(8'h40 + 4 * k, "THRESHOLD");
+    endtask
+
+    // Registers that the core changes, read while it is quiet
+    task check_core_registers(bit with_queue_drops = 1);
+      check_register(8'h0C, "STATUS");
+      check_register(8'h10, "FRAME");
+      check_register(8'h14, "ACTIVE_WINDOW");
+      check_register(8'h18, "DROP_OVERRUN");
+      check_register(8'h1C, "DROP_ZERO");
+      if (with_queue_drops)
+        for (int t = 0; t < TILES; t++) check_register(8'h20 + 4 * t, "DROP_QUEUE");
+      for (int k = 0; k < 4; k++) check_register(8'h50 + 4 * k, "ACTIVE_THRESHOLD");
+    endtask
+
+    // Settings through the shadow registers and COMMIT
+    task write_set(int window, int t0, int t1, int t2, int t3);
+      int value [4];
+      value[0] = t0;
+      value[1] = t1;
+      value[2] = t2;
+      value[3] = t3;
+      write_register(8'h04, window);
+      for (int k = 0; k < T; k++) write_register(8'h40 + 4 * k, value[k]);
+      write_register(8'h08, 1);
+    endtask
+
+    task use_set(int window, int t0, int t1, int t2, int t3);
+      longint when;
+      write_set(window, t0, t1, t2, t3);
+      when = plan_strobe_at(write_done_cycle + COMMIT_GAP);
+      wait_until(when + 1);
+    endtask
+
+    function int random_threshold();
+      return random.range(0, 700);
+    endfunction
+
+    // Power-up: resets low, PLL lock, release mid-cycle, wait out the clear
+    task start_up();
+      bit [31:0] data;
+      bit done;
+      #1;
+      rst_n_drive = 0;
+      aresetn_drive = 0;
+      -> pins_event;
+      wait_cycles(4);
+      #3;
+      rst_n_drive = 1;
+      -> pins_event;
+      repeat (3) axi_edge();
+      #4;
+      aresetn_drive = 1;
+      -> pins_event;
+      axi_read(8'h00, data, done);
+      if (!done || data != model.register_read(8'h00)) error($sformatf("ID reads %h", data));
+      if (data[7:0] < 2 || data[7:0] > 4) error("ID gives a threshold count outside 2 to 4");
+      wait_core_ready();
+      note("out of reset, clear done");
+    endtask
+
+    // Totals where drain reads made queue drops unpredictable
+    task check_totals();
+      bit [31:0] data;
+      bit done;
+      for (int t = 0; t < TILES; t++) begin
+        int counted;
+        counted = 0;
+        for (int f = 0; f < model.frames.size(); f++) counted += model.frames[f].counted_events(t);
+        axi_read(8'h20 + 4 * t, data, done);
+        if (counted + int'(data[15:0]) != model.offered[t])
+          error($sformatf("tile %0d: counted %0d + dropped %0d differs from %0d offered events", t, counted, data[15:0], model.offered[t]));
+        else
+          note($sformatf("tile %0d: %0d counted, %0d dropped at the queue, %0d offered", t, counted, data[15:0], model.offered[t]));
+      end
+    endtask
+
+    // Close the last frame, stream everything and compare the counters
+    task finish_frames();
+      settle();
+      ready_mode = 1;
+      wait_ring(14);
+      strobe_now();
+      wait_stream_idle();
+      check_core_registers(model.exact_counts);
+      if (!model.exact_counts) check_totals();
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Sustained workload
+    task test_workload();
+      longint start;
+      longint strobe_a;
+      longint strobe_b;
+      longint strobe_c;
+      int frame_a;
+      int frame_b;
+      int count_a;
+      int count_b;
+      realtime time_a;
+      realtime time_c;
+      real period;
+      real figure;
+      use_set(2, 0, 300, 120, 500);
+      model.exact_counts = 0;
+      ready_mode = 1;
+      noise_heights = 1;
+      traffic_tiles = 4'hF;
+      for (int t = 0; t < TILES; t++) lattice_chance[t] = 100;
+      satellite_chance = 30;
+      lattice_period = 3;
+      start = cycle + 3;
+      lattice_start = start;
+      traffic_mode = 2;
+      strobe_a = plan_strobe_at(start + 300);
+      strobe_b = plan_strobe_at(strobe_a + 600);
+      strobe_c = plan_strobe_at(strobe_b + 1200);
+      frame_a = model.current + 1;
+      frame_b = model.current + 2;
+      note("workload: four tiles at full rate, window 2");
+      wait_until(strobe_a);
+      time_a = core_edge_time;
+      note("workload: frame A opened");
+      wait_until(strobe_b);
+      note("workload: frame B opened");
+      wait_until(strobe_c);
+      time_c = core_edge_time;
+      wait_cycles(30);
+      finish_frames();
+      if (model.drop_zero != 0 || model.drop_overrun != 0) error("workload dropped events for zero masks or overrun");
+      count_a = 0;
+      count_b = 0;
+      for (int t = 0; t < TILES; t++) begin
+        int a;
+        int b;
+        a = model.frames[frame_a].counted_events(t);
+        b = model.frames[frame_b].counted_events(t);
+        count_a += a;
+        count_b += b;
+        note($sformatf("tile %0d: frame A %0d events in %0d cycles, frame B %0d in %0d", t, a, strobe_b - strobe_a, b, strobe_c - strobe_b));
+        if (b - a != (strobe_c - strobe_b) - (strobe_b - strobe_a))
+          error($sformatf("tile %0d retired %0d events in the %0d cycles by which frame B is longer", t, b - a,
+                          (strobe_c - strobe_b) - (strobe_b - strobe_a)));
+      end
+      period = (time_c - time_a) / real'(strobe_c - strobe_a);
+      figure = real'(count_b - count_a) / (real'((strobe_c - strobe_b) - (strobe_b - strobe_a)) * period) * 1000.0;
+      $display("FIGURE mcounts_per_s %0.3f", figure);
+      $display("FIGURE cycles %0d", cycle);
+      $display("FIGURE workload_start_ns %0.1f", time_a);
+      $display("FIGURE workload_end_ns %0.1f", time_c);
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Event formation: staggered clusters, held peaks, matrix edges, windows
+    function void add_hit(int offset, int column, int row, int height);
+      case_hit_t entry;
+      entry.offset = offset;
+      entry.pixel = pixel_of(column, row);
+      entry.height = height;
+      case_hits.push_back(entry);
+    endfunction
+
+    // Predict the case alone, pin the focus pixel's energy with thresholds E and E+1, then run it in a frame of its own
+    task run_case(string name, int window, int focus_column, int focus_row, int expected_energy, bit single);
+      csm_model scratch;
+      int last;
+      int focus;
+      int energy;
+      int other;
+      longint base;
+      scratch = new(T);
+      scratch.logging = 1;
+      scratch.core_release(-1000);
+      scratch.window_in_use = window;
+      for (int k = 0; k < 4; k++) scratch.threshold_in_use[k] = 0;
+      last = 0;
+      foreach (case_hits[i]) if (case_hits[i].offset > last) last = case_hits[i].offset;
+      last = last + window + 10;
+      for (int c = 0; c <= last; c++) begin
+        bit [63:0] hit;
+        bit [511:0] height;
+        hit = 0;
+        height = 0;
+        foreach (case_hits[i]) begin
+          if (case_hits[i].offset == c) begin
+            hit[case_hits[i].pixel] = 1'b1;
+            height[8 * case_hits[i].pixel +: 8] = 8'(case_hits[i].height);
+          end
+        end
+        scratch.step(c, hit, height, 1'b0);
+      end
+      focus = pixel_of(focus_column, focus_row);
+      energy = -1;
+      other = 1023;
+      foreach (scratch.log[i]) begin
+        if (scratch.log[i].pixel == focus) energy = scratch.log[i].energy;
+        else if (scratch.log[i].energy + 1 < other) other = scratch.log[i].energy + 1;
+      end
+      if (energy < 0) error($sformatf("case %s: the model gives no event at pixel %0d", name, focus));
+      if (expected_energy >= 0 && energy != expected_energy)
+        error($sformatf("case %s: the model gives energy %0d at pixel %0d, not %0d", name, energy, focus, expected_energy));
+      if (single && scratch.log.size() != 1) error($sformatf("case %s: the model gives %0d events, not one", name, scratch.log.size()));
+      note($sformatf("case %s: %0d events, pixel %0d energy %0d", name, scratch.log.size(), focus, energy));
+      wait_ring(6);
+      use_set(window, 0, energy, energy + 1, other);
+      base = cycle + 3;
+      foreach (case_hits[i]) plan_hit_at(base + case_hits[i].offset, case_hits[i].pixel, case_hits[i].height);
+      wait_until(base + last);
+      case_hits.delete();
+    endtask
+
+    task test_formation();
+      // Staggered line inside tile 0, as in the plan review, both orders
+      add_hit(0, 1, 1, 100);
+      add_hit(1, 2, 1, 60);
+      add_hit(2, 3, 1, 30);
+      run_case("line p5 p9 p13", 2, 1, 1, 160, 1);
+      add_hit(0, 3, 1, 30);
+      add_hit(1, 2, 1, 60);
+      add_hit(2, 1, 1, 100);
+      run_case("line p13 p9 p5", 2, 1, 1, 160, 1);
+
+      // Staggered clusters inside tiles 1 and 2
+      add_hit(0, 5, 0, 50);
+      add_hit(2, 6, 1, 180);
+      add_hit(4, 6, 2, 90);
+      add_hit(6, 5, 3, 20);
+      run_case("column tile 1", 3, 6, 1, -1, 1);
+      add_hit(0, 9, 2, 210);
+      add_hit(1, 10, 2, 40);
+      add_hit(3, 10, 3, 15);
+      add_hit(5, 9, 3, 5);
+      run_case("square tile 2", 2, 9, 2, -1, 1);
+
+      // Across each tile edge, in both directions and on diagonals
+      for (int e = 0; e < 3; e++) begin
+        int west;
+        west = 4 * e + 3;
+        add_hit(0, west - 1, 1, 40);
+        add_hit(1, west, 1, 90);
+        add_hit(2, west + 1, 1, 150);
+        add_hit(3, west + 2, 1, 70);
+        run_case($sformatf("edge %0d eastward", e), 2, west + 1, 1, 240, 1);
+        add_hit(0, west + 2, 2, 30);
+        add_hit(1, west + 1, 2, 80);
+        add_hit(2, west, 2, 160);
+        add_hit(4, west - 1, 2, 55);
+        run_case($sformatf("edge %0d westward", e), 2, west, 2, -1, 1);
+        add_hit(0, west, 0, 120);
+        add_hit(1, west + 1, 1, 60);
+        add_hit(3, west + 1, 2, 30);
+        run_case($sformatf("edge %0d diagonal up", e), 2, west, 0, -1, 1);
+        add_hit(0, west + 1, 3, 140);
+        add_hit(2, west, 2, 70);
+        add_hit(3, west, 1, 35);
+        run_case($sformatf("edge %0d diagonal down", e), 3, west + 1, 3, -1, 1);
+      end
+
+      // Held peak with a late neighbor: column 0 is its own event
+      add_hit(0, 1, 0, 200);
+      add_hit(0, 2, 0, 20);
+      add_hit(3, 3, 0, 60);
+      add_hit(6, 0, 0, 150);
+      run_case("held peak row 0", 4, 0, 0, 150, 0);
+      add_hit(0, 9, 3, 200);
+      add_hit(0, 10, 3, 20);
+      add_hit(3, 11, 3, 60);
+      add_hit(6, 8, 3, 150);
+      run_case("held peak tile 2 row 3", 4, 8, 3, -1, 0);
+
+      // Long and short windows
+      add_hit(0, 13, 1, 70);
+      add_hit(5, 13, 2, 110);
+      add_hit(11, 14, 2, 40);
+      add_hit(17, 12, 1, 90);
+      run_case("window 8", 8, 13, 2, -1, 1);
+      add_hit(0, 2, 2, 10);
+      add_hit(1, 2, 3, 220);
+      add_hit(2, 1, 3, 12);
+      run_case("window 2", 2, 2, 3, 242, 1);
+
+      // Matrix edges with equal peaks, isolated and in pairs, at 77 and at 0
+      for (int round = 0; round < 2; round++) begin
+        int height;
+        height = round == 0 ? 77 : 0;
+        add_hit(0, 0, 0, height);
+        add_hit(0, 0, 3, height);
+        add_hit(0, 15, 0, height);
+        add_hit(0, 15, 3, height);
+        add_hit(0, 5, 0, height);
+        add_hit(0, 10, 0, height);
+        add_hit(0, 6, 3, height);
+        add_hit(0, 11, 3, height);
+        add_hit(0, 3, 3, height);
+        add_hit(12, 0, 1, height);
+        add_hit(12, 0, 2, height);
+        add_hit(12, 15, 1, height);
+        add_hit(12, 15, 2, height);
+        add_hit(12, 7, 0, height);
+        add_hit(12, 8, 0, height);
+        add_hit(12, 3, 3, height);
+        add_hit(12, 4, 3, height);
+        add_hit(12, 12, 3, height);
+        add_hit(12, 11, 0, height);
+        run_case($sformatf("matrix edges at %0d", height), 2, 0, 0, height, 0);
+      end
+
+      // Second hits on open pixels, above and below the held peak and across 128, then peaks of 0 and 1
+      note("formation: second hits on every pixel");
+      wait_ring(6);
+      use_set(2, 0, 129, 100, 200);
+      noise_heights = 1;
+      for (int round = 0; round < 4; round++) begin
+        longint base;
+        base = cycle + 3;
+        for (int t = 0; t < TILES; t++) begin
+          for (int i = 0; i < 4; i++) begin
+            int p;
+            p = pixel_of(4 * t + round / 2 + 2 * (i / 2), round % 2 + 2 * (i % 2));
+            plan_hit_at(base, p, (i + t) % 2 == 0 ? 100 : 140);
+            plan_hit_at(base + 1, p, (i + t) % 2 == 0 ? 140 : 100);
+            plan_hit_at(base + 6, p, (i + t + round) % 2);
+          end
+        end
+        wait_until(base + 14);
+      end
+      noise_heights = 0;
+
+      // Random clusters with random settings
+      note("formation: random clusters");
+      for (int frame = 0; frame < 6; frame++) begin
+        int window;
+        window = random.range(2, 8);
+        wait_ring(6);
+        use_set(window, random_threshold(), random_threshold(), random_threshold(), random_threshold());
+        traffic_tiles = 4'hF;
+        sparse_rate = 300;
+        traffic_mode = 1;
+        for (int burst = 0; burst < 8; burst++) begin
+          int column;
+          int row;
+          longint base;
+          int members;
+          column = random.below(COLUMNS);
+          row = random.below(ROWS);
+          base = cycle + 3;
+          members = random.range(2, 5);
+          for (int h = 0; h < members; h++) begin
+            int c;
+            int r;
+            c = column + random.range(-1, 1);
+            r = row + random.range(-1, 1);
+            if (c >= 0 && c < COLUMNS && r >= 0 && r < ROWS) plan_hit_at(base + random.below(window + 2), pixel_of(c, r), random.below(256));
+          end
+          wait_cycles(random.range(4, 20));
+        end
+        traffic_mode = 0;
+      end
+      finish_frames();
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Settings: unsorted thresholds, COMMIT, strobe boundary
+    task test_settings();
+      longint strobe_cycle;
+      bit done;
+      traffic_tiles = 4'hF;
+      sparse_rate = 250;
+      traffic_mode = 1;
+      ready_mode = 2;
+      ready_percent = 70;
+
+      // Unsorted sets committed in mid-traffic
+      note("settings: unsorted thresholds in mid-traffic");
+      for (int i = 0; i < 5; i++) begin
+        use_set(random.range(2, 8), random_threshold(), random_threshold(), random_threshold(), random_threshold());
+        wait_cycles(random.range(60, 160));
+      end
+
+      // A strobe between two threshold writes without a commit keeps the set in use
+      note("settings: strobe between two threshold writes");
+      write_register(8'h40, 444);
+      strobe_now();
+      wait_cycles(3);
+      check_register(8'h50, "ACTIVE_THRESHOLD0 after a strobe with no commit");
+      check_register(8'h08, "COMMIT");
+      write_register(8'h44, 17);
+      wait_cycles(40);
+      write_register(8'h08, 1);
+      check_register(8'h08, "COMMIT pending");
+      strobe_cycle = plan_strobe_at(write_done_cycle + COMMIT_GAP);
+      wait_until(strobe_cycle + 3);
+      check_register(8'h50, "ACTIVE_THRESHOLD0");
+      check_register(8'h54, "ACTIVE_THRESHOLD1");
+      check_register(8'h08, "COMMIT after its strobe");
+
+      // Writes after a commit wait for the next commit, and a second commit replaces the first
+      note("settings: writes after a commit, and a second commit");
+      write_set(5, 100, 200, 300, 400);
+      write_register(8'h48, 999);
+      write_register(8'h04, 7);
+      strobe_cycle = plan_strobe_at(write_done_cycle + COMMIT_GAP);
+      wait_until(strobe_cycle + 3);
+      check_register(8'h14, "ACTIVE_WINDOW");
+      check_register(8'h58, "ACTIVE_THRESHOLD2");
+      write_set(3, 610, 20, 350, 90);
+      write_register(8'h40, 5);
+      write_register(8'h08, 1);
+      strobe_cycle = plan_strobe_at(write_done_cycle + COMMIT_GAP);
+      wait_until(strobe_cycle + 3);
+      check_register(8'h50, "ACTIVE_THRESHOLD0 from the second commit");
+
+      // COMMIT written with bit 0 clear, or with its byte strobe low, does nothing
+      write_register(8'h40, 321);
+      write_register(8'h08, 0);
+      write_register(8'h08, 1, 4'hE);
+      check_register(8'h08, "COMMIT not set");
+      strobe_now();
+      wait_cycles(3);
+      check_register(8'h50, "ACTIVE_THRESHOLD0 unchanged");
+
+      // WINDOW stores 2 to 8
+      note("settings: window clamps");
+      for (int i = 0; i < 7; i++) begin
+        int values [7];
+        values = '{0, 1, 9, 15, 'h13, 5, 'hF8};
+        write_register(8'h04, values[i]);
+        check_register(8'h04, "WINDOW clamp");
+      end
+      write_register(8'h04, 15);
+      write_register(8'h08, 1);
+      strobe_cycle = plan_strobe_at(write_done_cycle + COMMIT_GAP);
+      wait_until(strobe_cycle + 3);
+      check_register(8'h14, "ACTIVE_WINDOW clamped");
+      wait_cycles(100);
+
+      // Windows that close in cycles s and s+1, and hits in s and s+1
+      note("settings: events around a strobe");
+      settle();
+      use_set(4, 100, 0, 200, 50);
+      settle();
+      write_set(8, 0, 150, 60, 400);
+      strobe_cycle = write_done_cycle + 30;
+      plan_hit_at(strobe_cycle - 4, pixel_of(1, 1), 120);
+      plan_hit_at(strobe_cycle - 3, pixel_of(9, 2), 120);
+      plan_hit_at(strobe_cycle - 2, pixel_of(3, 3), 90);
+      plan_hit_at(strobe_cycle + 1, pixel_of(2, 3), 30);
+      plan_hit_at(strobe_cycle - 1, pixel_of(6, 3), 130);
+      plan_hit_at(strobe_cycle, pixel_of(5, 0), 140);
+      plan_hit_at(strobe_cycle + 1, pixel_of(13, 3), 160);
+      void'(plan_strobe_at(strobe_cycle));
+      void'(plan_strobe_at(strobe_cycle + 5));
+      void'(plan_strobe_at(strobe_cycle + 9));
+      wait_until(strobe_cycle + 20);
+      for (int f = model.current - 3; f <= model.current; f++) begin
+        string text;
+        text = $sformatf("frame %0d:", model.frames[f].index);
+        for (int p = 0; p < PIXELS; p++)
+          if (model.frames[f].count(p, 0) + model.frames[f].count(p, 1) + model.frames[f].count(p, 2) + model.frames[f].count(p, 3) > 0)
+            text = {text, $sformatf(" pixel %0d mask %0d%0d%0d%0d", p, model.frames[f].count(p, 3), model.frames[f].count(p, 2),
+                                    model.frames[f].count(p, 1), model.frames[f].count(p, 0))};
+        note(text);
+      end
+      traffic_mode = 1;
+      wait_cycles(200);
+      finish_frames();
+      check_register_file();
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Overrun: ro_ready low across more than 16 strobes, then released
+    task test_overrun();
+      int oldest;
+      use_set(5, 60, 0, 300, 150);
+      traffic_tiles = 4'hF;
+      sparse_rate = 200;
+      traffic_mode = 1;
+      ready_mode = 1;
+      wait_stream_idle();
+      ready_mode = 0;
+      note("overrun: 21 strobes with ro_ready low");
+      for (int s = 0; s < 21; s++) begin
+        wait_cycles(random.range(20, 45));
+        strobe_now();
+      end
+      settle();
+      if (!ro_valid) error("no header waiting while ro_ready is low");
+      check_core_registers();
+      note($sformatf("overrun: %0d events dropped in overrun frames", model.drop_overrun));
+
+      // Release, and end the run once the oldest slot is free
+      oldest = model.first_busy();
+      ready_mode = 1;
+      while (!model.frames[oldest].freed) wait_cycles(1);
+      wait_cycles(5);
+      strobe_now();
+      ready_mode = 2;
+      ready_percent = 60;
+      traffic_mode = 1;
+      wait_stream_idle();
+
+      // Clear the sticky bit
+      write_register(8'h0C, 1);
+      check_register(8'h0C, "STATUS after clearing OVERRUN");
+
+      // A run longer than 255 frames saturates its count
+      note("overrun: 270 strobes in consecutive cycles");
+      ready_mode = 0;
+      for (int s = 0; s < 16; s++) begin
+        wait_cycles(random.range(10, 30));
+        strobe_now();
+      end
+      strobe_hold = 1;
+      wait_cycles(270);
+      strobe_hold = 0;
+      settle();
+      check_core_registers();
+      oldest = model.first_busy();
+      ready_mode = 1;
+      while (!model.frames[oldest].freed) wait_cycles(1);
+      wait_cycles(5);
+      strobe_now();
+      wait_stream_idle(30000);
+
+      // Frame numbers wrap at 16 bits
+      note("overrun: frame numbers past 65535");
+      ready_mode = 0;
+      traffic_mode = 0;
+      for (int s = 0; s < 16; s++) begin
+        wait_cycles(random.range(10, 30));
+        strobe_now();
+      end
+      strobe_hold = 1;
+      wait_until(cycle + 65560 - model.frames[model.current].index);
+      strobe_hold = 0;
+      wait_cycles(4);
+      check_register(8'h10, "FRAME past 65535");
+      oldest = model.first_busy();
+      ready_mode = 1;
+      while (!model.frames[oldest].freed) wait_cycles(1);
+      wait_cycles(5);
+      strobe_now();
+      wait_stream_idle();
+      traffic_mode = 1;
+      wait_cycles(100);
+      finish_frames();
+      endtask
+
+    //--------------------------------------------------------------------------
+    // ro_ready toggling under load: no lost count, every frame exact
+    task test_readystall();
+      int length;
+      use_set(2, 0, 400, 150, 600);
+      traffic_tiles = 4'hF;
+      for (int t = 0; t < TILES; t++) lattice_chance[t] = 30 + 5 * t;
+      satellite_chance = 20;
+      lattice_period = 3;
+      lattice_start = cycle + 3;
+      noise_heights = 1;
+      traffic_mode = 2;
+      ready_mode = 2;
+      ready_percent = 55;
+      for (int f = 0; f < 8; f++) begin
+        length = random.range(250, 420);
+        wait_cycles(length);
+        strobe_now();
+        note($sformatf("readystall: frame %0d closed after %0d cycles with %0d events", model.frames[model.current - 1].index,
+                       length, model.frames[model.current - 1].events));
+      end
+      finish_frames();
+      for (int t = 0; t < TILES; t++)
+        if (model.drop_queue[t] != 0) error("readystall: the load was meant to fit the queues");
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Queue overflow with exact drops, back-to-back events to one pixel, zero masks
+    task test_queue();
+      use_set(2, 0, 200, 100, 600);
+      wait_stream_idle();
+      note("queue: overflow with no drain reads");
+      traffic_tiles = 4'hF;
+      lattice_chance[0] = 100;
+      lattice_chance[1] = 90;
+      lattice_chance[2] = 75;
+      lattice_chance[3] = 50;
+      satellite_chance = 25;
+      lattice_period = 3;
+      lattice_start = cycle + 3;
+      traffic_mode = 2;
+      wait_cycles(240);
+      settle();
+      check_core_registers();
+      strobe_now();
+      wait_stream_idle();
+      check_core_registers();
+
+      // Clear QUEUE_DROP, with a write of zero first
+      write_register(8'h0C, 0);
+      check_register(8'h0C, "STATUS after writing zero");
+      write_register(8'h0C, 2);
+      check_register(8'h0C, "STATUS after clearing QUEUE_DROP");
+
+      // Four isolated pixels per tile, hit at random: back-to-back events to one pixel at every spacing
+      note("queue: back-to-back events to one pixel");
+      for (int round = 0; round < 12 && model.spacing_seen[6:1] != 6'h3F; round++) begin
+        longint base;
+        int last_hit [PIXELS];
+        base = cycle + 3;
+        for (int p = 0; p < PIXELS; p++) last_hit[p] = -10;
+        for (int c = 0; c < 60; c++) begin
+          for (int t = 0; t < TILES; t++) begin
+            for (int i = 0; i < 4; i++) begin
+              int p;
+              p = pixel_of(4 * t + 2 * (i / 2), 2 * (i % 2));
+              if (c - last_hit[p] >= 3 && random.below(100) < (i == 0 ? 70 : (25 + 10 * round) % 60)) begin
+                plan_hit_at(base + c, p, random.range(1, 255));
+                last_hit[p] = c;
+              end
+            end
+          end
+        end
+        wait_until(base + 72);
+      end
+      if (model.spacing_seen[6:1] != 6'h3F) error($sformatf("queue: spacings seen %b, not all of 1 to 6", model.spacing_seen[6:1]));
+      settle();
+      strobe_now();
+      wait_stream_idle();
+      check_core_registers();
+
+      // Events that pass no threshold
+      note("queue: zero masks");
+      use_set(4, 900, 1000, 950, 1010);
+      traffic_tiles = 4'hF;
+      sparse_rate = 400;
+      traffic_mode = 1;
+      wait_cycles(300);
+      finish_frames();
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Register file
+    task axi_write_and_read(bit [7:0] address, bit [31:0] data, bit [3:0] strobe);
+      bit write_address_done;
+      bit write_data_done;
+      bit read_address_done;
+      bit response_done;
+      bit read_done;
+      bit [31:0] read_data;
+      bit [31:0] expected;
+      bit shake [5];
+      int steps;
+      axi_acquire(0);
+      write_address_done = 0;
+      write_data_done = 0;
+      read_address_done = 0;
+      response_done = 0;
+      read_done = 0;
+      steps = 0;
+      while (!(response_done && read_done)) begin
+        master.awvalid = !write_address_done;
+        master.awaddr = address;
+        master.wvalid = !write_data_done;
+        master.wdata = data;
+        master.wstrb = strobe;
+        master.arvalid = !read_address_done;
+        master.araddr = address;
+        master.bready = 1;
+        master.rready = 1;
+        -> pins_event;
+        #1;
+        shake[0] = s_axi_awvalid && s_axi_awready;
+        shake[1] = s_axi_wvalid && s_axi_wready;
+        shake[2] = s_axi_arvalid && s_axi_arready;
+        shake[3] = s_axi_bvalid;
+        shake[4] = s_axi_rvalid;
+        if (s_axi_rvalid) read_data = s_axi_rdata;
+        if ((s_axi_bvalid && s_axi_bresp != 0) || (s_axi_rvalid && s_axi_rresp != 0)) error("response not OKAY");
+        axi_edge();
+        write_address_done |= shake[0];
+        write_data_done |= shake[1];
+        read_address_done |= shake[2];
+        if (shake[3] && !response_done) model.register_write(address, data, strobe);
+        response_done |= shake[3];
+        read_done |= shake[4];
+        if (++steps > 200) begin
+          error("simultaneous read and write did not finish");
+          break;
+        end
+      end
+      axi_release();
+      expected = model.register_read(address);
+      if (read_data != expected) error($sformatf("read beside a write of %h: expected the new value %h, read %h", address, expected, read_data));
+    endtask
+
+    task test_axi();
+      bit [31:0] data;
+      bit done;
+      bit [7:0] unmapped [10];
+      bit [7:0] read_only [12];
+      unmapped = '{8'h34, 8'h38, 8'h3C, 8'h60, 8'h64, 8'h70, 8'h80, 8'hA0, 8'hC4, 8'hFC};
+      read_only = '{8'h00, 8'h10, 8'h14, 8'h18, 8'h1C, 8'h20, 8'h24, 8'h28, 8'h2C, 8'h50, 8'h54, 8'h5C};
+
+      // Reset values
+      note("axi: reset values");
+      check_register_file();
+      check_core_registers();
+      foreach (unmapped[i]) check_register(unmapped[i], "unmapped");
+
+      // Writes that change nothing
+      note("axi: unmapped and read-only writes");
+      foreach (unmapped[i]) write_register(unmapped[i], 32'hFFFF_FFFF);
+      foreach (read_only[i]) write_register(read_only[i], 32'h5A5A_5A5A);
+      write_register(8'h0C, 32'hFFFF_FFFF);
+      check_register_file();
+      check_core_registers();
+      foreach (unmapped[i]) check_register(unmapped[i], "unmapped after a write");
+
+      // Byte strobes
+      note("axi: byte strobes and orders");
+      for (int i = 0; i < 24; i++) begin
+        bit [7:0] address;
+        bit [3:0] strobe;
+        bit [31:0] value;
+        address = random.below(3) == 0 ? 8'h04 : 8'h40 + 4 * random.below(4);
+        strobe = 4'(random.below(16));
+        value = random.next();
+        axi_write(address, value, strobe, done, random.below(3), random.below(4));
+        if (!done) error("write did not complete");
+        axi_read(address, data, done, random.below(4));
+        if (data != model.register_read(address)) error($sformatf("after a write of %h with strobes %b to %h: expected %h, read %h",
+                                                                   value, strobe, address, model.register_read(address), data));
+      end
+      write_register(8'h30, 32'hFFFF_FF00, 4'hE);
+      write_register(8'h30, 32'h0000_0034);
+      check_register(8'h30, "PLL_CFG");
+      check_register_file();
+
+      // Write and read of one address in the same cycle
+      note("axi: simultaneous read and write");
+      axi_write_and_read(8'h44, 32'h0000_0123, 4'hF);
+      axi_write_and_read(8'h04, 32'h0000_0006, 4'hF);
+      axi_write_and_read(8'h08, 32'h0000_0001, 4'hF);
+      axi_write_and_read(8'h48, 32'h0000_02FF, 4'h1);
+
+      // AXI reset alone in mid-traffic
+      note("axi: AXI reset in mid-traffic");
+      strobe_now();
+      traffic_tiles = 4'hF;
+      sparse_rate = 250;
+      traffic_mode = 1;
+      ready_mode = 2;
+      ready_percent = 60;
+      write_set(6, 10, 20, 30, 40);
+      wait_cycles(50);
+      axi_acquire(0);
+      #4;
+      aresetn_drive = 0;
+      -> pins_event;
+      repeat (2) axi_edge();
+      #4;
+      aresetn_drive = 1;
+      master.arvalid = 1;
+      master.araddr = 8'h04;
+      master.rready = 1;
+      -> pins_event;
+
+      // The waiting read is taken at the fourth s_axi_aclk edge after the release
+      for (int edge_number = 1; edge_number <= 6; edge_number++) begin
+        @(posedge s_axi_aclk);
+        #2;
+        if (s_axi_arready) begin
+          if (edge_number + 1 != 4)
+            error($sformatf("waiting read taken at s_axi_aclk edge %0d after the AXI reset, not the fourth", edge_number + 1));
+          break;
+        end
+        if (edge_number == 6) error("waiting read never taken after the AXI reset");
+      end
+      @(posedge s_axi_aclk);
+      #1;
+      master.arvalid = 0;
+      -> pins_event;
+      for (int steps = 0; steps < 50; steps++) begin
+        #1;
+        if (s_axi_rvalid) begin
+          data = s_axi_rdata;
+          if (data != model.register_read(8'h04)) error($sformatf("WINDOW reads %h after the AXI reset", data));
+          axi_edge();
+          break;
+        end
+        axi_edge();
+      end
+      axi_release();
+      check_register_file();
+      check_register(8'h0C, "STATUS after the AXI reset");
+      strobe_now();
+      wait_cycles(4);
+      check_register(8'h14, "ACTIVE_WINDOW kept over the AXI reset");
+      check_register(8'h50, "ACTIVE_THRESHOLD0 kept over the AXI reset");
+      wait_cycles(200);
+      finish_frames();
+      check_register_file();
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Core reset alone in mid-traffic
+    task test_corereset();
+      longint released;
+      int strobes;
+      bit [31:0] data;
+      bit done;
+      use_set(3, 80, 200, 40, 500);
+      traffic_tiles = 4'hF;
+      sparse_rate = 250;
+      traffic_mode = 1;
+      ready_mode = 2;
+      ready_percent = 60;
+      wait_cycles(300);
+      write_register(8'h0C, 3);
+      write_set(6, 150, 20, 90, 333);
+
+      // Reset with traffic, strobes and reads going on
+      note("corereset: rst_n low for 40 cycles");
+      #3;
+      rst_n_drive = 0;
+      -> pins_event;
+      wait_cycles(3);
+      void'(plan_strobe_at(cycle + 4));
+      check_register(8'h10, "FRAME in core reset");
+      check_register(8'h18, "DROP_OVERRUN in core reset");
+      check_register(8'h20, "DROP_QUEUE0 in core reset");
+      check_register(8'h14, "ACTIVE_WINDOW in core reset");
+      check_register(8'h50, "ACTIVE_THRESHOLD0 in core reset");
+      check_register(8'h08, "COMMIT kept in core reset");
+      write_register(8'h4C, 222);
+      check_register_file();
+      wait_cycles(20);
+
+      // Release mid-cycle, strobe in every cycle, hit in the first accepted cycle
+      traffic_mode = 0;
+      strobes = 10;
+      released = cycle + 2;
+      for (int s = 1; s <= strobes; s++) void'(plan_strobe_at(released + s));
+      plan_hit_at(released + RELEASE_EDGE, pixel_of(6, 2), 99);
+      wait_until(released);
+      #3;
+      rst_n_drive = 1;
+      -> pins_event;
+      wait_until(released + strobes + 4);
+      note($sformatf("corereset: first accepted cycle %0d, %0d after the rst_n rise", first_cycle, first_cycle - released));
+      check_register(8'h10, "FRAME after strobes from the first cycle");
+      check_register(8'h14, "ACTIVE_WINDOW from the pending set");
+      check_register(8'h08, "COMMIT applied");
+      wait_core_ready();
+      check_core_registers();
+      if (model.drop_queue[1] != 1) error("corereset: the hit in the first cycle should be dropped during the clear");
+
+      // Traffic again
+      traffic_mode = 1;
+      wait_cycles(400);
+      strobe_now();
+      wait_cycles(300);
+      finish_frames();
+
+      // STATUS keeps its sticky bits over a core reset
+      note("corereset: STATUS over a second core reset");
+      #3;
+      rst_n_drive = 0;
+      -> pins_event;
+      wait_cycles(5);
+      #3;
+      rst_n_drive = 1;
+      -> pins_event;
+      wait_core_ready();
+      check_register(8'h0C, "STATUS kept over a core reset");
+      check_core_registers();
+    endtask
+
+    //--------------------------------------------------------------------------
+    // PLL configuration: relock and core reset, and a setting that never locks
+    task clock_stop_check(longint response_cycle, string label, output longint seen);
+      int edges [5];
+      #200;
+      seen = cycle;
+      edges = clock_edges;
+      #200;
+      if (cycle != seen) error($sformatf("%s: core_clk still running", label));
+      for (int c = 1; c < 5; c++)
+        if (clock_edges[c] != edges[c]) error($sformatf("%s: %s still running", label, c == 4 ? "s_axi_aclk" : "an fe_clk bit"));
+      if (seen - response_cycle != 0)
+        error($sformatf("%s: last core edge %0d cycles after the write response, not at it", label, seen - response_cycle));
+      lock_hold = 1;
+      core_reset_active = 1;
+      enter_core_reset();
+      strobe_hold = 1;
+      frame_drive = 1;
+      -> pins_event;
+      traffic_mode = 0;
+    endtask
+
+    // Strobe in every cycle after the restart, then count the frames that the core took
+    task relock_release(string label);
+      longint restart;
+      bit [31:0] data;
+      bit done;
+      longint last_strobe;
+      @(tick_done);
+      restart = cycle;
+      frame_drive = 0;
+      note($sformatf("%s: clocks running again", label));
+      axi_read(8'h30, data, done, 0, 0);
+      if (!done || data != model.pll_cfg) error($sformatf("%s: first read after the relock gives PLL_CFG %h", label, data));
+      wait_until(restart + 11);
+      strobe_hold = 0;
+      last_strobe = cycle + 1;
+      wait_cycles(4);
+      axi_read(8'h10, data, done);
+      begin
+        longint released;
+        released = last_strobe + 1 - data[15:0];
+        note($sformatf("%s: %0d strobes taken, core out of reset at edge %0d after the restart", label, data[15:0], released - restart + 1));
+        if (released - restart < 0 || released - restart > 6) error($sformatf("%s: core reset released %0d edges after the restart", label, released - restart + 1));
+        model.core_release(released);
+        model.last_cycle = cycle;
+        model.replay_strobes(data[15:0], cycle);
+        first_cycle = released;
+      end
+      core_reset_active = 0;
+      lock_hold = 0;
+      lock_loss_expected = 0;
+      wait_core_ready();
+      check_core_registers();
+      check_register_file();
+    endtask
+
+    task test_pll();
+      longint seen;
+      longint response;
+      traffic_tiles = 4'hF;
+      sparse_rate = 250;
+      traffic_mode = 1;
+      ready_mode = 2;
+      ready_percent = 60;
+      use_set(5, 100, 30, 250, 180);
+      wait_cycles(200);
+
+      // Same value: no relock
+      note("pll: rewrite of the same PLL_CFG");
+      write_register(8'h30, 'h34);
+      seen = cycle;
+      #2000;
+      if (cycle - seen < 150) error("core_clk stopped after PLL_CFG was written with its own value");
+
+      // New supported value in mid-traffic with a pending set
+      note("pll: PLL_CFG 0x24 in mid-traffic");
+      write_set(7, 11, 222, 33, 444);
+      lock_loss_expected = 1;
+      write_register(8'h30, 'h24);
+      response = write_done_cycle;
+      clock_stop_check(response, "relock", seen);
+      relock_release("relock");
+      traffic_mode = 1;
+      wait_cycles(300);
+      strobe_now();
+      wait_cycles(300);
+      settle();
+      strobe_now();
+      wait_stream_idle();
+      check_core_registers();
+
+      // Unsupported value: only rst_n leaves it
+      note("pll: PLL_CFG 0x04 never locks");
+      lock_loss_expected = 1;
+      write_register(8'h30, 'h04);
+      response = write_done_cycle;
+      clock_stop_check(response, "no lock", seen);
+      #3000;
+      if (cycle != seen) error("core_clk started on an unsupported PLL_CFG");
+      rst_n_drive = 0;
+      -> pins_event;
+      #100;
+      rst_n_drive = 1;
+      -> pins_event;
+      relock_release("rst_n after no lock");
+      if (model.pll_cfg != 'h34) error("model PLL_CFG");
+      traffic_mode = 1;
+      wait_cycles(300);
+      finish_frames();
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Resets at their minimum length, alone and together, in each cycle of a COMMIT and its strobe
+    task test_minreset();
+      int latency;
+      int gap;
+      bit done;
+      traffic_tiles = 4'hF;
+      sparse_rate = 200;
+      traffic_mode = 1;
+      ready_mode = 2;
+      ready_percent = 60;
+
+      // Measure the COMMIT write from first drive to response
+      write_set(5, 70, 140, 210, 280);
+      latency = int'(write_done_cycle - write_start_cycle);
+      gap = latency + COMMIT_GAP;
+      note($sformatf("minreset: COMMIT write takes %0d core cycles; strobe %0d cycles after its start", latency, gap));
+      strobe_now();
+
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int offset = 0; offset <= gap + 3; offset++) begin
+          longint start;
+          longint strobe_cycle;
+          real delay;
+          wait_ring(8);
+          write_register(8'h04, random.range(2, 8));
+          for (int k = 0; k < T; k++) write_register(8'h40 + 4 * k, random_threshold());
+          wait_cycles(random.range(0, 3));
+          axi_edge();
+          start = cycle;
+          strobe_cycle = plan_strobe_at(start + gap);
+          delay = 2.5 + real'(random.range(0, 6));
+          fork
+            axi_write(8'h08, 1, 4'hF, done, 0, 0, 1);
+            begin
+              wait_until(start + offset);
+              #(delay);
+              note($sformatf("minreset: kind %0d, reset %0d cycles after the COMMIT write starts, strobe at %0d", kind, offset, strobe_cycle - start));
+              if (kind != 1) rst_n_drive = 0;
+              if (kind != 0) aresetn_drive = 0;
+              -> pins_event;
+              #50;
+              rst_n_drive = 1;
+              aresetn_drive = 1;
+              -> pins_event;
+            end
+          join
+          wait_until(strobe_cycle + 4);
+          wait_core_ready();
+          repeat (3) axi_edge();
+          check_register(8'h08, "COMMIT");
+          check_register(8'h14, "ACTIVE_WINDOW");
+          strobe_now();
+          wait_cycles(3);
+          check_register(8'h14, "ACTIVE_WINDOW after the next strobe");
+          check_register(8'h50, "ACTIVE_THRESHOLD0 after the next strobe");
+          check_register_file();
+        end
+        note($sformatf("minreset: kind %0d done", kind));
+      end
+      finish_frames();
+    endtask
+
+  endclass
+
+  bench_steps steps;
+
+  //--------------------------------------------------------------------------
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    watchdog_ns = 2.0e6;
+    random = new(seed);
+    model = new(T);
+    errors = 0;
+    cycle = 0;
+    core_reset_active = 1;
+    release_count = 0;
+    lock_hold = 0;
+    lock_loss_expected = 0;
+    rst_fell = 0;
+    first_cycle = -1;
+    move_pending = 0;
+    valid_before = 0;
+    words_moved = 0;
+    plan_last = 0;
+    strobe_hold = 0;
+    traffic_mode = 0;
+    sparse_rate = 0;
+    traffic_tiles = 0;
+    satellite_chance = 0;
+    lattice_start = 0;
+    lattice_period = 3;
+    noise_heights = 0;
+    ready_mode = 1;
+    ready_percent = 50;
+    ready_run = 0;
+    ready_level = 0;
+    axi_reset_count = 0;
+    axi_busy = 0;
+    axi_last_cycle = -1;
+    axi_last_time = 0;
+    axi_valid_b = 0;
+    axi_valid_r = 0;
+    for (int t = 0; t < TILES; t++) lattice_chance[t] = 0;
+    for (int c = 0; c < 5; c++) clock_edges[c] = 0;
+    for (int i = 0; i < PLAN; i++) begin
+      plan_hit[i] = 0;
+      plan_height[i] = 0;
+      plan_strobe[i] = 0;
+    end
+    fe_hit = 0;
+    fe_height = 0;
+    ro_ready = 0;
+    ro_frame = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+    master = '0;
+    s_axi_awvalid = 0;
+    s_axi_awaddr = 0;
+    s_axi_wvalid = 0;
+    s_axi_wdata = 0;
+    s_axi_wstrb = 0;
+    s_axi_bready = 0;
+    s_axi_arvalid = 0;
+    s_axi_araddr = 0;
+    s_axi_rready = 0;
+    rst_n_drive = 1;
+    rst_n = 1;
+    aresetn_drive = 1;
+    s_axi_aresetn = 1;
+    frame_drive = 0;
+    $display("test %s, seed %0d, ref_clk %0.1f ns, %0d thresholds", test_name, seed, ref_period, T);
+
+    steps = new();
+    steps.start_up();
+    case (test_name)
+      "workload": steps.test_workload();
+      "formation": steps.test_formation();
+      "settings": steps.test_settings();
+      "overrun": steps.test_overrun();
+      "readystall": steps.test_readystall();
+      "queue": steps.test_queue();
+      "axi": steps.test_axi();
+      "corereset": steps.test_corereset();
+      "pll": steps.test_pll();
+      "minreset": steps.test_minreset();
+      default: error($sformatf("unknown test %s", test_name));
+    endcase
+    note($sformatf("%0d stream words, %0d frames since the last core reset", words_moved, model.frames.size()));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(2.0e6);
+    $display("ERROR watchdog: test %s still running at cycle %0d", test_name, cycle);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
