@@ -14,3 +14,54 @@ name = "csm_pll"
 lef = "views/csm_pll/csm_pll.lef"
 lib = { ss_100C_1v60 = "views/csm_pll/csm_pll_ss_100C_1v60.lib", tt_025C_1v80 = "views/csm_pll/csm_pll_tt_025C_1v80.lib", ff_n40C_1v95 = "views/csm_pll/csm_pll_ff_n40C_1v95.lib" }
 model = ["views/csm_pll/csm_pll_model.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/csm_strip.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/csm_strip.sdc"]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20.0
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]
+reason = "the kit gives these SRAM inputs a 0.04 ns transition limit, which no routed net meets; they are held to the SDC's 0.5 ns"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through the core and PLL_CFG reset synchronizers; in shift it is timed against scan_clk through the reset bypass"
+
+[[crossing]]
+scheme = "reset"
+from = ["s_axi_aresetn"]
+reason = "AXI reset pin from the slow-control neighbor, asserted asynchronously and released through the AXI reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["*u_pll.lock"]
+reason = "PLL lock output, asynchronous by the PLL's data sheet; it clears the clock reset synchronizer, whose release starts axi_clk and the forwarded clocks"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the scan flow swaps the flops and stitches the chains after synthesis"

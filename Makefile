@@ -1,0 +1,149 @@
+# Battenkill-CSM build
+
+NUM_CORES ?= 4
+TILE_SDC ?= constraints/csm_tile.sdc
+STRIP_SDC ?= constraints/csm_strip.sdc
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+
+export FLOW_HOME PDK_ROOT
+
+RUN := tclsh flow/scripts/run_stage.tcl
+OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
+
+CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+             $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+PLATFORM_FILES := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+                  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+                  $(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+                  $(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
+STAGE_SCRIPTS := flow/scripts/load.tcl flow/scripts/pins.tcl flow/scripts/layout_image.py
+
+SRAM_VIEWS := build/views/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+              build/views/sram/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+PLL_VIEWS := $(wildcard views/csm_pll/csm_pll.lef views/csm_pll/csm_pll_*.lib)
+TILE_VIEWS := build/csm_tile/abstract/csm_tile.lef \
+              build/csm_tile/abstract/csm_tile_ss_100C_1v60.lib \
+              build/csm_tile/abstract/csm_tile_ff_n40C_1v95.lib
+
+TILE_RTL = $(sort $(wildcard rtl/csm_tile*.v) $(wildcard rtl/*.vh))
+STRIP_RTL = $(sort $(filter-out rtl/csm_tile% rtl/csm_pll.v,$(wildcard rtl/*.v)) $(wildcard rtl/*.vh))
+
+.PHONY: all place tile-synth tile-floorplan tile-place tile-abstract strip-synth strip-floorplan strip-place \
+        sram-views check-floorplan check-floorplan-fails
+
+all: place tile-abstract check-floorplan
+
+place: tile-place strip-place
+
+# Synthesis with ORFS
+# LEVEL, SDC
+define synth_stage
+	$(RUN) -name $(1)-synth -stamp build/$(1)/stamps/1_synth -log build/$(1)/logs/1_synth.log \
+	  -inputs "flow/$(1)/config.mk $(2) $(3)" \
+	  -outputs "build/$(1)/orfs/results/sky130hd/$(1)/base/1_2_yosys.v" -- \
+	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)/orfs \
+	  SDC_FILE=$(CURDIR)/$(2) NUM_CORES=$(NUM_CORES) clean_synth synth
+endef
+
+# One OpenROAD stage
+# LEVEL, SDC, STAGE, SCRIPT, PREVIOUS STAGE, OTHER INPUTS
+define openroad_stage
+	$(RUN) -name $(1)-$(3) -stamp build/$(1)/stamps/$(3) -log build/$(1)/logs/$(3).log \
+	  -inputs "$(STAGE_SCRIPTS) flow/scripts/$(4) flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $(2) $(5) $(6) $(CELL_LIBS) $(PLATFORM_FILES)" \
+	  -outputs "build/$(1)/$(3).odb" -- \
+	  env LEVEL=$(1) SDC_FILE=$(CURDIR)/$(2) NUM_CORES=$(NUM_CORES) $(OPENROAD) flow/scripts/$(4)
+endef
+
+# Tile
+tile-synth:
+	$(call synth_stage,csm_tile,$(TILE_SDC),$(TILE_RTL))
+
+tile-floorplan: tile-synth
+	$(call openroad_stage,csm_tile,$(TILE_SDC),2_floorplan,floorplan.tcl,build/csm_tile/orfs/results/sky130hd/csm_tile/base/1_2_yosys.v)
+	$(call openroad_stage,csm_tile,$(TILE_SDC),3_scan,scan_insert.tcl,build/csm_tile/2_floorplan.odb)
+	$(call openroad_stage,csm_tile,$(TILE_SDC),4_pdn,pdn.tcl,build/csm_tile/3_scan.odb)
+
+tile-place: tile-floorplan
+	$(call openroad_stage,csm_tile,$(TILE_SDC),5_global_place,global_place.tcl,build/csm_tile/4_pdn.odb)
+	$(call openroad_stage,csm_tile,$(TILE_SDC),6_scan_stitch,scan_stitch.tcl,build/csm_tile/5_global_place.odb)
+	$(call openroad_stage,csm_tile,$(TILE_SDC),7_repair,repair.tcl,build/csm_tile/6_scan_stitch.odb)
+	$(call openroad_stage,csm_tile,$(TILE_SDC),8_detail_place,detail_place.tcl,build/csm_tile/7_repair.odb)
+
+tile-abstract: tile-place
+	$(foreach view,lef ss_100C_1v60 ff_n40C_1v95, \
+	  $(RUN) -name csm_tile-abstract-$(view) -stamp build/csm_tile/stamps/abstract_$(view) \
+	    -log build/csm_tile/logs/abstract_$(view).log \
+	    -inputs "$(STAGE_SCRIPTS) flow/scripts/abstract.tcl flow/csm_tile/settings.tcl $(TILE_SDC) $(CELL_LIBS) build/csm_tile/8_detail_place.odb" \
+	    -outputs "$(filter %.lef %$(view).lib,$(TILE_VIEWS))" -- \
+	    env LEVEL=csm_tile VIEW=$(view) SDC_FILE=$(CURDIR)/$(TILE_SDC) NUM_CORES=$(NUM_CORES) \
+	    $(OPENROAD) flow/scripts/abstract.tcl &&) true
+
+# Run-time SRAM views
+sram-views:
+	$(RUN) -name sram-views -stamp build/views/stamps/sram -log build/views/logs/sram.log \
+	  -inputs "scripts/sram_views.tcl" -outputs "$(SRAM_VIEWS)" -- tclsh scripts/sram_views.tcl build/views/sram
+
+# Strip
+strip-synth: tile-abstract sram-views
+	$(call synth_stage,csm_strip,$(STRIP_SDC),$(STRIP_RTL) $(TILE_VIEWS) $(SRAM_VIEWS) $(PLL_VIEWS))
+
+strip-floorplan: strip-synth
+	$(call openroad_stage,csm_strip,$(STRIP_SDC),2_floorplan,floorplan.tcl,build/csm_strip/orfs/results/sky130hd/csm_strip/base/1_2_yosys.v,$(TILE_VIEWS) $(SRAM_VIEWS) $(PLL_VIEWS))
+	$(call openroad_stage,csm_strip,$(STRIP_SDC),3_scan,scan_insert.tcl,build/csm_strip/2_floorplan.odb,$(TILE_VIEWS) $(SRAM_VIEWS) $(PLL_VIEWS))
+	$(call openroad_stage,csm_strip,$(STRIP_SDC),4_pdn,pdn.tcl,build/csm_strip/3_scan.odb,$(TILE_VIEWS) $(SRAM_VIEWS) $(PLL_VIEWS))
+
+strip-place: strip-floorplan
+	$(call openroad_stage,csm_strip,$(STRIP_SDC),5_global_place,global_place.tcl,build/csm_strip/4_pdn.odb,$(TILE_VIEWS) $(SRAM_VIEWS) $(PLL_VIEWS))
+	$(call openroad_stage,csm_strip,$(STRIP_SDC),6_scan_stitch,scan_stitch.tcl,build/csm_strip/5_global_place.odb,$(TILE_VIEWS) $(SRAM_VIEWS) $(PLL_VIEWS))
+	$(call openroad_stage,csm_strip,$(STRIP_SDC),7_repair,repair.tcl,build/csm_strip/6_scan_stitch.odb,$(TILE_VIEWS) $(SRAM_VIEWS) $(PLL_VIEWS))
+	$(call openroad_stage,csm_strip,$(STRIP_SDC),8_detail_place,detail_place.tcl,build/csm_strip/7_repair.odb,$(TILE_VIEWS) $(SRAM_VIEWS) $(PLL_VIEWS))
+
+# Floorplan and scan rules on the placed levels
+check-floorplan: place
+	env LEVEL=csm_tile SDC_FILE=$(CURDIR)/$(TILE_SDC) $(OPENROAD) flow/scripts/check_floorplan.tcl
+	env LEVEL=csm_strip SDC_FILE=$(CURDIR)/$(STRIP_SDC) $(OPENROAD) flow/scripts/check_floorplan.tcl
+
+# The check must fail on a strip with one SRAM moved
+check-floorplan-fails: strip-place
+	env SDC_FILE=$(CURDIR)/$(STRIP_SDC) OPENROAD="$(OPENROAD)" sh tests/check_floorplan_fails.sh
+
+# Flow check on the tile's placed and stitched database, and its test on deliberately bad constraints
+tile-check-flow: tile-place
+	sh flow/scripts/check_flow.sh csm_tile 6_scan_stitch $(TILE_SDC)
+
+tile-check-flow-fails: tile-place
+	@if sh flow/scripts/check_flow.sh csm_tile 6_scan_stitch tests/cases/tile_bad_constraints.sdc; then \
+	  echo "FAIL: the flow check passed constraints without port delays"; exit 1; \
+	else echo "PASS: the flow check failed on the bad constraints, as it must"; fi
+
+# Floorplan check of the tile alone, and its test on a tile with a pin moved off its edge
+check-floorplan-tile: tile-place
+	env LEVEL=csm_tile SDC_FILE=$(CURDIR)/$(TILE_SDC) $(OPENROAD) flow/scripts/check_floorplan.tcl
+
+check-floorplan-tile-fails: tile-place
+	env OPENROAD="$(OPENROAD)" sh tests/check_floorplan_tile_fails.sh
+
+# Model checking, outside CI
+model:
+	$(MAKE) -C model model
+
+# Continuous integration
+SIGNOFF_CORES ?= 4
+STRIP_NETLIST := build/csm_strip/orfs/results/sky130hd/csm_strip/base/1_2_yosys.v
+
+.PHONY: ci ci-function-tile ci-function-strip ci-flow tile-check-flow tile-check-flow-fails \
+        check-floorplan-tile check-floorplan-tile-fails model
+
+ci:
+	$(MAKE) -j 3 ci-function-tile ci-function-strip ci-flow
+
+ci-function-tile:
+	signoff run signoff/csm_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/ci/csm_tile_function
+
+ci-function-strip:
+	signoff run signoff/csm_strip.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/ci/csm_strip_function
+
+ci-flow: tile-check-flow tile-check-flow-fails check-floorplan-tile check-floorplan-tile-fails strip-synth
+	signoff run signoff/csm_tile.toml --early build/csm_tile/8_detail_place.odb -j $(SIGNOFF_CORES) --out build/ci/csm_tile_early
+	signoff run signoff/csm_strip.toml --early $(STRIP_NETLIST) -j $(SIGNOFF_CORES) --out build/ci/csm_strip_early

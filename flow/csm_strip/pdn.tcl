@@ -1,0 +1,27 @@
+# Strip power grid
+
+# Connect the supplies
+# The SRAMs' supplies are vccd1 and vssd1. VDDA and VSSA reach only the PLL, from their own pins.
+add_global_connection -net VPWR -pin_pattern {^VPWR$} -power
+add_global_connection -net VPWR -pin_pattern {^VPB$}
+add_global_connection -net VPWR -pin_pattern {^vccd1$}
+add_global_connection -net VGND -pin_pattern {^VGND$} -ground
+add_global_connection -net VGND -pin_pattern {^VNB$}
+add_global_connection -net VGND -pin_pattern {^vssd1$}
+global_connect
+set_voltage_domain -name Core -power VPWR -ground VGND
+
+# Make met1 rails, met4 straps and met5 straps
+# The met5 straps run the length of the strip and are its supply pins, fed from both long edges.
+define_pdn_grid -name strip -voltage_domains Core -pins met5
+add_pdn_stripe -grid strip -layer met1 -width 0.48 -followpins
+add_pdn_stripe -grid strip -layer met4 -width 1.60 -pitch 27.60 -offset 13.80
+add_pdn_stripe -grid strip -layer met5 -width 1.60 -pitch 27.20 -offset 13.60
+add_pdn_connect -grid strip -layers {met1 met4}
+add_pdn_connect -grid strip -layers {met4 met5}
+
+# Join the tiles and SRAMs from met5
+define_pdn_grid -name tiles -macro -cells csm_tile -grid_over_boundary
+add_pdn_connect -grid tiles -layers {met4 met5}
+define_pdn_grid -name srams -macro -cells sky130_sram_1kbyte_1rw1r_32x256_8 -grid_over_boundary
+add_pdn_connect -grid srams -layers {met4 met5}

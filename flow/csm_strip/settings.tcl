@@ -1,0 +1,62 @@
+# Strip settings
+
+set design csm_strip
+set netlist [file join $build_dir orfs results sky130hd csm_strip base 1_2_yosys.v]
+
+# Macros
+set tile_views [file join $project_root build csm_tile abstract]
+set sram_views [file join $project_root build views sram]
+set pll_views [file join $project_root views csm_pll]
+set macro_lefs [list $tile_views/csm_tile.lef $sram_views/sky130_sram_1kbyte_1rw1r_32x256_8.lef $pll_views/csm_pll.lef]
+array set macro_libs [list \
+  ss_100C_1v60 [list $tile_views/csm_tile_ss_100C_1v60.lib $sram_views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+                  $pll_views/csm_pll_ss_100C_1v60.lib] \
+  ff_n40C_1v95 [list $tile_views/csm_tile_ff_n40C_1v95.lib $sram_views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+                  $pll_views/csm_pll_ff_n40C_1v95.lib]]
+
+# Outline
+# Four tiles of 1899.80 um, each with a 23.00 um channel on its west side, make the core width. The height is
+# what 45% utilization needs: 2,847,200 um2 of tiles, SRAMs and PLL, about 127,000 um2 of the strip's own
+# cells with scan, and taps on 1.6% of the free rows give 323 rows.
+set tile_gap 23.00
+set die_margin_x 10.12
+set die_margin_y 10.88
+set core_rows 323
+set core_width [expr {4 * (1899.80 + $tile_gap)}]
+set core_height [expr {$core_rows * 2.72}]
+set die_area [list 0 0 [expr {$core_width + 2 * $die_margin_x}] [expr {$core_height + 2 * $die_margin_y}]]
+set core_area [list $die_margin_x $die_margin_y [expr {$die_margin_x + $core_width}] [expr {$die_margin_y + $core_height}]]
+set target_utilization 45.0
+
+# Channels
+# The north channel holds each bank's queue and counter pipeline beside the capture registers at dout1, and
+# the clock spine. The south channel takes the write-port wiring and the south pins.
+set north_channel 170.0
+set sram_gap 60.26
+set pll_keep_out 25.0
+
+# Pins
+set vertical_pin_layer met2
+set horizontal_pin_layer met3
+
+# Routing
+set min_routing_layer met1
+set max_routing_layer met5
+set routing_adjustments {met1 0.2 met2 0.2 met3 0.2 met4 0.2 met5 0.2}
+
+# Placement
+set place_density 0.55
+set buffer_ports 0
+set fanout_tree_nets {scan_en}
+
+# Pictures
+set picture_bands 2
+
+# Scan
+# The strip's own flops form four chains, and each tile's chain has a pair of its own.
+set scan_chains 4
+set scan_chain_ports {}
+for {set chain 4} {$chain < 8} {incr chain} {
+  lappend scan_chain_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+set sync_first_stage_pattern {sync_stage\\?\[0\\?\]}

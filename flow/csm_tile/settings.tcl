@@ -1,0 +1,42 @@
+# Tile settings
+
+set design csm_tile
+set netlist [file join $build_dir orfs results sky130hd csm_tile base 1_2_yosys.v]
+
+# Outline
+# The width is a quarter of the strip less one 23 um channel. The height is set by the horizontal layers,
+# not by area: 47 rows (50% utilization) left met1 and met3 at 102% and 104% of their capacity in global
+# routing, because every lane gathers 288 operand bits from pixels up to 300 um away along the tile.
+# 58 rows bring that demand to about 84%, at 42% utilization.
+set die_area {0 0 1899.80 168.64}
+set core_area {4.60 5.44 1895.20 163.20}
+set target_utilization 42.0
+
+# Pins
+set vertical_pin_layer met2
+set horizontal_pin_layer met3
+
+# Routing
+set min_routing_layer met1
+set max_routing_layer met4
+set routing_adjustments {met1 0.2 met2 0.2 met3 0.2 met4 0.2}
+
+# Macros
+set macro_lefs {}
+array set macro_libs {}
+
+# Placement
+# A target density near the utilization spreads the logic over the whole length. At 0.60 the placer drew
+# everything toward the clock and settings pins in the middle and left the ends of the tile empty.
+set place_density 0.50
+set buffer_ports 1
+set fanout_tree_nets {scan_en rst_n}
+
+# Pictures
+# One band a column, stacked west on top
+set picture_bands 4
+
+# Scan
+set scan_chains 1
+set scan_chain_ports {{scan_in scan_out}}
+set sync_first_stage_pattern {sync_stage\\?\[0\\?\]}

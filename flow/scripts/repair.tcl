@@ -1,0 +1,81 @@
+# Electrical repair
+
+source [file join [file dirname [info script]] load.tcl]
+open_stage 6_scan_stitch
+
+# Build trees for the high-fanout control nets
+# repair_design strings a long net with a thousand loads into one chain of buffers (7 ns from scan_en
+# across the tile), so the loads are first split by x into groups, each with its own buffer.
+proc build_fanout_tree {net_name group_size} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  $net setDoNotTouch 0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+  set groups [expr {int(ceil(double([llength $sinks]) / $group_size))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $sinks [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]]
+    set x 0
+    set y 0
+    foreach member $members {
+      incr x [lindex $member 0]
+      incr y [lindex $member 1]
+    }
+    set buffer [odb::dbInst_create $block $master "${net_name}_tree_$group"]
+    set output [odb::dbNet_create $block "${net_name}_tree_$group"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach member $members {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "$net_name: [llength $sinks] loads in $groups groups"
+}
+
+foreach net_name $fanout_tree_nets {
+  build_fanout_tree $net_name 48
+}
+global_connect
+
+# Buffer the ports
+# A hardened block gets its own drivers and loads at the edge, so its timing model holds wherever it is placed.
+if {$buffer_ports} {
+  buffer_ports -inputs -buffer_cell sky130_fd_sc_hd__buf_2
+  buffer_ports -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+}
+
+# Spread the tie cells to their loads
+foreach port {HI LO} {
+  repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/$port
+}
+
+# Repair slew, capacitance and fanout
+# A port under case analysis counts as a constant, and repair leaves its net alone. The control nets
+# switch in the other mode, so their case analysis is lifted for this step.
+foreach net_name $fanout_tree_nets {
+  set port [get_ports -quiet $net_name]
+  if {$port ne ""} {
+    unset_case_analysis $port
+  }
+}
+estimate_parasitics -placement
+report_worst_slack -max
+repair_design -slew_margin 10 -cap_margin 10
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+
+global_connect
+save_stage 7_repair
