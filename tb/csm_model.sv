@@ -84,6 +84,7 @@ package csm_model_pkg;
     bit freed;
     bit exact;
     int run_after;
+    bit run_ended;
     longint close_cycle;
     longint freed_cycle;
     int counts [];
@@ -98,6 +99,7 @@ package csm_model_pkg;
       freed = 0;
       exact = 1;
       run_after = 0;
+      run_ended = 0;
       close_cycle = -1;
       freed_cycle = -1;
       events = 0;
@@ -296,6 +298,7 @@ package csm_model_pkg;
     function void register_write(bit [7:0] address, bit [31:0] data, bit [3:0] strobe);
       bit [31:0] old_value;
       bit [31:0] merged;
+      address[1:0] = 2'b00;
       old_value = register_read(address);
       for (int b = 0; b < 4; b++) merged[8 * b +: 8] = strobe[b] ? data[8 * b +: 8] : old_value[8 * b +: 8];
       case (address)
@@ -338,6 +341,7 @@ package csm_model_pkg;
     function bit [31:0] register_read(bit [7:0] address);
       bit [31:0] value;
       value = 0;
+      address[1:0] = 2'b00;
       case (address)
         8'h00: value = {16'hC5A1, 8'h01, 8'(thresholds_count)};
         8'h04: value = window_shadow;
@@ -536,6 +540,7 @@ package csm_model_pkg;
       if (busy_slots() < SLOTS) begin
         next_frame.give_slot();
         busy++;
+        if (frames[last_slot_frame].run_after > 0) frames[last_slot_frame].run_ended = 1;
         last_slot_frame = current + 1;
       end else begin
         next_frame.has_slot = 0;
@@ -581,6 +586,7 @@ package csm_model_pkg;
         end
         exact = f.exact;
       end else begin
+        if (!f.run_ended) return 0;
         word = {4'hA, 3'd0, 1'b1, 8'(f.run_after > 255 ? 255 : f.run_after), 16'(f.index + 1)};
         limit = word;
       end

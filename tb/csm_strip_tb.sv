@@ -126,7 +126,7 @@ module csm_strip_tb;
   int satellite_chance;
   longint lattice_start;
   int lattice_period;
-  bit noise_heights;
+  int noise_heights;
   int ready_mode;
   int ready_percent;
   int ready_run;
@@ -275,10 +275,12 @@ module csm_strip_tb;
     end
     rst_fell = 0;
     in_reset = core_reset_active || lock_hold;
-    if (!in_reset) model.step(cycle, applied_hit, applied_height, applied_strobe);
+
+    // Take the word that moved at this edge first, since a slot freed by it is free for a strobe at the same edge
     moved_now = move_pending && !in_reset;
     if (moved_now) take_word(move_data);
     move_pending = 0;
+    if (!in_reset) model.step(cycle, applied_hit, applied_height, applied_strobe);
     drive_inputs(cycle + 1);
   endfunction
 
@@ -341,9 +343,9 @@ module csm_strip_tb;
     plan_strobe[index] = 0;
     traffic(next, hit, height);
     if (next >= model.clear_end - 20 && next <= model.clear_end + 2) hit = 0;
-    if (noise_heights) begin
+    if (noise_heights != 0) begin
       for (int p = 0; p < PIXELS; p++)
-        if (!hit[p]) height[8 * p +: 8] = 8'(random.next());
+        if (!hit[p]) height[8 * p +: 8] = noise_heights == 2 ? 8'hFF : 8'(random.next());
     end
     fe_hit = hit;
     fe_height = height;
@@ -900,6 +902,7 @@ module csm_strip_tb;
     endtask
 
     task test_formation();
+      int dense_frames [$];
       // Staggered line inside tile 0, as in the plan review, both orders
       add_hit(0, 1, 1, 100);
       add_hit(1, 2, 1, 60);
@@ -996,10 +999,11 @@ module csm_strip_tb;
       end
 
       // Second hits on open pixels, above and below the held peak and across 128, then peaks of 0 and 1
+      // Heights without a hit are all ones here, so a peak that takes one shows in bit 3.
       note("formation: second hits on every pixel");
       wait_ring(6);
       use_set(2, 0, 129, 100, 200);
-      noise_heights = 1;
+      noise_heights = 2;
       for (int round = 0; round < 4; round++) begin
         longint base;
         base = cycle + 3;
@@ -1015,6 +1019,169 @@ module csm_strip_tb;
         wait_until(base + 14);
       end
       noise_heights = 0;
+
+      // A neighbor one lower, hit one cycle later, in each of the eight directions, at every position
+      // A third pixel next to the first but not to the second joins the cluster only if the window was extended.
+      note("formation: neighbor extension in every direction");
+      use_set(2, 0, 251, 201, 150);
+      for (int round = 0; round < 128; round++) begin
+        longint base;
+        int direction;
+        int dc;
+        int dr;
+        int local_column;
+        int row;
+        direction = round / 16 < 4 ? round / 16 : round / 16 + 1;
+        dc = direction % 3 - 1;
+        dr = direction / 3 - 1;
+        local_column = (round % 16) / 4;
+        row = round % 4;
+        base = cycle + 3;
+        for (int t = 0; t < TILES; t++) begin
+          int column;
+          int third;
+          column = 4 * t + local_column;
+          if (column + dc < 0 || column + dc >= COLUMNS || row + dr < 0 || row + dr >= ROWS) continue;
+          plan_hit_at(base, pixel_of(column, row), 101);
+          plan_hit_at(base + 1, pixel_of(column + dc, row + dr), 100);
+          third = -1;
+          for (int x = 0; x < PIXELS && third < 0; x++)
+            if (model.neighbor_mask[pixel_of(column, row)][x] && x != pixel_of(column + dc, row + dr) &&
+                !model.neighbor_mask[pixel_of(column + dc, row + dr)][x]) third = x;
+          if (third >= 0) plan_hit_at(base + 3, third, 50);
+        end
+        wait_until(base + 10);
+      end
+
+      // Each 2x2 block of every pixel alone above a threshold
+      note("formation: every 2x2 block");
+      use_set(2, 0, 160, 161, 100);
+      for (int round = 0; round < 64; round++) begin
+        longint base;
+        int local_column;
+        int row;
+        int block;
+        local_column = (round % 16) / 4;
+        row = round % 4;
+        block = round / 16;
+        base = cycle + 3;
+        for (int t = 0; t < TILES; t++) begin
+          int column;
+          int partner_column;
+          int partner_row;
+          column = 4 * t + local_column;
+          partner_column = column + (block / 2 == 0 ? -1 : 1);
+          partner_row = row + (block % 2 == 0 ? -1 : 1);
+          if (partner_column < 0 || partner_column >= COLUMNS || partner_row < 0 || partner_row >= ROWS) continue;
+          plan_hit_at(base, pixel_of(column, row), 100);
+          plan_hit_at(base, pixel_of(partner_column, partner_row), 60);
+        end
+        wait_until(base + 6);
+      end
+
+      // A held peak above the pixel's last height still wins its neighbor's decision
+      note("formation: held peaks in every position");
+      wait_ring(6);
+      use_set(2, 0, 350, 351, 300);
+      for (int round = 0; round < 16; round++) begin
+        longint base;
+        int local_column;
+        int row;
+        int step;
+        local_column = round / 4;
+        row = round % 4;
+        step = local_column < 2 ? 1 : -1;
+        base = cycle + 3;
+        for (int t = 0; t < TILES; t++) begin
+          int column;
+          column = 4 * t + local_column;
+          plan_hit_at(base, pixel_of(column, row), 200);
+          plan_hit_at(base + 1, pixel_of(column, row), 100);
+          plan_hit_at(base + 1, pixel_of(column + step, row), 150);
+          plan_hit_at(base + 2, pixel_of(column + 2 * step, row), 50);
+          plan_hit_at(base + 4, pixel_of(column + 2 * step, row), 50);
+        end
+        wait_until(base + 12);
+      end
+
+      // Neighbor pairs in every direction and position, closing together
+      // All pairs of a set have the same two peaks, and thresholds 0 and 1 sit at and just above their sum, so a
+      // wrong winner or a wrong operand changes the counts. In set k the lower peak has bit k clear and the higher
+      // one, with bit k set, lies at most 2^k above it. The last four sets have equal peaks and wide gaps.
+      note("formation: neighbor pairs in every direction");
+      noise_heights = 1;
+      for (int set = 0; set < 12; set++) begin
+        int lower;
+        int higher;
+        int window;
+        if (set < 8) begin
+          lower = random.below(256) & ~(1 << set);
+          higher = lower + random.range((1 << set) - lower % (1 << set), 1 << set);
+        end else if (set < 10) begin
+          lower = random.below(256);
+          higher = lower;
+        end else begin
+          lower = random.below(128);
+          higher = random.range(lower + 1, 255);
+        end
+        window = random.range(2, 4);
+        wait_ring(6);
+        use_set(window, lower + higher, lower + higher + 1, 0, random_threshold());
+        for (int direction = 0; direction < 9; direction++) begin
+          int dc;
+          int dr;
+          if (direction == 4) continue;
+          dc = direction % 3 - 1;
+          dr = direction / 3 - 1;
+          for (int offset = 0; offset < 12; offset++) begin
+            longint base;
+            int row;
+            int timing;
+            row = offset / 3;
+            if (row + dr < 0 || row + dr >= ROWS) continue;
+            base = cycle + 3;
+            timing = random.below(3);
+            for (int column = offset % 3; column < COLUMNS; column += 3) begin
+              if (column + dc < 0 || column + dc >= COLUMNS) continue;
+              plan_hit_at(base + (timing == 1 ? 1 : 0), pixel_of(column, row), higher);
+              plan_hit_at(base + (timing == 2 ? 1 : 0), pixel_of(column + dc, row + dr), lower);
+            end
+            wait_until(base + window + 6);
+          end
+        end
+        note($sformatf("formation: pair set %0d, peaks %0d and %0d, window %0d", set, higher, lower, window));
+      end
+      noise_heights = 0;
+
+      // Held peaks in every direction, with a third pixel that extends only the neighbor
+      note("formation: held peaks in every direction");
+      wait_ring(6);
+      use_set(2, 0, 350, 351, 300);
+      for (int direction = 0; direction < 9; direction++) begin
+        int dc;
+        int dr;
+        if (direction == 4) continue;
+        dc = direction % 3 - 1;
+        dr = direction / 3 - 1;
+        for (int position = 0; position < 16; position++) begin
+          longint base;
+          int row;
+          row = position % 4;
+          if (row + 2 * dr < 0 || row + 2 * dr >= ROWS) continue;
+          base = cycle + 3;
+          for (int t = 0; t < TILES; t++) begin
+            int column;
+            column = 4 * t + position / 4;
+            if (column + 2 * dc < 0 || column + 2 * dc >= COLUMNS) continue;
+            plan_hit_at(base, pixel_of(column, row), 200);
+            plan_hit_at(base + 1, pixel_of(column, row), 100);
+            plan_hit_at(base + 1, pixel_of(column + dc, row + dr), 150);
+            plan_hit_at(base + 2, pixel_of(column + 2 * dc, row + 2 * dr), 50);
+            plan_hit_at(base + 4, pixel_of(column + 2 * dc, row + 2 * dr), 50);
+          end
+          wait_until(base + 12);
+        end
+      end
 
       // Random clusters with random settings
       note("formation: random clusters");
@@ -1046,7 +1213,62 @@ module csm_strip_tb;
         end
         traffic_mode = 0;
       end
+
+      // Dense random clusters over the whole matrix
+      // Half of each tile's clusters are centered on one hot pixel, so that in the first frame, with low thresholds,
+      // every counter of every tile passes 32.
+      note("formation: dense random clusters");
+      for (int frame = 0; frame < 3; frame++) begin
+        int window;
+        int length;
+        int rate;
+        int hot [TILES];
+        longint base;
+        window = frame == 0 ? random.range(2, 3) : random.range(2, 8);
+        length = frame == 0 ? 1600 : 800;
+        rate = 100 / (2 * window + 4);
+        wait_ring(6);
+        if (frame == 0) use_set(window, random.range(0, 40), random.range(0, 40), random.range(0, 40), random.range(0, 40));
+        else use_set(window, random_threshold(), random_threshold(), random_threshold(), random_threshold());
+        dense_frames.push_back(model.current);
+        for (int t = 0; t < TILES; t++) hot[t] = 16 * t + random.below(16);
+        base = cycle + 3;
+        for (int c = 0; c < length; c++) begin
+          for (int t = 0; t < TILES; t++) begin
+            int center;
+            int height;
+            if (random.below(100) >= rate) continue;
+            center = random.below(2) == 0 ? hot[t] : 16 * t + random.below(16);
+            height = random.range(100, 255);
+            plan_hit_at(base + c, center, height);
+            for (int member = random.range(0, 5); member > 0; member--) begin
+              int column;
+              int row;
+              column = center / 4 + random.range(-1, 1);
+              row = center % 4 + random.range(-1, 1);
+              if (random.below(4) != 0) height = random.below(256);
+              if (column >= 0 && column < COLUMNS && row >= 0 && row < ROWS)
+                plan_hit_at(base + c + random.below(window + 2), pixel_of(column, row), height);
+            end
+          end
+        end
+        wait_until(base + length + window + 12);
+        note($sformatf("formation: dense frame %0d, window %0d, %0d events", model.frames[model.current].index, window,
+                       model.frames[model.current].events));
+      end
       finish_frames();
+
+      // Check that the dense frames took every counter of every tile past 32
+      for (int t = 0; t < TILES; t++) begin
+        for (int k = 0; k < T; k++) begin
+          int most;
+          most = 0;
+          foreach (dense_frames[i])
+            for (int p = 16 * t; p < 16 * t + 16; p++)
+              if (model.frames[dense_frames[i]].count(p, k) > most) most = model.frames[dense_frames[i]].count(p, k);
+          if (most < 32) error($sformatf("formation: counter %0d of tile %0d reached only %0d in the dense frames", k, t, most));
+        end
+      end
     endtask
 
     //--------------------------------------------------------------------------
@@ -1317,14 +1539,17 @@ module csm_strip_tb;
       wait_stream_idle();
       check_core_registers();
 
-      // Events that pass no threshold
+      // Events that pass no threshold, until DROP_ZERO has passed 256
       note("queue: zero masks");
       use_set(4, 900, 1000, 950, 1010);
       traffic_tiles = 4'hF;
       sparse_rate = 400;
       traffic_mode = 1;
       wait_cycles(300);
+      for (int i = 0; i < 30 && model.drop_zero < 300; i++) wait_cycles(100);
       finish_frames();
+      if (model.drop_zero < 256) error($sformatf("queue: DROP_ZERO reached only %0d", model.drop_zero));
+      else note($sformatf("queue: %0d zero-mask drops", model.drop_zero));
     endtask
 
     //--------------------------------------------------------------------------
@@ -1382,6 +1607,61 @@ module csm_strip_tb;
       if (read_data != expected) error($sformatf("read beside a write of %h: expected the new value %h, read %h", address, expected, read_data));
     endtask
 
+    // A write address alone must not hold back a read; its data follows once the read is done
+    task axi_address_then_read(bit [7:0] write_address, bit [31:0] data, bit [7:0] read_address);
+      bit address_done;
+      bit data_done;
+      bit read_address_done;
+      bit response_done;
+      bit read_done;
+      bit [31:0] read_data;
+      bit [31:0] expected;
+      bit shake [5];
+      int steps;
+      axi_acquire(0);
+      expected = model.register_read(read_address);
+      address_done = 0;
+      data_done = 0;
+      read_address_done = 0;
+      response_done = 0;
+      read_done = 0;
+      steps = 0;
+      while (!(response_done && read_done)) begin
+        master.awvalid = !address_done;
+        master.awaddr = write_address;
+        master.wvalid = read_done && !data_done;
+        master.wdata = data;
+        master.wstrb = 4'hF;
+        master.arvalid = !read_address_done;
+        master.araddr = read_address;
+        master.bready = 1;
+        master.rready = 1;
+        -> pins_event;
+        #1;
+        shake[0] = s_axi_awvalid && s_axi_awready;
+        shake[1] = s_axi_wvalid && s_axi_wready;
+        shake[2] = s_axi_arvalid && s_axi_arready;
+        shake[3] = s_axi_bvalid;
+        shake[4] = s_axi_rvalid;
+        if (s_axi_rvalid) read_data = s_axi_rdata;
+        if (s_axi_bvalid && !data_done) error("write response before the write data");
+        axi_edge();
+        address_done |= shake[0];
+        data_done |= shake[1];
+        read_address_done |= shake[2];
+        if (shake[3] && !response_done) model.register_write(write_address, data, 4'hF);
+        response_done |= shake[3];
+        read_done |= shake[4];
+        if (++steps > 60) begin
+          error(read_done ? "write after a read did not finish" : "a write address without data held back a read");
+          break;
+        end
+      end
+      axi_release();
+      if (read_data != expected) error($sformatf("read of %h beside a write address: expected %h, read %h", read_address, expected, read_data));
+      check_register(write_address, "written after the read");
+    endtask
+
     task test_axi();
       bit [31:0] data;
       bit done;
@@ -1431,6 +1711,21 @@ module csm_strip_tb;
       axi_write_and_read(8'h04, 32'h0000_0006, 4'hF);
       axi_write_and_read(8'h08, 32'h0000_0001, 4'hF);
       axi_write_and_read(8'h48, 32'h0000_02FF, 4'h1);
+      axi_address_then_read(8'h4C, 32'h0000_0155, 8'h4C);
+      axi_address_then_read(8'h44, 32'h0000_0077, 8'h00);
+
+      // The two low address bits are ignored
+      note("axi: addresses with low bits set");
+      for (int i = 0; i < 12; i++) begin
+        bit [7:0] address;
+        bit done;
+        address = (random.below(3) == 0 ? 8'h04 : 8'h40 + 4 * random.below(4)) | 8'(random.range(1, 3));
+        axi_write(address, random.next(), 4'hF, done);
+        check_register(address, "read with low address bits");
+        check_register(address & 8'hFC, "read at the word address");
+      end
+      check_register(8'h13, "FRAME with low address bits");
+      check_register(8'h37, "unmapped with low address bits");
 
       // AXI reset alone in mid-traffic
       note("axi: AXI reset in mid-traffic");
@@ -1530,6 +1825,10 @@ module csm_strip_tb;
       strobes = 10;
       released = cycle + 2;
       for (int s = 1; s <= strobes; s++) void'(plan_strobe_at(released + s));
+
+      // Hit every pixel in the last cycles of the reset, which must leave no trace
+      for (longint c = released; c < released + RELEASE_EDGE; c++)
+        for (int p = 0; p < PIXELS; p++) plan_hit_at(c, p, random.range(1, 255));
       plan_hit_at(released + RELEASE_EDGE, pixel_of(6, 2), 99);
       wait_until(released);
       #3;
@@ -1563,6 +1862,40 @@ module csm_strip_tb;
       wait_core_ready();
       check_register(8'h0C, "STATUS kept over a core reset");
       check_core_registers();
+
+      // Reset while a frame streams, with hits on every pixel through the reset and across its release
+      // Heights are 255 up to the last edge in reset and 0 after it. Only hits after the release count, so pixel 0
+      // wins alone with a zero mask, and a hit kept from the reset would win with 255 and show in DROP_QUEUE.
+      note("corereset: reset in mid-stream, hits on every pixel across the release");
+      traffic_mode = 1;
+      ready_mode = 1;
+      wait_cycles(300);
+      settle();
+      strobe_now();
+      for (int i = 0; i < 400 && model.stream_word < 40; i++) wait_cycles(1);
+      if (model.stream_word < 40) error("corereset: the last frame did not start to stream");
+      released = cycle + 13;
+      for (longint c = released - 9; c < released + RELEASE_EDGE + 4; c++)
+        for (int p = 0; p < PIXELS; p++) plan_hit_at(c, p, c < released + RELEASE_EDGE ? 255 : 0);
+      wait_until(released - 10);
+      #3;
+      rst_n_drive = 0;
+      -> pins_event;
+      wait_until(released);
+      #3;
+      rst_n_drive = 1;
+      -> pins_event;
+      wait_core_ready();
+      check_core_registers();
+      note($sformatf("corereset: first accepted cycle %0d, %0d zero-mask drops in the clear", first_cycle, model.drop_zero));
+
+      // Exact counts of the frames after it
+      traffic_mode = 1;
+      ready_mode = 2;
+      wait_cycles(400);
+      strobe_now();
+      wait_cycles(300);
+      finish_frames();
     endtask
 
     //--------------------------------------------------------------------------
