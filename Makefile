@@ -24,6 +24,7 @@ SRAM_VIEWS := build/views/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
 PLL_VIEWS := $(wildcard views/csm_pll/csm_pll.lef views/csm_pll/csm_pll_*.lib)
 TILE_VIEWS := build/csm_tile/abstract/csm_tile.lef \
               build/csm_tile/abstract/csm_tile_ss_100C_1v60.lib \
+              build/csm_tile/abstract/csm_tile_tt_025C_1v80.lib \
               build/csm_tile/abstract/csm_tile_ff_n40C_1v95.lib
 
 TILE_RTL = $(sort $(wildcard rtl/csm_tile*.v) $(wildcard rtl/*.vh))
@@ -71,7 +72,7 @@ tile-place: tile-floorplan
 	$(call openroad_stage,csm_tile,$(TILE_SDC),8_detail_place,detail_place.tcl,build/csm_tile/7_repair.odb)
 
 tile-abstract: tile-place
-	$(foreach view,lef ss_100C_1v60 ff_n40C_1v95, \
+	$(foreach view,lef ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95, \
 	  $(RUN) -name csm_tile-abstract-$(view) -stamp build/csm_tile/stamps/abstract_$(view) \
 	    -log build/csm_tile/logs/abstract_$(view).log \
 	    -inputs "$(STAGE_SCRIPTS) flow/scripts/abstract.tcl flow/csm_tile/settings.tcl $(TILE_SDC) $(CELL_LIBS) build/csm_tile/8_detail_place.odb" \

@@ -65,3 +65,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the scan flow swaps the flops and stitches the chains after synthesis"
+
+# The tile partition, hardened and placed four times
+[[macro]]
+name = "csm_tile"
+lef = "build/csm_tile/abstract/csm_tile.lef"
+gds = "build/csm_tile/final.gds"
+lib = { ss_100C_1v60 = "build/csm_tile/abstract/csm_tile_ss_100C_1v60.lib", tt_025C_1v80 = "build/csm_tile/abstract/csm_tile_tt_025C_1v80.lib", ff_n40C_1v95 = "build/csm_tile/abstract/csm_tile_ff_n40C_1v95.lib" }
