@@ -75,7 +75,8 @@
   "model": "tb/csm_model.sv",
   "macros": [
     "sky130_sram_1kbyte_1rw1r_32x256_8",
-    "csm_pll"
+    "csm_pll",
+    "csm_tile"
   ],
   "platform": "sky130hd",
   "flow": {

@@ -15,14 +15,16 @@ array set macro_libs [list \
                   $pll_views/csm_pll_ff_n40C_1v95.lib]]
 
 # Outline
-# Four tiles of 1899.80 um, each with a 23.00 um channel on its west side, make the core width. The height is
+# Four tiles of 1899.80 um, each with a 23.00 um channel on its west side, and one more channel east of tile 3
+# make the core width. Without the east channel, tile 3's tied east inputs had only the die margin to reach their
+# pins, and global routing overflowed there (313 edges, all at the east end of the tile row). The height is
 # what 45% utilization needs: 2,847,200 um2 of tiles, SRAMs and PLL, about 127,000 um2 of the strip's own
 # cells with scan, and taps on 1.6% of the free rows give 323 rows.
 set tile_gap 23.00
 set die_margin_x 10.12
 set die_margin_y 10.88
 set core_rows 323
-set core_width [expr {4 * (1899.80 + $tile_gap)}]
+set core_width [expr {4 * (1899.80 + $tile_gap) + $tile_gap}]
 set core_height [expr {$core_rows * 2.72}]
 set die_area [list 0 0 [expr {$core_width + 2 * $die_margin_x}] [expr {$core_height + 2 * $die_margin_y}]]
 set core_area [list $die_margin_x $die_margin_y [expr {$die_margin_x + $core_width}] [expr {$die_margin_y + $core_height}]]
