@@ -233,7 +233,7 @@ foreach ports $scan_chain_ports_all {
     set sinks [scan_sinks $net]
     set next [lsearch -all -inline -not -index 0 $sinks port]
     if {[llength $next] == 0} {
-      set end [lmap sink $sinks {[lindex $sink 1] getName}]
+      set end [join [lmap sink $sinks {[lindex $sink 1] getName}] " "]
       break
     }
     if {[llength $next] > 1} {
