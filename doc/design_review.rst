@@ -23,7 +23,7 @@ specification, and the last column names the bench run, script or simulation tha
        time in a lower bin.
      - A pixel whose window has closed is held. Its peak still counts in its neighbors' decisions and sums, and it
        never competes again. The edge ports carry each edge pixel's window state, so the rule also holds across tiles.
-     - bench run clusters
+     - bench run formation
    * - R2
      - high
      - In shift mode the core reset followed PLL lock and the reset synchronizers were in the chains. The tiles were
@@ -39,7 +39,7 @@ specification, and the last column names the bench run, script or simulation tha
      - ``rst_n`` resets ``PLL_CFG`` to the 80 MHz setting, and test mode holds that value. Only a write changes it,
        and a write makes the PLL relock, which asserts the core reset and stops both AXI clocks until lock returns.
        The PLL model does not lock on an unknown or unsupported setting.
-     - four-state reset simulation, bench run pll_cfg
+     - four-state reset simulation, bench run pll
    * - R4
      - high
      - An AXI clock from a divider register at the west end arrives at least 1.45 ns after the core registers
@@ -54,7 +54,7 @@ specification, and the last column names the bench run, script or simulation tha
        event that carries the number of thresholds passed increments the wrong counters.
      - An event carries a mask of the thresholds passed. The window and the thresholds are written to shadow
        registers and go into use together at a frame strobe (see S2).
-     - bench run thresholds
+     - bench run settings
    * - R6
      - medium
      - With ``ro_ready`` held low, or frames shorter than 128 cycles, the 16th strobe reopened a slot that had not
@@ -68,7 +68,7 @@ specification, and the last column names the bench run, script or simulation tha
        counting. If it does not wait, zero is written back before the counts have been sent.
      - The readout engine holds one word pair per bank and grants a bank its next drain slot only after the previous
        pair has left. The zero is written at the pipeline's fixed latency.
-     - bench run ready_toggle, bench run workload
+     - bench run readystall, bench run workload
    * - R8
      - medium
      - A bank's queue and counter pipeline (about 22,000 um\ :sup:`2` of cells) placed in the 60 um gap between its
@@ -80,7 +80,7 @@ specification, and the last column names the bench run, script or simulation tha
      - Tie-offs west of tile 0 and south of row 0 have lower indices than any real pixel. They win ties against a
        real pixel with peak 0, so its hit is lost on those two matrix edges only.
      - A tie-off carries no hit and no held peak and never competes.
-     - bench run edges
+     - bench run formation
    * - R10
      - low
      - The clock insertion budget took 0.4 ns for the mux and root, where the slow-corner Liberty gives 0.65 ns, and
@@ -101,14 +101,14 @@ specification, and the last column names the bench run, script or simulation tha
        column 0 wins with the old 200 in its sum (420 at a height of 220).
      - A held peak counts only for the neighbors that were open when its window closed (the hold set), and a neighbor
        leaves the set when its own window closes. A pixel that opens later ignores it. Interface, "Event formation".
-     - bench run clusters
+     - bench run formation
    * - S2
      - medium
      - A frame strobe between the two AXI writes of a threshold change put a mixed set of old and new thresholds into
        use for a whole frame.
      - Writes go to shadow registers only. A write of 1 to ``COMMIT`` copies the window and every threshold into a
        pending set, which the next strobe puts into use as a whole. Interface, "Settings".
-     - bench run thresholds, bench run axi
+     - bench run settings, bench run axi
    * - S3
      - medium
      - The queue changed its frame tag at the strobe, while events of windows that closed before the strobe were still
@@ -116,7 +116,15 @@ specification, and the last column names the bench run, script or simulation tha
      - Windows that close in the strobe's cycle s or earlier count in the old frame with the old thresholds, and
        those that close in s+1 or later in the new frame with the new ones. The threshold change to the tiles and the
        queues' tag switch are delayed by the tile's fixed latency, equally for all four tiles.
-     - bench run thresholds
+     - bench run settings
+   * - M1
+     - high
+     - Found by the model of the counter pipeline. A frame that closed at the strobe was handed to the readout at
+       once, so its slot could be drained while an event of a window that closed in the strobe cycle was still on its
+       way from the tile to the queue. That count was lost from its frame and added to the next exposure in the slot.
+     - The close reaches the readout engine in the cycle in which the queues take the next frame's tag, five cycles
+       after the strobe, and each close is delayed on its own.
+     - ``model/counter_pipeline.m``, ``model/frame_ring.m``, bench run settings
 
 Two points were recorded that are not faults. The SRAM model drives ``dout1`` unknown just after the rising edge, which
 timing analysis cannot see, so the capture registers must never be clocked later than ``clk1``. The budgets for the
