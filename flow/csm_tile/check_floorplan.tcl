@@ -2,7 +2,7 @@
 
 set scan_chain_ports_all $scan_chain_ports
 
-# Utilization is 42% at the floorplan, where routing puts it. Repair and port buffers add a few points.
+# Utilization is 41% with the scan flops, where routing puts it. Repair and port buffers add a few points.
 set utilization_limits {38.0 48.0}
 set pin_edges {fe_* north west_* west east_* east * south}
 

@@ -7,6 +7,11 @@ open_stage 7_repair
 # A tie cell beside some cells breaks npc.2, so it keeps one site clear on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+
+# Repair what legalization moved out of its slew, and legalize the changes
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

@@ -61,13 +61,10 @@ foreach port {HI LO} {
 }
 
 # Repair slew, capacitance and fanout
-# A port under case analysis counts as a constant, and repair leaves its net alone. The control nets
-# switch in the other mode, so their case analysis is lifted for this step.
-foreach net_name $fanout_tree_nets {
-  set port [get_ports -quiet $net_name]
-  if {$port ne ""} {
-    unset_case_analysis $port
-  }
+# A port under case analysis counts as a constant, and repair leaves its net alone. Slew and capacitance
+# hold in every mode, so the case analysis is lifted for this step (scan_en and test_mode).
+foreach port [all_inputs] {
+  catch {unset_case_analysis $port}
 }
 estimate_parasitics -placement
 report_worst_slack -max

@@ -23,6 +23,16 @@ foreach key {-name -stamp -log} {
   }
 }
 
+# Hold the level's lock while the stage is checked and run
+# Two builds of one level in the same tree would otherwise write the same databases at once. The second
+# waits, and then finds the stage up to date.
+file mkdir [file dirname $option(-stamp)]
+if {![info exists ::env(RUN_STAGE_LOCKED)]} {
+  set ::env(RUN_STAGE_LOCKED) 1
+  set lock [file join [file dirname $option(-stamp)] lock]
+  exit [catch {exec flock $lock tclsh [info script] {*}$argv >@ stdout 2>@ stderr}]
+}
+
 # Hash the command and every input
 set inputs [lsort -unique $option(-inputs)]
 foreach input $inputs {
