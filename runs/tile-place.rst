@@ -50,3 +50,8 @@ What this run decided
   after a clock tree built in that session alone; its 1.95 to 2.26 ns of insertion is an estimate until the tile has its
   own tree, and it is above the plan's 1.5 ns share.
 - Hold is not repaired at this stage; the -0.55 ns is left to the clock-tree stage.
+- The tile is 58 rows high, not the 47 that 50% utilization gives. At 47 rows global routing put met1 and met3 at 102%
+  and 104% of their capacity (derated by 0.6, 0.45, 0.2 and 0.15 on met1 to met4), because each lane gathers 288 operand
+  bits from pixels up to 300 um away. The utilization target of the specification is therefore not met at the tile;
+  forming the corner sums in the decision cells (40 bits a pixel instead of 72) or a threshold copy per lane would cut
+  that wiring, and the outline is fixed only at RTL freeze.
