@@ -88,5 +88,9 @@ The models found one fault of the plan: a closed slot handed to the readout at t
 event tagged with it was still between the tile and the queue. The close now reaches the readout with the queue's tag
 switch, five cycles after the strobe. The pipeline model leaves out the threshold mask (one counter per word), more than
 one event a cycle and a liveness property, to stay under five minutes. ``tests/cases/model_findings.txt`` lists every
-counterexample as a bench scenario. The bench has not yet been held to that list line by line, so those scenarios are
-open.
+counterexample as a bench scenario, and each line has a directed section in the corereset, settings, queue or overrun
+run, checked against the specification on top of the model's word-by-word comparison. Line 5 follows the
+specification, which counts a slot whose last word moves in the strobe cycle as free, where the model took it as busy.
+With these sections the bench still passes (14 of 14 items, 29 s) and the strip's mutants stay at 29 of 30 and 19 of 20;
+the second survivor, ``tag3_overrun`` of ``csm_frame_control`` without reset, is flushed by a reset register at the
+first clock edge of any reset of specified length.

@@ -171,6 +171,8 @@ package csm_model_pkg;
     longint last_issue [PIXELS];
     int last_issue_frame [PIXELS];
     bit [7:0] spacing_seen;
+    bit track_issues;
+    longint issue_cycles [PIXELS][$];
     bit exact_counts;
     bit logging;
     csm_event log [$];
@@ -195,6 +197,7 @@ package csm_model_pkg;
       logging = 0;
       pll_cfg = 'h34;
       spacing_seen = 0;
+      track_issues = 0;
       registers_reset();
       core_reset();
     endfunction
@@ -522,6 +525,7 @@ package csm_model_pkg;
             spacing_seen[cycle - last_issue[p]] = 1'b1;
           last_issue[p] = cycle;
           last_issue_frame[p] = f;
+          if (track_issues) issue_cycles[p].push_back(cycle);
         end
       end
     endfunction

@@ -131,6 +131,10 @@ module csm_strip_tb;
   int ready_percent;
   int ready_run;
   bit ready_level;
+  longint ready_edge;
+  bit clear_edge_hits;
+  int run_headers;
+  bit [31:0] last_run_header;
 
   // AXI master state
   int axi_reset_count;
@@ -314,6 +318,10 @@ module csm_strip_tb;
     position = model.stream_word;
     frame_index = model.frames[model.stream_frame].index;
     header = position == 0 || position > FRAME_WORDS;
+    if (position > FRAME_WORDS) begin
+      run_headers++;
+      last_run_header = data;
+    end
     if (position > FRAME_WORDS && data == expected)
       note($sformatf("run header: %0d overrun frames from frame %0d", data[23:16], data[15:0]));
     if (header || exact) begin
@@ -342,7 +350,7 @@ module csm_strip_tb;
     plan_height[index] = 0;
     plan_strobe[index] = 0;
     traffic(next, hit, height);
-    if (next >= model.clear_end - 20 && next <= model.clear_end + 2) hit = 0;
+    if (!clear_edge_hits && next >= model.clear_end - 20 && next <= model.clear_end + 2) hit = 0;
     if (noise_heights != 0) begin
       for (int p = 0; p < PIXELS; p++)
         if (!hit[p]) height[8 * p +: 8] = noise_heights == 2 ? 8'hFF : 8'(random.next());
@@ -350,7 +358,7 @@ module csm_strip_tb;
     fe_hit = hit;
     fe_height = height;
     ro_frame = strobe;
-    ro_ready = next_ready();
+    ro_ready = next_ready(next);
     applied_hit = hit;
     applied_height = height;
     applied_strobe = strobe;
@@ -404,9 +412,10 @@ module csm_strip_tb;
     end
   endfunction
 
-  function automatic bit next_ready();
+  function automatic bit next_ready(longint next);
     if (ready_mode == 0) return 1'b0;
     if (ready_mode == 1) return 1'b1;
+    if (ready_mode == 3) return next == ready_edge;
     if (ready_run <= 0) begin
       ready_level = random.below(100) < ready_percent;
       ready_run = random.range(1, ready_level ? 24 : 40);
@@ -776,6 +785,80 @@ module csm_strip_tb;
       wait_stream_idle();
       check_core_registers(model.exact_counts);
       if (!model.exact_counts) check_totals();
+    endtask
+
+    // Counters that a pulse of this height passes with the set in use
+    function bit [3:0] pass_mask(int height);
+      bit [3:0] mask;
+      mask = 0;
+      for (int k = 0; k < T; k++)
+        if (height >= model.threshold_in_use[k]) mask[k] = 1'b1;
+      return mask;
+    endfunction
+
+    // Compare one pixel's streamed counters with the number of events that it was given
+    function void check_streamed(int frame, int pixel, int events, bit [3:0] mask, string label);
+      if (!model.frames[frame].has_slot || !model.frames[frame].freed) begin
+        error($sformatf("%s: frame %0d was not streamed", label, frame));
+        return;
+      end
+      for (int k = 0; k < T; k++) begin
+        int expected;
+        expected = mask[k] ? events : 0;
+        if (model.frames[frame].seen[4 * pixel + k] != expected)
+          error($sformatf("%s: frame %0d pixel %0d counter %0d streamed %0d, expected %0d", label, model.frames[frame].index,
+                          pixel, k, model.frames[frame].seen[4 * pixel + k], expected));
+      end
+    endfunction
+
+    // Check that exactly one run header has moved since the count given
+    function void check_run_header(int headers, int count, int frame, string label);
+      bit [31:0] expected;
+      expected = {4'hA, 3'd0, 1'b1, 8'(count), 16'(frame)};
+      if (run_headers != headers + 1) error($sformatf("%s: %0d run headers, expected one", label, run_headers - headers));
+      else if (last_run_header != expected) error($sformatf("%s: run header %h, expected %h", label, last_run_header, expected));
+      else note($sformatf("%s: run header %h", label, last_run_header));
+    endfunction
+
+    // Core reset with traffic stopped, returning once the core is out of reset and the clear has started
+    task restart_core();
+      traffic_mode = 0;
+      #3;
+      rst_n_drive = 0;
+      -> pins_event;
+      wait_cycles(5);
+      #3;
+      rst_n_drive = 1;
+      -> pins_event;
+      while (core_reset_active) wait_cycles(1);
+    endtask
+
+    // Move the stream one word at a time until the frame's last data word waits on ro_ready
+    task last_word_waiting(int frame);
+      longint start;
+      ready_mode = 1;
+      start = cycle;
+      while (model.stream_frame != frame || model.stream_word < FRAME_WORDS - 8) begin
+        wait_cycles(1);
+        if (cycle - start > 5000) begin
+          error($sformatf("stream stalled at frame %0d word %0d, ro_valid %0d, ro_ready %0d", model.stream_frame,
+                          model.stream_word, ro_valid, ro_ready));
+          return;
+        end
+      end
+      ready_edge = -1;
+      ready_mode = 3;
+      wait_cycles(2);
+      while (model.stream_word < FRAME_WORDS && cycle - start < 6000) begin
+        if (ro_valid) begin
+          ready_edge = cycle + 2;
+          wait_cycles(2);
+        end else begin
+          wait_cycles(1);
+        end
+      end
+      while (!ro_valid && cycle - start < 6000) wait_cycles(1);
+      if (cycle - start >= 6000) error("stream did not reach the frame's last data word");
     endtask
 
     //--------------------------------------------------------------------------
@@ -1377,6 +1460,39 @@ module csm_strip_tb;
       wait_cycles(200);
       finish_frames();
       check_register_file();
+
+      // Windows that close at a strobe while the stream is idle
+      // Variant 0 closes pixel 0 in the strobe cycle, variant 1 closes it in a frame that lasts one cycle, and
+      // variant 2 closes pixel 0 of every tile in the strobe cycle.
+      traffic_mode = 0;
+      ready_mode = 1;
+      use_set(4, 10, 20, 30, 40);
+      settle();
+      wait_stream_idle();
+      for (int variant = 0; variant < 3; variant++) begin
+        bit [63:0] pixels;
+        bit [3:0] mask;
+        int closed;
+        note($sformatf("settings: window closing at the strobe with the stream idle, variant %0d", variant));
+        pixels = variant == 2 ? 64'h0001_0001_0001_0001 : 64'h1;
+        mask = pass_mask(100);
+        strobe_cycle = cycle + 20;
+        for (int p = 0; p < PIXELS; p++)
+          if (pixels[p]) plan_hit_at(strobe_cycle - (variant == 1 ? 3 : 4), p, 100);
+        void'(plan_strobe_at(strobe_cycle));
+        if (variant == 1) void'(plan_strobe_at(strobe_cycle + 1));
+        closed = model.current + (variant == 1 ? 1 : 0);
+        wait_until(strobe_cycle + 30);
+        strobe_now();
+        wait_stream_idle();
+        for (int p = 0; p < PIXELS; p++) begin
+          if (pixels[p]) begin
+            check_streamed(closed, p, 1, mask, "window closing at the strobe");
+            check_streamed(closed + 1, p, 0, mask, "frame after the strobe");
+          end
+        end
+      end
+      check_core_registers();
     endtask
 
     //--------------------------------------------------------------------------
@@ -1453,6 +1569,109 @@ module csm_strip_tb;
       wait_cycles(5);
       strobe_now();
       wait_stream_idle();
+
+      // A run of one frame from reset, with events in the overrun frame
+      begin
+        int headers;
+        note("overrun: 16 strobes after a core reset under traffic");
+        restart_core();
+        wait_core_ready();
+        traffic_tiles = 4'hF;
+        sparse_rate = 400;
+        traffic_mode = 1;
+        ready_mode = 0;
+        for (int s = 0; s < 16; s++) begin
+          wait_cycles(random.range(20, 40));
+          strobe_now();
+        end
+        wait_cycles(80);
+        settle();
+        check_core_registers();
+        if (model.drop_overrun == 0) error("overrun: no event was offered in frame 16");
+        headers = run_headers;
+        ready_mode = 1;
+        while (!model.frames[0].freed) wait_cycles(1);
+        wait_cycles(5);
+        strobe_now();
+        wait_stream_idle();
+        check_run_header(headers, 1, 16, "run of one frame");
+      end
+
+      // The stream runs dry after frame 15 while the run is still open
+      begin
+        int headers;
+        note("overrun: 18 strobes after a core reset, then no strobe until the stream is idle");
+        restart_core();
+        wait_core_ready();
+        ready_mode = 0;
+        for (int s = 0; s < 18; s++) begin
+          wait_cycles(8);
+          strobe_now();
+        end
+        headers = run_headers;
+        ready_mode = 1;
+        while (!model.frames[15].freed) wait_cycles(1);
+        wait_cycles(60);
+        if (ro_valid) error("overrun: a word follows frame 15 before its run has ended");
+        if (run_headers != headers) error("overrun: run header sent before the run ended");
+        strobe_now();
+        wait_stream_idle();
+        check_run_header(headers, 3, 16, "run ended after the stream went idle");
+        if (!model.frames[19].has_slot) error("overrun: frame 19 should hold a slot");
+      end
+
+      // 315 strobes from reset saturate the count
+      begin
+        int headers;
+        longint start;
+        note("overrun: 315 strobes after a core reset");
+        restart_core();
+        wait_core_ready();
+        ready_mode = 0;
+        start = cycle + 5;
+        for (int s = 0; s < 315; s++) void'(plan_strobe_at(start + s));
+        wait_until(start + 320);
+        headers = run_headers;
+        ready_mode = 1;
+        while (!model.frames[0].freed) wait_cycles(1);
+        wait_cycles(5);
+        strobe_now();
+        wait_stream_idle();
+        check_run_header(headers, 255, 16, "run of 300 frames");
+        if (!model.frames[316].has_slot) error("overrun: frame 316 should hold a slot");
+      end
+
+      // A strobe in the cycle in which the oldest slot's last data word moves finds the slot free, as does one
+      // in the cycle after it
+      for (int late = 0; late < 2; late++) begin
+        int headers;
+        longint moved;
+        note($sformatf("overrun: strobe %0d cycles after the oldest slot's last data word moves", late));
+        restart_core();
+        wait_core_ready();
+        write_register(8'h0C, 1);
+        ready_mode = 0;
+        for (int s = 0; s < 15; s++) begin
+          wait_cycles(10);
+          strobe_now();
+        end
+        if (model.busy_slots() != SLOTS) error("overrun: the ring should be full");
+        headers = run_headers;
+        last_word_waiting(0);
+        moved = cycle + 2;
+        ready_edge = moved;
+        void'(plan_strobe_at(moved + late));
+        wait_until(moved + late + 2);
+        if (model.frames[0].freed_cycle != moved) error($sformatf("overrun: last data word moved in cycle %0d, planned %0d", model.frames[0].freed_cycle, moved));
+        if (!model.frames[16].has_slot) error("overrun: frame 16 should take the freed slot");
+        ready_mode = 1;
+        wait_ring(0);
+        strobe_now();
+        wait_stream_idle();
+        if (run_headers != headers) error("overrun: run header sent for a frame that took a freed slot");
+        check_core_registers();
+      end
+
       traffic_mode = 1;
       wait_cycles(100);
       finish_frames();
@@ -1537,6 +1756,79 @@ module csm_strip_tb;
       settle();
       strobe_now();
       wait_stream_idle();
+      check_core_registers();
+
+      // Directed events to pixel 0 with the stream idle, checked against the issue cycles that the model gives
+      model.track_issues = 1;
+      begin
+        longint base;
+        int frame;
+        int dropped;
+        bit [3:0] mask;
+
+        // Two events issued three cycles apart
+        note("queue: two events to pixel 0 issued three cycles apart");
+        for (int p = 0; p < PIXELS; p++) model.issue_cycles[p].delete();
+        mask = pass_mask(250);
+        base = cycle + 5;
+        frame = model.current;
+        plan_hit_at(base, 0, 250);
+        plan_hit_at(base + 3, 0, 250);
+        settle();
+        if (model.issue_cycles[0].size() != 2 || model.issue_cycles[0][1] - model.issue_cycles[0][0] != 3)
+          error("queue: pixel 0 was not issued twice, three cycles apart");
+        strobe_now();
+        wait_stream_idle();
+        check_streamed(frame, 0, 2, mask, "issues three cycles apart");
+
+        // Four events issued in consecutive cycles behind a burst on the other lanes
+        // Lane 0 joins the burst through pixel 5, which ends before pixel 0 opens because the two are neighbors.
+        note("queue: four events to pixel 0 issued in consecutive cycles");
+        for (int p = 0; p < PIXELS; p++) model.issue_cycles[p].delete();
+        dropped = model.drop_queue[0];
+        base = cycle + 5;
+        frame = model.current;
+        for (int r = 0; r < 6; r++) begin
+          plan_hit_at(base + 3 * r, 7, 150);
+          plan_hit_at(base + 3 * r, 13, 150);
+          plan_hit_at(base + 3 * r, 15, 150);
+          if (r < 4) plan_hit_at(base + 3 * r, 5, 150);
+        end
+        for (int j = 0; j < 4; j++) plan_hit_at(base + 16 + 3 * j, 0, 250);
+        settle();
+        if (model.issue_cycles[0].size() != 4 || model.issue_cycles[0][3] - model.issue_cycles[0][0] != 3)
+          error("queue: pixel 0 was not issued in four consecutive cycles");
+        if (model.drop_queue[0] != dropped) error("queue: the burst was meant to fit the queue");
+        strobe_now();
+        wait_stream_idle();
+        check_streamed(frame, 0, 4, mask, "issues in consecutive cycles");
+
+        // A frame closes while its events fill tile 0's queue
+        note("queue: frame closes with its events in tile 0's queue");
+        for (int p = 0; p < PIXELS; p++) model.issue_cycles[p].delete();
+        dropped = model.drop_queue[0];
+        mask = pass_mask(200);
+        base = cycle + 30;
+        frame = model.current;
+        for (int r = 0; r < 4; r++) begin
+          plan_hit_at(base - 11 + 3 * r, 0, 200);
+          plan_hit_at(base - 11 + 3 * r, 2, 200);
+          plan_hit_at(base - 11 + 3 * r, 8, 200);
+          plan_hit_at(base - 11 + 3 * r, 10, 200);
+        end
+        void'(plan_strobe_at(base));
+        settle();
+        if (model.drop_queue[0] != dropped) error("queue: the events were meant to fit the queue");
+        if (model.issue_cycles[10].size() != 4 || model.issue_cycles[10][3] < base + 10)
+          error("queue: the last event of the closed frame was meant to issue at least ten cycles after the strobe");
+        strobe_now();
+        wait_stream_idle();
+        check_streamed(frame, 0, 4, mask, "frame closed with a loaded queue");
+        check_streamed(frame, 2, 4, mask, "frame closed with a loaded queue");
+        check_streamed(frame, 8, 4, mask, "frame closed with a loaded queue");
+        check_streamed(frame, 10, 4, mask, "frame closed with a loaded queue");
+      end
+      model.track_issues = 0;
       check_core_registers();
 
       // Events that pass no threshold, until DROP_ZERO has passed 256
@@ -1896,6 +2188,47 @@ module csm_strip_tb;
       strobe_now();
       wait_cycles(300);
       finish_frames();
+
+      // Fifteen strobes during the clear, then an event that enters the queue in the first cycle after it
+      // The bench keeps hits away from the end of the clear elsewhere, so the hit here is let through on purpose.
+      ready_mode = 1;
+      for (int pixel = 14; pixel <= 15; pixel++) begin
+        int window;
+        bit [3:0] mask;
+        note($sformatf("corereset: 15 strobes in the clear, then pixel %0d enters the queue as the clear ends", pixel));
+        restart_core();
+        clear_edge_hits = 1;
+        for (int s = 0; s < 15; s++) void'(plan_strobe_at(first_cycle + 20 + 3 * s));
+        wait_until(first_cycle + 70);
+        window = model.window_in_use;
+        mask = pass_mask(200);
+        plan_hit_at(model.clear_end - window - 4, pixel, 200);
+        wait_core_ready();
+        wait_cycles(20);
+        clear_edge_hits = 0;
+        wait_ring(0);
+        strobe_now();
+        wait_stream_idle();
+        check_streamed(15, pixel, 1, mask, "event as the clear ends");
+      end
+
+      // Seventeen strobes during the clear: a run of two frames that ends at the next strobe
+      begin
+        int headers;
+        note("corereset: 17 strobes in the clear");
+        restart_core();
+        for (int s = 0; s < 17; s++) void'(plan_strobe_at(first_cycle + 20 + 3 * s));
+        wait_core_ready();
+        headers = run_headers;
+        while (!model.frames[15].freed) wait_cycles(1);
+        wait_cycles(60);
+        if (ro_valid) error("corereset: a word follows frame 15 before its run has ended");
+        strobe_now();
+        wait_stream_idle();
+        check_run_header(headers, 2, 16, "run of two frames from the clear");
+        if (!model.frames[18].has_slot) error("corereset: frame 18 should hold a slot");
+        check_core_registers();
+      end
     endtask
 
     //--------------------------------------------------------------------------
@@ -2108,6 +2441,10 @@ module csm_strip_tb;
     ready_percent = 50;
     ready_run = 0;
     ready_level = 0;
+    ready_edge = -1;
+    clear_edge_hits = 0;
+    run_headers = 0;
+    last_run_header = 0;
     axi_reset_count = 0;
     axi_busy = 0;
     axi_last_cycle = -1;

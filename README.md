@@ -45,9 +45,8 @@ Open:
 - The tile's placed hold slack is -0.55 ns at ss before hold repair.
 - Each bank's counter pipeline places in the south channel, not beside the read ports as the plan draws it, and the
   flow check's constraint rule fails at the strip on the PLL's `lock` pin (`runs/strip-place.rst`).
-- One strip mutant (`c_drain` without reset in `csm_counter`) survives; it is argued equivalent in
-  `runs/function.rst`, not proved.
-- The counterexample scenarios in `tests/cases/model_findings.txt` have not been checked against the bench one by one.
+- One strip mutant of the draw survives (`c_drain` or `tag3_overrun` without reset, depending on the run); each is
+  argued equivalent in `runs/function.rst`, not proved.
 
 ## Using it
 
