@@ -31,7 +31,7 @@ TILE_VIEWS := build/csm_tile/abstract/csm_tile.lef \
 TILE_RTL = $(sort $(wildcard rtl/csm_tile*.v) $(wildcard rtl/*.vh))
 STRIP_RTL = $(sort $(filter-out rtl/csm_tile% rtl/csm_pll.v,$(wildcard rtl/*.v)) $(wildcard rtl/*.vh))
 
-.PHONY: strip-cts strip-route strip-final
+.PHONY: strip-cts strip-route strip-eco strip-final
 .PHONY: all place tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract strip-synth strip-floorplan strip-place \
         sram-views check-floorplan check-floorplan-fails
 
@@ -132,17 +132,25 @@ STRIP_MACROS := $(TILE_VIEWS) $(SRAM_VIEWS) $(PLL_VIEWS)
 
 strip-cts: strip-place
 	$(call openroad_stage,csm_strip,$(STRIP_SDC),9_cts,cts.tcl,build/csm_strip/8_detail_place.odb,$(STRIP_MACROS) flow/csm_strip/clock_trunk.tcl build/csm_tile/reports/clock_insertion.txt)
-	$(call openroad_stage,csm_strip,$(STRIP_SDC),9_hold,hold.tcl,build/csm_strip/9_cts.odb,$(STRIP_MACROS))
+	$(call openroad_stage,csm_strip,$(STRIP_SDC),9_hold_ss_func,hold.tcl,build/csm_strip/9_cts.odb,$(STRIP_MACROS),,HOLD_CORNER=ss_100C_1v60 HOLD_MODE=func HOLD_INPUT=9_cts HOLD_OUTPUT=9_hold_ss_func)
+	$(call openroad_stage,csm_strip,$(STRIP_SDC),9_hold_ss_shift,hold.tcl,build/csm_strip/9_hold_ss_func.odb,$(STRIP_MACROS),,HOLD_CORNER=ss_100C_1v60 HOLD_MODE=shift HOLD_INPUT=9_hold_ss_func HOLD_OUTPUT=9_hold_ss_shift)
+	$(call openroad_stage,csm_strip,$(STRIP_SDC),9_hold_ff_func,hold.tcl,build/csm_strip/9_hold_ss_shift.odb,$(STRIP_MACROS),,HOLD_CORNER=ff_n40C_1v95 HOLD_MODE=func HOLD_INPUT=9_hold_ss_shift HOLD_OUTPUT=9_hold_ff_func)
+	$(call openroad_stage,csm_strip,$(STRIP_SDC),9_hold,hold.tcl,build/csm_strip/9_hold_ff_func.odb,$(STRIP_MACROS),,HOLD_CORNER=ff_n40C_1v95 HOLD_MODE=shift HOLD_INPUT=9_hold_ff_func HOLD_OUTPUT=9_hold)
 
 strip-route: strip-cts
 	$(call openroad_stage,csm_strip,$(STRIP_SDC),10_global_route,global_route.tcl,build/csm_strip/9_hold.odb,$(STRIP_MACROS))
 	$(call openroad_stage,csm_strip,$(STRIP_SDC),11_detail_route,detail_route.tcl,build/csm_strip/10_global_route.odb,$(STRIP_MACROS),$(ROUTE_CORES),ROUTE_END_ITERATIONS=20)
 
-strip-final: strip-route
+# Hold and slew ECO on the routed strip, the slow corner and then the fast one
+strip-eco: strip-route
+	$(call openroad_stage,csm_strip,$(STRIP_SDC),12_eco_slow,eco.tcl,build/csm_strip/11_detail_route.odb,$(STRIP_MACROS) flow/csm_strip/clock_trunk.tcl build/csm_tile/reports/clock_insertion.txt,$(ROUTE_CORES),ECO_CORNER=ss_100C_1v60 ECO_CLOCK=1 ECO_INPUT=11_detail_route ECO_OUTPUT=12_eco_slow)
+	$(call openroad_stage,csm_strip,$(STRIP_SDC),12_eco,eco.tcl,build/csm_strip/12_eco_slow.odb,$(STRIP_MACROS),$(ROUTE_CORES),ECO_CORNER=ff_n40C_1v95 ECO_INPUT=12_eco_slow ECO_OUTPUT=12_eco)
+
+strip-final: strip-eco
 	$(RUN) -name csm_strip-final -stamp build/csm_strip/stamps/final -log build/csm_strip/logs/final.log \
-	  -inputs "$(STAGE_SCRIPTS) flow/scripts/final.tcl flow/csm_strip/settings.tcl $(STRIP_SDC) $(STRIP_MACROS) build/csm_strip/11_detail_route.odb" \
+	  -inputs "$(STAGE_SCRIPTS) flow/scripts/final.tcl flow/csm_strip/settings.tcl $(STRIP_SDC) $(STRIP_MACROS) build/csm_strip/12_eco.odb" \
 	  -outputs "build/csm_strip/final.odb build/csm_strip/final.def build/csm_strip/final.v build/csm_strip/final.spef" -- \
-	  env LEVEL=csm_strip SDC_FILE=$(CURDIR)/$(STRIP_SDC) NUM_CORES=$(NUM_CORES) $(OPENROAD) flow/scripts/final.tcl
+	  env LEVEL=csm_strip FINAL_INPUT=12_eco SDC_FILE=$(CURDIR)/$(STRIP_SDC) NUM_CORES=$(NUM_CORES) $(OPENROAD) flow/scripts/final.tcl
 	$(RUN) -name csm_strip-gds -stamp build/csm_strip/stamps/gds -log build/csm_strip/logs/gds.log \
 	  -inputs "flow/scripts/stream_gds.sh build/csm_strip/final.def build/csm_tile/final.gds $(STRIP_MACROS)" \
 	  -outputs "build/csm_strip/final.gds" -- \

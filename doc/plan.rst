@@ -290,28 +290,31 @@ Placing both at the centre keeps these paths short. Tiles use met1 to met4, and 
 Clock tree
 ----------
 
-The PLL output goes through the test mux to a root buffer beside it, rises to a spine in the north channel under
-the tiles (y = 688 um) and runs west to the strip's centre. There it splits into two branches, each split again
-midway between two taps, so that the four taps see equal wire from the centre. Each tap sits under its tile's
-``clk`` pin (x = 983, 2,906, 4,828 and 6,751 um). The trunk is hand-placed by ``flow/csm_strip/clock_trunk.tcl``
-with ``clkbuf_16`` repeaters at most 2,000 um apart, and clock nets route on met3 to met5.
+The PLL output goes through the test mux to a root buffer beside it, rises to a spine in the north channel 44 um
+under the tiles and runs straight west. The PLL sits at the east end, so a tree balanced from the strip's centre
+would not shorten the 7 mm from the mux to tile 0 and would double the wire that tile 3 sees. The spine has one
+``clkbuf_16`` above each tile's ``clk`` pin (x = 983, 2,906, 4,828 and 6,751 um), 1,923 um apart, and a tap buffer
+under each pin. The trunk is hand-placed by ``flow/csm_strip/clock_trunk.tcl``, and clock nets route on met3 to
+met5.
 
-Each tap drives three branches:
+Each tap drives these branches:
 
 - the tile's ``clk`` pin, whose own tree takes 1.97 ns at ss on average (the routed tile's figure);
-- a leaf root for the top's own registers, clock gates and SRAMs of the column, below which the tree builder builds
-  the leaves and a tree behind every clock gate;
+- a leaf root for the column's ungated registers, below which the tree builder builds the leaves;
+- a feed for the column's clock gates. A gate with more than 30 registers takes the feed itself, and smaller gates
+  sit in groups of four on a buffer at the group's centre. The ``axi_clk`` gate takes the tap itself, because its
+  tree spans the whole register file;
+- a feed for the column's four SRAM clock pins, each with a ``clkbuf_8`` beside the pin. The tree builder would give
+  the SRAMs a tree of their own that arrives far ahead of the registers;
 - a branch along the channel to the ``fe_clk`` gate in the tile's west gap.
 
-After the tree builder has run, every SRAM clock pin is joined to the nearest leaf net of its column, because the
-tree builder would give the SRAMs a tree of their own that arrives far ahead of the registers. Delay stages
-(``clkdlybuf4s25_2``, about 0.5 ns at ss) are then added until, at ss:
-
-- the top's registers of a column arrive within 0.3 ns of the tile's registers (the tile pin's arrival plus the
-  tile's own tree), by stages ahead of the leaf root or of the tile pin;
-- the ``fe_clk`` gate's output is up to about 0.5 ns ahead of the tile's registers, which leaves its wire to the
-  north pin;
-- the ``s_axi_aclk`` gate's output is within 0.3 ns of the AXI registers behind the ``axi_clk`` gate.
+Delay stages are then added, one per branch and pass, until every branch reaches the latest one within 0.15 ns at
+ss. A branch is a tile (the pin's arrival plus the tile's own tree), a column's ungated registers, the registers
+behind one clock gate, one SRAM clock pin or one ``fe_clk`` port. A branch short by more than 0.65 ns gets a
+``clkdlybuf4s25_2`` (about 0.5 ns), and a smaller shortfall a ``clkbuf_2`` (about 0.3 ns). A macro pin's first stage
+is a ``clkbuf_8``. The leaves of the tree builder are evened out the same way, and the ``s_axi_aclk`` gate is
+delayed to the AXI registers' mean arrival. The estimate behind these figures takes every clock wire as met4.
+After routing, the hold ECO at ss repeats the balancing on the extracted wires before it repairs hold.
 
 The double-width rule of the spine is not applied yet.
 

@@ -1,24 +1,37 @@
 # Strip clock trunk
 
 # Trunk geometry
-# The spine runs in the north channel under the tiles' clk pins. The tree is balanced from the centre, with
-# its branch points midway between the taps of two tiles.
+# The PLL sits at the east end, so the spine runs straight west from the clock mux under the tiles' clk pins,
+# with one buffer above each tile's tap. A balanced tree from the centre doubled the wire to the far tile (7.3 mm
+# from the mux either way) and put two branches on one buffer. The nearer taps are delayed to the farthest one.
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set stage_buffer sky130_fd_sc_hd__clkdlybuf4s25_2
-set trunk_spacing 2000.0
-set spine_y 688.0
-set tap_y 706.0
-set tile_pitch [expr {1899.80 + $tile_gap}]
-set tile_clk_offset 949.67
+set branch_buffer sky130_fd_sc_hd__clkbuf_8
+set long_delay_cell sky130_fd_sc_hd__clkdlybuf4s25_2
+set short_delay_cell sky130_fd_sc_hd__clkbuf_2
+set pin_driver_cell sky130_fd_sc_hd__clkbuf_8
+set trunk_spacing 2400.0
+set gate_group_size 4
+set direct_gate_fanout 30
+
+# Balance tolerances, ns
+set balance_tolerance 0.15
+set long_delay_threshold 0.65
+
+proc tile_inst {tile} {
+  return [[ord::get_db_block] findInst u_tile$tile]
+}
 
 proc tile_origin_x {tile} {
-  global die_margin_x tile_gap tile_pitch
-  return [expr {$die_margin_x + $tile_gap + $tile * $tile_pitch}]
+  return [microns [[[tile_inst $tile] getBBox] xMin]]
+}
+
+proc tile_south_y {tile} {
+  return [microns [[[tile_inst $tile] getBBox] yMin]]
 }
 
 proc trunk_tap_x {tile} {
-  global tile_clk_offset
-  return [expr {[tile_origin_x $tile] + $tile_clk_offset}]
+  set box [[[tile_inst $tile] findITerm clk] getBBox]
+  return [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
 }
 
 # Place one clock buffer between two nets
@@ -51,16 +64,24 @@ proc repeat_clock_net {prefix input_net x0 y0 x1 y1} {
 
 # Column of a sink by its x position, each column from the middle of one tile gap to the next
 proc sink_column {iterm} {
-  global tile_gap tile_pitch
   set box [[$iterm getInst] getBBox]
   set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set column [expr {int(floor(($x - [tile_origin_x 0] + $tile_gap / 2.0) / $tile_pitch))}]
-  return [expr {min(3, max(0, $column))}]
+  set column 0
+  for {set tile 1} {$tile < 4} {incr tile} {
+    if {$x >= [expr {([tile_origin_x $tile] + [microns [[[tile_inst [expr {$tile - 1}]] getBBox] xMax]]) / 2}]} {
+      set column $tile
+    }
+  }
+  return $column
+}
+
+proc is_clock_gate {inst} {
+  return [string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]
 }
 
 proc build_clock_trunk {} {
-  global spine_y tap_y trunk_buffer
-  global clock_trunk_sram_pins clock_trunk_leaf_roots clock_trunk_tap_nets clock_trunk_fe_nets
+  global trunk_buffer branch_buffer gate_group_size direct_gate_fanout
+  global clock_trunk_sram_pins clock_trunk_gates
   set block [ord::get_db_block]
 
   # Find the core clock at the test mux
@@ -70,11 +91,14 @@ proc build_clock_trunk {} {
   set mux_x [microns [$mux_box xMin]]
   set mux_y [microns [$mux_box yMax]]
 
-  # Sort the sinks by tap
-  # SRAM clock pins are left off the tree builder's nets and joined to its leaves afterwards, because it
-  # builds them a macro tree that arrives well ahead of the registers.
+  # Sort the sinks by column and kind
+  # SRAM clock pins are left off the tree builder's nets and get buffers of their own afterwards, because it
+  # builds them a macro tree that arrives well ahead of the registers. Clock gates hang off the tap on short
+  # feeds of their own, so that a gated register is no deeper than an ungated one.
   set clock_trunk_sram_pins {}
+  set clock_trunk_gates {}
   array set column_sinks {0 {} 1 {} 2 {} 3 {}}
+  array set column_gates {0 {} 1 {} 2 {} 3 {}}
   array set tile_pins {}
   array set fe_gates {}
   foreach iterm [$clock_net getITerms] {
@@ -83,13 +107,15 @@ proc build_clock_trunk {} {
     }
     set inst [$iterm getInst]
     set name [$inst getName]
-    set master [$inst getMaster]
     if {[regexp {^u_tile([0-3])$} $name -> tile]} {
       set tile_pins($tile) $iterm
     } elseif {[regexp {u_fe_gate([0-3])/} $name -> tile]} {
       set fe_gates($tile) $iterm
-    } elseif {[$master isBlock]} {
+    } elseif {[[$inst getMaster] isBlock]} {
       lappend clock_trunk_sram_pins [list $name [[$iterm getMTerm] getName]]
+    } elseif {[is_clock_gate $inst]} {
+      lappend column_gates([sink_column $iterm]) $iterm
+      lappend clock_trunk_gates $name
     } else {
       lappend column_sinks([sink_column $iterm]) $iterm
     }
@@ -99,75 +125,103 @@ proc build_clock_trunk {} {
       $iterm disconnect
     }
   }
-  puts "clock trunk: [llength [concat {*}[array get column_sinks]]] leaf sinks, [llength $clock_trunk_sram_pins] SRAM clock pins"
+  puts "clock trunk: [llength [concat {*}[array get column_sinks]]] leaf sinks,\
+    [llength $clock_trunk_gates] clock gates, [llength $clock_trunk_sram_pins] SRAM clock pins"
 
-  # Root and spine to the centre
-  set center_x [expr {([trunk_tap_x 0] + [trunk_tap_x 3]) / 2.0}]
-  set west_x [expr {([trunk_tap_x 0] + [trunk_tap_x 1]) / 2.0}]
-  set east_x [expr {([trunk_tap_x 2] + [trunk_tap_x 3]) / 2.0}]
+  # Root at the mux and spine west to the last tap
+  set spine_y [expr {[tile_south_y 0] - 44.0}]
+  set tap_y [expr {[tile_south_y 0] - 26.0}]
   set root_x [expr {$mux_x - 12.0}]
-  set root [add_clock_buffer clock_root $trunk_buffer $clock_net $root_x $mux_y]
-  set rise [repeat_clock_net clock_rise $root $root_x $mux_y $root_x $spine_y]
-  set center [repeat_clock_net clock_spine $rise $root_x $spine_y $center_x $spine_y]
+  set net [add_clock_buffer clock_root $trunk_buffer $clock_net $root_x $mux_y]
+  set x $root_x
+  set y $mux_y
+  array set spine_net {}
+  foreach tile {3 2 1} {
+    set net [repeat_clock_net clock_spine$tile $net $x $y [trunk_tap_x $tile] $spine_y]
+    set spine_net($tile) $net
+    set x [trunk_tap_x $tile]
+    set y $spine_y
+  }
+  set spine_net(0) $spine_net(1)
 
-  # Balanced branches to the taps
-  set west [repeat_clock_net clock_west $center $center_x $spine_y $west_x $spine_y]
-  set east [repeat_clock_net clock_east $center $center_x $spine_y $east_x $spine_y]
-  set branch(0) $west
-  set branch(1) $west
-  set branch(2) $east
-  set branch(3) $east
-  set clock_trunk_leaf_roots {}
-  set clock_trunk_tap_nets {}
-  set clock_trunk_fe_nets {}
   foreach tile {0 1 2 3} {
-    set branch_x [expr {$tile < 2 ? $west_x : $east_x}]
-    set tap [repeat_clock_net clock_tap$tile $branch($tile) $branch_x $spine_y [trunk_tap_x $tile] $tap_y]
-    lappend clock_trunk_tap_nets $tap
-
-    # Tile clock straight from the tap
+    # Tap under the tile's clk pin
+    # The tap buffer keeps the branches' wires off the spine, which took the far tile from 3.8 to 5.3 ns
+    # without it.
+    set tap [add_clock_buffer clock_tap$tile $trunk_buffer $spine_net($tile) [trunk_tap_x $tile] $tap_y]
     $tile_pins($tile) connect $tap
 
-    # Top leaves of the column behind their own root, which the balancing step delays to the tile's registers
-    set leaf [add_clock_buffer clock_leaf$tile $trunk_buffer $tap [trunk_tap_x $tile] [expr {$spine_y - 20.0}]]
+    # Ungated registers of the column behind their own root
+    set leaf [add_clock_buffer clock_leaf$tile $trunk_buffer $tap [trunk_tap_x $tile] [expr {$tap_y - 12.0}]]
     foreach iterm $column_sinks($tile) {
       $iterm connect $leaf
     }
-    lappend clock_trunk_leaf_roots $leaf
+
+    # Clock gates on a feed of their own
+    # A gate with a large tree takes the feed directly. Small gates go in groups by x, each group on a buffer at
+    # its centre, which costs a stage that their shallow trees make up.
+    set feed [add_clock_buffer clock_gates$tile $trunk_buffer $tap [expr {[trunk_tap_x $tile] + 12.0}] \
+      [expr {$tap_y - 12.0}]]
+    set gates {}
+    foreach iterm $column_gates($tile) {
+      set fanout [llength [[[[$iterm getInst] findITerm GCLK] getNet] getITerms]]
+
+      # The AXI registers' tree spans the whole register file and is the deepest, so their gate takes the tap
+      if {[regexp {u_axi_gate} [[$iterm getInst] getName]]} {
+        $iterm connect $tap
+        continue
+      }
+      if {$fanout > $direct_gate_fanout} {
+        $iterm connect $feed
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      lappend gates [list [microns [$box xMin]] [microns [$box yMin]] $iterm]
+    }
+    set gates [lsort -real -index 0 $gates]
+    set group 0
+    while {[llength $gates]} {
+      set members [lrange $gates 0 [expr {$gate_group_size - 1}]]
+      set gates [lrange $gates $gate_group_size end]
+      set x 0.0
+      set y 0.0
+      foreach member $members {
+        set x [expr {$x + [lindex $member 0]}]
+        set y [expr {$y + [lindex $member 1]}]
+      }
+      set count [llength $members]
+      set group_net [add_clock_buffer clock_gates${tile}_$group $trunk_buffer $feed \
+        [expr {$x / $count}] [expr {$y / $count - 6.0}]]
+      foreach member $members {
+        [lindex $member 2] connect $group_net
+      }
+      incr group
+    }
 
     # Front-end clock gate in the tile's west channel, fed along the spine
     set gate_x [expr {[tile_origin_x $tile] - 11.5}]
     set fe [repeat_clock_net clock_fe$tile $tap [trunk_tap_x $tile] $tap_y $gate_x $tap_y]
     $fe_gates($tile) connect $fe
     [$fe_gates($tile) getInst] setLocation [dbu [expr {$gate_x - 4.0}]] [dbu [expr {$tap_y + 8.0}]]
-    lappend clock_trunk_fe_nets $fe
   }
 
-  # Every gated clock behind a leaf gets a tree of its own
-  set gated_nets {}
-  foreach inst [$block getInsts] {
-    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
-      continue
-    }
-    if {[regexp {u_fe_gate|u_aclk_gate} [$inst getName]]} {
-      continue
-    }
-    lappend gated_nets [[$inst findITerm GCLK] getNet]
-  }
+  # The tree builder takes the leaf roots and every gated clock except the forwarded ones
   set cts_nets {}
-  foreach net [concat $clock_trunk_leaf_roots $gated_nets] {
-    lappend cts_nets [$net getName]
+  foreach tile {0 1 2 3} {
+    lappend cts_nets clock_leaf${tile}_net
+  }
+  foreach name $clock_trunk_gates {
+    if {[regexp {u_aclk_gate} $name]} {
+      continue
+    }
+    lappend cts_nets [[[[$block findInst $name] findITerm GCLK] getNet] getName]
   }
   puts "clock trunk: tree builder on [llength $cts_nets] nets"
   return $cts_nets
 }
 
-proc leaf_root {tile} {
-  return [[[[ord::get_db_block] findInst clock_leaf$tile] findITerm X] getNet]
-}
-
-proc fe_gate_pin {tile} {
-  return [trunk_gate_iterm "u_clock_gen/u_fe_gate$tile/*" CLK]
+proc tap_net {tile} {
+  return [[[tile_inst $tile] findITerm clk] getNet]
 }
 
 # Gate pin of a clock gate found by its instance path
@@ -215,130 +269,296 @@ proc mean_arrival {pin_names} {
   return [expr {$total / [llength $pin_names]}]
 }
 
-# Put one delay stage in front of a load pin
-proc delay_pin {iterm name} {
-  global stage_buffer
-  set box [$iterm getBBox]
+# Head of a load pin's delay chain, the stage farthest from the pin, or NULL
+proc chain_head {iterm} {
+  set head NULL
+  set load $iterm
+  while 1 {
+    set driver [[$load getNet] getFirstOutput]
+    set driver_inst [$driver getInst]
+    if {![string match clock_delay* [$driver_inst getName]] || [llength [[$load getNet] getITerms]] != 2} {
+      return $head
+    }
+    set head $driver_inst
+    set load [$driver_inst findITerm A]
+  }
+}
+
+# Put a delay stage in front of a load pin
+# Stages are added at the head of the chain, so that the first one stays the pin's driver. A macro's clock pin
+# gets a clkbuf_8 as that driver, since a small cell there cost 0.5 ns on the tile's pin load.
+set delay_count 0
+proc delay_pin {iterm master} {
+  global delay_count pin_driver_cell
+  set head [chain_head $iterm]
+  if {$head eq "NULL"} {
+    set load $iterm
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set master $pin_driver_cell
+    }
+  } else {
+    set load [$head findITerm A]
+  }
+  set box [$load getBBox]
   set x [microns [$box xMin]]
   set y [expr {[microns [$box yMin]] - 6.0}]
-  set input_net [$iterm getNet]
-  $iterm disconnect
-  set output_net [add_clock_buffer $name $stage_buffer $input_net $x $y]
-  $iterm connect $output_net
+  set input_net [$load getNet]
+  $load disconnect
+  set output_net [add_clock_buffer clock_delay$delay_count $master $input_net $x $y]
+  incr delay_count
+  $load connect $output_net
+}
+
+# Take back some delay from a load pin's chain
+# A short head stage is removed, and a long one becomes short. Returns 0 when the chain has no stage to give.
+proc undelay_pin {iterm} {
+  global short_delay_cell
+  set head [chain_head $iterm]
+  if {$head eq "NULL" || [[$head getMaster] getName] eq $::pin_driver_cell} {
+    return 0
+  }
+  if {[[$head getMaster] getName] ne $short_delay_cell} {
+    $head swapMaster [[ord::get_db] findMaster $short_delay_cell]
+    return 1
+  }
+  set input_net [[$head findITerm A] getNet]
+  set output_net [[$head findITerm X] getNet]
+  foreach load [$output_net getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $input_net
+    }
+  }
+  odb::dbInst_destroy $head
+  odb::dbNet_destroy $output_net
+  return 1
+}
+
+# Delay branches until each arrival, from its command, reaches the target
+# Each pass adds at most one stage to each branch, long or short by the time still missing, or takes one back
+# from a branch that came out late, and measures again. Adding several long stages at once overshot by up to
+# 0.8 ns. Items are lists of label, load pin and arrival command.
+proc balance_branches {items target} {
+  global balance_tolerance long_delay_cell short_delay_cell long_delay_threshold
+  array set stages {}
+  for {set pass 0} {$pass < 16} {incr pass} {
+    update_clock_parasitics
+    set changed 0
+    foreach item $items {
+      lassign $item label iterm command
+      set shortfall [expr {$target - [{*}$command]}]
+      if {$shortfall > $balance_tolerance} {
+        delay_pin $iterm [expr {$shortfall > $long_delay_threshold ? $long_delay_cell : $short_delay_cell}]
+        incr stages($label)
+        set changed 1
+      } elseif {-$shortfall > $balance_tolerance && $pass < 12 && [undelay_pin $iterm]} {
+        incr stages($label) -1
+        set changed 1
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  update_clock_parasitics
+  foreach item $items {
+    lassign $item label iterm command
+    puts [format "clock trunk: %-44s %.3f ns against %.3f, %d stages" $label [{*}$command] $target \
+      [expr {[info exists stages($label)] ? $stages($label) : 0}]]
+  }
+}
+
+proc tile_arrival {tile insertion} {
+  return [expr {[pin_arrival u_tile$tile/clk] + $insertion}]
+}
+
+# Latest rising clock at a pin, or at a port's own pin
+proc pin_arrival {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    set pin [sta::get_port_pin [get_ports $pin_name]]
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || $arrival < -1e20 || $arrival > 1e20} {
+    error "clock trunk: no clock arrival at $pin_name"
+  }
+  return $arrival
 }
 
 proc after_clock_trunk {} {
-  global clock_trunk_sram_pins clock_trunk_leaf_roots clock_trunk_tap_nets clock_trunk_fe_nets
+  global clock_trunk_sram_pins clock_trunk_gates trunk_buffer branch_buffer
   global sdc_file tile_insertion_file
   set block [ord::get_db_block]
 
-  # Join each SRAM to the nearest leaf of its column's tree
-  # Nets are found again by their drivers' names, since the tree builder replaces some of them.
+  # Time clock wires as met4
+  # The extracted spine of the first pass had about 0.11 fF/um, under the platform's met3 figure that the
+  # estimate takes for clocks by default, so the far taps looked later than they were against delay cells.
+  set_wire_rc -clock -layer met4
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+
+  # Give each SRAM clock pin a buffer beside it, fed from its column's tap
+  array set sram_feeds {}
+  set index 0
   foreach pin $clock_trunk_sram_pins {
     set iterm [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]]
     set column [sink_column $iterm]
-    set pin_box [$iterm getBBox]
-    set best ""
-    set best_distance 1e18
-    foreach net_name [leaf_nets [leaf_root $column]] {
-      set net [$block findNet $net_name]
-      set driver_box [[[$net getFirstOutput] getInst] getBBox]
-      set distance [expr {abs([$driver_box xMin] - [$pin_box xMin]) + abs([$driver_box yMin] - [$pin_box yMin])}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
+    if {![info exists sram_feeds($column)]} {
+      set leaf_box [[$block findInst clock_leaf$column] getBBox]
+      set sram_feeds($column) [add_clock_buffer clock_sram$column $trunk_buffer [tap_net $column] \
+        [expr {[microns [$leaf_box xMin]] - 12.0}] [microns [$leaf_box yMin]]]
     }
-    if {$best eq ""} {
-      error "clock trunk: no leaf net in column $column for [[$iterm getInst] getName]"
-    }
-    $iterm connect $best
-    puts "clock trunk: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+    set box [$iterm getBBox]
+    set y [microns [$box yMin]]
+    set macro_box [[$iterm getInst] getBBox]
+    set y [expr {$y > [microns [$macro_box yMin]] + 1.0 ? [microns [$macro_box yMax]] + 4.0 : [microns [$macro_box yMin]] - 8.0}]
+    set pin_net [add_clock_buffer clock_sram_pin$index $branch_buffer $sram_feeds($column) [microns [$box xMin]] $y]
+    $iterm connect $pin_net
+    incr index
   }
 
-  # Delay the top's leaves to the tile's registers, column by column
-  # The tile's own tree delay comes from its routed run, at the slow corner. The front-end clock gate is held
-  # about half a nanosecond ahead, for its wire to the north pin.
-  set file [open $tile_insertion_file]
-  set tile_insertion [lindex [read $file] 1]
-  close $file
-  set ::clock_tree_built 1
-  read_sdc $sdc_file
-  foreach tile {0 1 2 3} {
-    set leaf_root [leaf_root $tile]
-    set leaf_buffer [$block findInst clock_leaf$tile]
-    set fe_gate_pin [fe_gate_pin $tile]
-    set sinks [clock_sinks $leaf_root]
-    for {set stage 0} {$stage < 16} {incr stage} {
-      estimate_parasitics -placement
-      set target [expr {[get_property [get_pins u_tile$tile/clk] arrival_max_rise] + $tile_insertion}]
-      set top [mean_arrival $sinks]
-      set fe [get_property [get_pins "[[$fe_gate_pin getInst] getName]/GCLK"] arrival_max_rise]
-      puts [format "clock trunk: column %d tile registers %.3f top registers %.3f fe gate %.3f ns" \
-        $tile $target $top $fe]
-      set changed 0
-      if {$top - $target > 0.3} {
-        delay_pin [[[ord::get_db_block] findInst u_tile$tile] findITerm clk] "clock_tile${tile}_delay$stage"
-        set changed 1
-      }
-      if {$target - $top > 0.3} {
-        delay_pin [$leaf_buffer findITerm A] "clock_leaf${tile}_delay$stage"
-        set changed 1
-      }
-      if {$target - $fe > 0.5} {
-        delay_pin $fe_gate_pin "clock_fe${tile}_delay$stage"
-        set changed 1
-      }
-      if {!$changed} {
-        break
-      }
-    }
-  }
-
-  # Delay the forwarded AXI clock to the AXI registers
-  # The AXI inputs and outputs are timed against s_axi_aclk at its pin, so the pin should see the clock
-  # when the registers do.
-  set aclk_pin [trunk_gate_iterm "u_clock_gen/u_aclk_gate/*" CLK]
-  set axi_gate [[trunk_gate_iterm "u_clock_gen/u_axi_gate/*" GCLK] getInst]
-  set axi_sinks [clock_sinks [[$axi_gate findITerm GCLK] getNet]]
-  for {set stage 0} {$stage < 16} {incr stage} {
-    estimate_parasitics -placement
-    set target [mean_arrival $axi_sinks]
-    set aclk [get_property [get_pins "[[$aclk_pin getInst] getName]/GCLK"] arrival_max_rise]
-    puts [format "clock trunk: AXI registers %.3f s_axi_aclk gate %.3f ns" $target $aclk]
-    if {$target - $aclk <= 0.3} {
-      break
-    }
-    delay_pin $aclk_pin "clock_aclk_delay$stage"
-  }
+  split_inner_loads
+  balance_clock_branches
 }
 
-# Leaf nets of the tree below a root, the nets that drive registers
-proc leaf_nets {root} {
-  set leaves {}
-  set pending [list $root]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set drives_register 0
+# Items to balance, each a list of label, load pin and arrival command
+# The branches are the tile pins, the ungated leaves of each column, each clock gate, each SRAM clock pin and
+# each front-end clock port.
+proc clock_branch_items {tile_insertion} {
+  set block [ord::get_db_block]
+  set items {}
+  foreach tile {0 1 2 3} {
+    lappend items [list "tile $tile registers" [[tile_inst $tile] findITerm clk] \
+      [list tile_arrival $tile $tile_insertion]]
+    set leaf [$block findInst clock_leaf$tile]
+    lappend items [list "column $tile leaves" [$leaf findITerm A] [list mean_arrival [clock_sinks [[$leaf findITerm X] getNet]]]]
+    lappend items [list "fe_clk\[$tile\]" [trunk_gate_iterm "u_clock_gen/u_fe_gate$tile/*" CLK] \
+      [list pin_arrival "fe_clk\[$tile\]"]]
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[is_clock_gate $inst] && ![regexp {u_aclk_gate|u_fe_gate} $name]} {
+      set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
+      if {[llength $sinks]} {
+        lappend items [list $name [$inst findITerm CLK] [list mean_arrival $sinks]]
+      }
+    } elseif {[regexp {^clock_sram_pin[0-9]+$} $name]} {
+      lappend items [list $name [$inst findITerm A] [list mean_arrival [clock_sinks [[$inst findITerm X] getNet]]]]
+    }
+  }
+  return $items
+}
+
+proc is_clock_cell {inst} {
+  return [regexp {clkbuf|clkdlybuf|sdlclkp} [[$inst getMaster] getName]]
+}
+
+# Give registers that hang off an inner buffer of the tree builder a buffer of their own
+# Such registers arrive a stage or two early, and delaying the inner buffer would delay its subtree too.
+proc split_inner_loads {} {
+  global short_delay_cell
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set registers {}
+    set inner 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
-      set inst [$iterm getInst]
-      if {[regexp {clkbuf} [[$inst getMaster] getName]]} {
-        # The tree builder's dummy loads have no output net
-        set output [[$inst findITerm X] getNet]
-        if {$output ne "NULL"} {
-          lappend pending $output
-        }
-      } elseif {![regexp {sdlclkp} [[$inst getMaster] getName]]} {
-        set drives_register 1
+      if {[is_clock_cell [$iterm getInst]]} {
+        set inner 1
+      } else {
+        lappend registers $iterm
       }
     }
-    if {$drives_register && [$net getFirstOutput] ne "NULL"} {
-      lappend leaves [$net getName]
+    if {!$inner || ![llength $registers]} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach iterm $registers {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + [microns [$box xMin]]}]
+      set y [expr {$y + [microns [$box yMin]]}]
+    }
+    set output_net [add_clock_buffer clock_split$count sky130_fd_sc_hd__clkbuf_8 $net \
+      [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]]
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect $output_net
+    }
+    incr count
+  }
+  puts "clock trunk: $count inner buffers' registers moved to buffers of their own"
+}
+
+# Leaf buffers, each an item of its own
+proc clock_leaf_items {} {
+  set items {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(clkbuf_|clock_split)} [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_clock_cell [$iterm getInst]]} {
+        set leaf 0
+      }
+    }
+    set sinks [clock_sinks $net]
+    if {$leaf && [llength $sinks]} {
+      lappend items [list [$inst getName] [$inst findITerm A] [list mean_arrival $sinks]]
     }
   }
-  return $leaves
+  return $items
+}
+
+# Bring every branch to the latest one, then each leaf
+# The tile's own tree delay comes from its routed run, at the slow corner. Stages are only added, so the
+# target is the latest branch.
+proc balance_clock_branches {} {
+  global tile_insertion_file
+  set file [open $tile_insertion_file]
+  set tile_insertion [lindex [read $file] 1]
+  close $file
+
+  set items [clock_branch_items $tile_insertion]
+  update_clock_parasitics
+  set target 0.0
+  foreach item $items {
+    set target [expr {max($target, [{*}[lindex $item 2]])}]
+  }
+  puts [format "clock trunk: %d branches to %.3f ns, tile tree %.3f ns" [llength $items] $target $tile_insertion]
+  balance_branches $items $target
+
+  # Even out the leaves, which the tree builder leaves up to half a nanosecond apart
+  balance_branches [clock_leaf_items] $target
+
+  # Delay the forwarded AXI clock to the AXI registers
+  # The AXI inputs and outputs are timed against s_axi_aclk at its pin, so the pin should see the clock
+  # when the registers do.
+  set axi_gate [[trunk_gate_iterm "u_clock_gen/u_axi_gate/*" GCLK] getInst]
+  set axi_sinks [clock_sinks [[$axi_gate findITerm GCLK] getNet]]
+  update_clock_parasitics
+  balance_branches [list [list s_axi_aclk [trunk_gate_iterm "u_clock_gen/u_aclk_gate/*" CLK] \
+    [list pin_arrival s_axi_aclk]]] [mean_arrival $axi_sinks]
+}
+
+# Parasitics for each balancing pass: placement estimates, or the extracted wires in an ECO
+proc update_clock_parasitics {} {
+  if {![info exists ::clock_parasitics_extracted] || !$::clock_parasitics_extracted} {
+    estimate_parasitics -placement
+  }
 }

@@ -62,6 +62,11 @@ foreach inst $srams {
   set bank_x [snap [expr {$tile_x($bank) + ($tile_width - $bank_width) / 2}] 0.46]
   set x [expr {$half eq "low" ? $bank_x : $bank_x + $sram_width + $sram_gap}]
   place_fixed $inst $x $sram_y R0
+
+  # Stop the met4 straps 5 um short of the write-port pins
+  # With the straps' ends 0.7 um below the macro, the router's met4 wires down from those pins broke met4
+  # spacing beside them.
+  odb::dbBox_create $inst [dbu 2.0] [dbu 5.0] [dbu 2.0] [dbu 2.0]
   if {$half eq "low"} {
     # Keep the gap between the two SRAMs for wires
     set blockage [odb::dbBlockage_create $block [dbu [expr {$x + $sram_width}]] [dbu $sram_y] \

@@ -23,5 +23,6 @@ add_pdn_connect -grid strip -layers {met4 met5}
 # Join the tiles and SRAMs from met5
 define_pdn_grid -name tiles -macro -cells csm_tile -grid_over_boundary
 add_pdn_connect -grid tiles -layers {met4 met5}
-define_pdn_grid -name srams -macro -cells sky130_sram_1kbyte_1rw1r_32x256_8 -grid_over_boundary
+# The straps stop 5 um short of the SRAMs' south edge, clear of the write-port pins.
+define_pdn_grid -name srams -macro -cells sky130_sram_1kbyte_1rw1r_32x256_8 -grid_over_boundary -halo {2 5 2 2}
 add_pdn_connect -grid srams -layers {met4 met5}

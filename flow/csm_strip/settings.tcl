@@ -51,6 +51,11 @@ set place_density 0.55
 set buffer_ports 0
 set fanout_tree_nets {scan_en}
 
+# Repeat long wires
+# The PLL's configuration bits run 7 mm from the register file at the west end, and unbuffered they reached
+# 1.8 ns of slew and broke the antenna ratio at the PLL's pins.
+set max_wire_length 1500
+
 # Pictures
 set picture_bands 2
 

@@ -49,8 +49,13 @@ foreach port [all_inputs] {
 }
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.15 -repair_tns 100
 if {![info exists hold_repair_alone] || !$hold_repair_alone} {
+  # Repair with the smaller delay cells
+  # The largest gave the tile's edge outputs 1.5 ns at ss for a hold fix of a fraction of that at ff, and
+  # those outputs then missed setup.
+  set_dont_use {sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlymetal6s4s_1
+    sky130_fd_sc_hd__dlymetal6s6s_1}
   repair_timing -hold -hold_margin 0.08
 }
 detailed_placement

@@ -1,7 +1,11 @@
 # Fill, netlist and parasitics
 
 source [file join [file dirname [info script]] load.tcl]
-open_stage 11_detail_route
+set input_stage 11_detail_route
+if {[info exists ::env(FINAL_INPUT)] && $::env(FINAL_INPUT) ne ""} {
+  set input_stage $::env(FINAL_INPUT)
+}
+open_stage $input_stage
 
 # Fill the empty sites
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -33,10 +33,20 @@ foreach port [all_inputs] {
   catch {unset_case_analysis $port}
 }
 estimate_parasitics -global_routing
-# Detailed routing lengthens some nets, so slew and hold keep a margin here.
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# Detailed routing lengthens some nets, so slew, setup and hold keep a margin here. Extraction took 0.08 ns
+# of setup from the routed tile's edge outputs.
+set repair_design_args {}
+if {[info exists max_wire_length]} {
+  lappend repair_design_args -max_wire_length $max_wire_length
+}
+repair_design -slew_margin 20 -cap_margin 20 {*}$repair_design_args
+repair_timing -setup -setup_margin 0.15 -repair_tns 100
 if {![info exists hold_repair_alone] || !$hold_repair_alone} {
+  # Repair with the smaller delay cells
+  # The largest gave the tile's edge outputs 1.5 ns at ss for a hold fix of a fraction of that at ff, and
+  # those outputs then missed setup.
+  set_dont_use {sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlymetal6s4s_1
+    sky130_fd_sc_hd__dlymetal6s6s_1}
   repair_timing -hold -hold_margin 0.1
 }
 detailed_placement

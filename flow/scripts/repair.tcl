@@ -68,7 +68,11 @@ foreach port [all_inputs] {
 }
 estimate_parasitics -placement
 report_worst_slack -max
-repair_design -slew_margin 10 -cap_margin 10
+set repair_design_args {}
+if {[info exists max_wire_length]} {
+  lappend repair_design_args -max_wire_length $max_wire_length
+}
+repair_design -slew_margin 10 -cap_margin 10 {*}$repair_design_args
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

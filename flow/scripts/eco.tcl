@@ -1,0 +1,142 @@
+# Hold and slew ECO on the routed database, one corner a session
+
+# Generated clocks mix the corners in a session with both, so each corner is repaired in a session of its
+# own, on parasitics extracted from the routed wires.
+source [file join [file dirname [info script]] load.tcl]
+set corner $::env(ECO_CORNER)
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+open_stage $::env(ECO_INPUT) [list $corner]
+set_thread_count $thread_count
+
+# Extract the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef_file [file join $build_dir $::env(ECO_OUTPUT).spef]
+write_spef $spef_file
+read_spef $spef_file
+
+# Record the nets and instances before the edits
+set block [ord::get_db_block]
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [net_pins $net]
+}
+set insts_before {}
+foreach inst [$block getInsts] {
+  dict set insts_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -start_incremental
+
+# Repair slew and hold in func
+# Shift hold is repaired before routing only, since OpenSTA cannot take a port's delay with a reference pin
+# twice in one session, and each mode here would cost a detailed route.
+foreach port [all_inputs] {
+  catch {unset_case_analysis $port}
+}
+puts "eco at $corner"
+report_worst_slack -min
+report_worst_slack -max
+
+# Balance the clock branches again on the extracted wires
+# The trunk's estimate takes every clock wire as met4, so the long spine and the delay cells come out
+# differently once routed.
+if {[info exists clock_trunk_script] && [info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK)} {
+  source [file join $level_dir $clock_trunk_script]
+  set ::clock_parasitics_extracted 1
+  balance_clock_branches
+}
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 0.05
+
+# Place the new cells, then drop the wires of every net whose pins changed or moved
+detailed_placement
+check_placement -verbose
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $insts_before $name] || \
+      [dict get $insts_before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    if {![$net isSpecial]} {
+      dict set touched $name 1
+    }
+  }
+}
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# Route the changes
+# The router rejects some wires of the routed database as non-orthogonal (DRT-1010) and stops. Those nets
+# lose their wires and are routed again too.
+set end_iterations 20
+if {[info exists ::env(ROUTE_END_ITERATIONS)] && $::env(ROUTE_END_ITERATIONS) ne ""} {
+  set end_iterations $::env(ROUTE_END_ITERATIONS)
+}
+proc route_eco {} {
+  global report_dir end_iterations
+  detailed_route -output_drc [file join $report_dir $::env(ECO_OUTPUT)_drc.rpt] -droute_end_iter $end_iterations \
+    -verbose 1
+}
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  set route_log_file [file join $report_dir $::env(ECO_OUTPUT)_route_$attempt.log]
+  set failed [catch {tee -file $route_log_file route_eco} message]
+  if {!$failed} {
+    break
+  }
+  set channel [open $route_log_file]
+  set route_log [read $channel]
+  close $channel
+  set rejected {}
+  foreach {-> name} [regexp -all -inline -line {DRT-1010\] .* on net (\S+)$} $route_log] {
+    lappend rejected [string map {\\ ""} $name]
+  }
+  set rejected [lsort -unique $rejected]
+  if {![llength $rejected] || $attempt == 4} {
+    error "eco: detailed routing failed: $message"
+  }
+  puts "eco: $message on [llength $rejected] nets, routing them again"
+  global_route -start_incremental
+  foreach name $rejected {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+}
+check_antennas -verbose
+
+# Report the result on fresh parasitics
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef_file
+read_spef $spef_file
+puts "after eco at $corner"
+report_worst_slack -min
+report_worst_slack -max
+save_stage $::env(ECO_OUTPUT)
