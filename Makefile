@@ -215,11 +215,14 @@ include mk/checks_timing.mk
 .PHONY: signoff signoff-tile signoff-strip own-checks
 signoff: signoff-tile signoff-strip own-checks
 
+# SIGNOFF_FLAGS=--record adds each run to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff-tile: tile-abstract
-	signoff run signoff/csm_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/csm_tile
+	signoff run signoff/csm_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/csm_tile $(SIGNOFF_FLAGS)
 
 signoff-strip: signoff-tile strip-final
-	signoff run signoff/csm_strip.toml -j $(SIGNOFF_CORES) --out build/signoff/csm_strip
+	signoff run signoff/csm_strip.toml -j $(SIGNOFF_CORES) --out build/signoff/csm_strip $(SIGNOFF_FLAGS)
 
 own-checks: tile-final strip-final
 	$(MAKE) -k scan-shift-tile scan-shift-strip scan-shift-fails reset-sim reset-sim-fails checks-timing checks-timing-fails
