@@ -47,8 +47,9 @@ set sync_first_stage_pattern {sync_stage\\?\[0\\?\]}
 
 # Clock tree
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
-# Leaves of 20 sinks on clkbuf_4 gave 264 ps of clock slew at the typical corner, against the 150 ps limit.
-set cts_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# Leaves of 20 sinks on clkbuf_4 gave 264 ps of clock slew at the typical corner, against the 150 ps limit, and
+# leaves of 12 on clkbuf_8 still 155 ps at 56 rows.
+set cts_buffers {sky130_fd_sc_hd__clkbuf_16}
 set cts_cluster_size 12
 set cts_cluster_diameter 45
 
