@@ -304,6 +304,10 @@ proc delay_pin {iterm master} {
   set y [expr {[microns [$box yMin]] - 6.0}]
   set input_net [$load getNet]
   $load disconnect
+  # Skip names that an earlier session took
+  while {[[ord::get_db_block] findInst clock_delay$delay_count] ne "NULL"} {
+    incr delay_count
+  }
   set output_net [add_clock_buffer clock_delay$delay_count $master $input_net $x $y]
   incr delay_count
   $load connect $output_net

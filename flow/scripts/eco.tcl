@@ -37,6 +37,10 @@ foreach inst [$block getInsts] {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -start_incremental
 
+# Read the extracted wires again once the incremental route has started
+# Without this, the first ECO run balanced the clock to 6.59 ns, where the extracted wires give at most 6.35.
+read_spef $spef_file
+
 # Repair slew and hold in func
 # Shift hold is repaired before routing only, since OpenSTA cannot take a port's delay with a reference pin
 # twice in one session, and each mode here would cost a detailed route.
