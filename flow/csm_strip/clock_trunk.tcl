@@ -147,7 +147,7 @@ proc build_clock_trunk {} {
   foreach tile {0 1 2 3} {
     # Tap under the tile's clk pin
     # The tap buffer keeps the branches' wires off the spine, which took the far tile from 3.8 to 5.3 ns
-    # without it.
+    # without it. With only the branch buffers on the spine, the far tap still came out 0.4 ns later.
     set tap [add_clock_buffer clock_tap$tile $trunk_buffer $spine_net($tile) [trunk_tap_x $tile] $tap_y]
     $tile_pins($tile) connect $tap
 
@@ -220,8 +220,9 @@ proc build_clock_trunk {} {
   return $cts_nets
 }
 
+# Net of a tile's tap
 proc tap_net {tile} {
-  return [[[tile_inst $tile] findITerm clk] getNet]
+  return [[[[ord::get_db_block] findInst clock_tap$tile] findITerm X] getNet]
 }
 
 # Gate pin of a clock gate found by its instance path
@@ -314,14 +315,14 @@ proc delay_pin {iterm master} {
 }
 
 # Take back some delay from a load pin's chain
-# A short head stage is removed, and a long one becomes short. Returns 0 when the chain has no stage to give.
+# A short head stage, or a macro pin's driver left alone, is removed, and a long one becomes short. Returns 0 when the chain has no stage to give.
 proc undelay_pin {iterm} {
   global short_delay_cell
   set head [chain_head $iterm]
-  if {$head eq "NULL" || [[$head getMaster] getName] eq $::pin_driver_cell} {
+  if {$head eq "NULL"} {
     return 0
   }
-  if {[[$head getMaster] getName] ne $short_delay_cell} {
+  if {[[$head getMaster] getName] ni [list $short_delay_cell $::pin_driver_cell]} {
     $head swapMaster [[ord::get_db] findMaster $short_delay_cell]
     return 1
   }
@@ -529,9 +530,19 @@ proc clock_leaf_items {} {
   return $items
 }
 
-# Bring every branch to the latest one, then each leaf
-# The tile's own tree delay comes from its routed run, at the slow corner. Stages are only added, so the
-# target is the latest branch.
+# Delay of a load pin's chain of stages
+proc chain_delay {iterm} {
+  set head [chain_head $iterm]
+  if {$head eq "NULL"} {
+    return 0.0
+  }
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [expr {[get_property $pin arrival_max_rise] - [get_property [get_pins "[$head getName]/A"] arrival_max_rise]}]
+}
+
+# Bring every branch to the latest one without its delay stages, then each leaf
+# The tile's own tree delay comes from its routed run, at the slow corner. The target is the latest branch
+# less its own stages, so that a run on extracted wires can take stages back as well as add them.
 proc balance_clock_branches {} {
   global tile_insertion_file
   set file [open $tile_insertion_file]
@@ -542,7 +553,7 @@ proc balance_clock_branches {} {
   update_clock_parasitics
   set target 0.0
   foreach item $items {
-    set target [expr {max($target, [{*}[lindex $item 2]])}]
+    set target [expr {max($target, [{*}[lindex $item 2]] - [chain_delay [lindex $item 1]])}]
   }
   puts [format "clock trunk: %d branches to %.3f ns, tile tree %.3f ns" [llength $items] $target $tile_insertion]
   balance_branches $items $target
