@@ -14,10 +14,12 @@ if {[info exists clock_trunk_script]} {
   set cts_nets [build_clock_trunk]
 }
 
-# Build the leaf trees
+# Build the leaf trees without dummy loads
+# A bufinv_16 that the tree builder hung on a tile leaf as a dummy load took three of its registers to 155 ps of
+# clock slew at tt, against 150.
 set cts_args [list -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -apply_ndr none]
+  -apply_ndr none -dont_use_dummy_load]
 if {[llength $cts_nets]} {
   lappend cts_args -clk_nets [join $cts_nets " "]
 }
