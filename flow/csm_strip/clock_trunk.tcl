@@ -17,6 +17,9 @@ set direct_gate_fanout 30
 set balance_tolerance 0.15
 set long_delay_threshold 0.65
 
+# A macro pin's first stage, its clkbuf_8 driver, takes about 0.4 ns at ss
+set pin_driver_threshold 0.2
+
 proc tile_inst {tile} {
   return [[ord::get_db_block] findInst u_tile$tile]
 }
@@ -316,10 +319,17 @@ proc delay_pin {iterm master} {
 
 # Take back some delay from a load pin's chain
 # A short head stage, or a macro pin's driver left alone, is removed, and a long one becomes short. Returns 0 when the chain has no stage to give.
-proc undelay_pin {iterm} {
+proc undelay_pin {iterm lateness} {
   global short_delay_cell
   set head [chain_head $iterm]
   if {$head eq "NULL"} {
+    return 0
+  }
+
+  # Leave a stage in place that would overshoot by more than it now misses
+  set head_delay [expr {[get_property [get_pins "[$head getName]/X"] arrival_max_rise] -
+                        [get_property [get_pins "[$head getName]/A"] arrival_max_rise]}]
+  if {$lateness < $head_delay / 2.0} {
     return 0
   }
   if {[[$head getMaster] getName] ni [list $short_delay_cell $::pin_driver_cell]} {
@@ -344,7 +354,7 @@ proc undelay_pin {iterm} {
 # from a branch that came out late, and measures again. Adding several long stages at once overshot by up to
 # 0.8 ns. Items are lists of label, load pin and arrival command.
 proc balance_branches {items target} {
-  global balance_tolerance long_delay_cell short_delay_cell long_delay_threshold
+  global balance_tolerance long_delay_cell short_delay_cell long_delay_threshold pin_driver_threshold
   array set stages {}
   for {set pass 0} {$pass < 16} {incr pass} {
     update_clock_parasitics
@@ -352,11 +362,12 @@ proc balance_branches {items target} {
     foreach item $items {
       lassign $item label iterm command
       set shortfall [expr {$target - [{*}$command]}]
-      if {$shortfall > $balance_tolerance} {
+      set first_at_macro [expr {[chain_head $iterm] eq "NULL" && [[[$iterm getInst] getMaster] isBlock]}]
+      if {$shortfall > $balance_tolerance && !($first_at_macro && $shortfall < $pin_driver_threshold)} {
         delay_pin $iterm [expr {$shortfall > $long_delay_threshold ? $long_delay_cell : $short_delay_cell}]
         incr stages($label)
         set changed 1
-      } elseif {-$shortfall > $balance_tolerance && $pass < 12 && [undelay_pin $iterm]} {
+      } elseif {-$shortfall > $balance_tolerance && $pass < 12 && [undelay_pin $iterm [expr {-$shortfall}]]} {
         incr stages($label) -1
         set changed 1
       }
@@ -422,7 +433,7 @@ proc after_clock_trunk {} {
     incr index
   }
 
-  split_inner_loads
+  move_inner_loads
   balance_clock_branches
 }
 
@@ -458,10 +469,41 @@ proc is_clock_cell {inst} {
   return [regexp {clkbuf|clkdlybuf|sdlclkp} [[$inst getMaster] getName]]
 }
 
-# Give registers that hang off an inner buffer of the tree builder a buffer of their own
-# Such registers arrive a stage or two early, and delaying the inner buffer would delay its subtree too.
-proc split_inner_loads {} {
-  global short_delay_cell
+# Leaf buffers below a clock net, the buffers whose nets drive no other clock cell
+proc leaf_buffers_below {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      set inner 0
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal] && [is_clock_cell [$load getInst]]} {
+          set inner 1
+        }
+      }
+      if {$inner} {
+        lappend pending $output
+      } else {
+        lappend leaves $inst
+      }
+    }
+  }
+  return $leaves
+}
+
+# Move registers that hang off an inner buffer of the tree builder to the nearest leaf below it
+# Such registers arrive a stage or two early. A buffer of their own made them 0.3 ns late on the routed strip.
+proc move_inner_loads {} {
   set block [ord::get_db_block]
   set count 0
   foreach inst [$block getInsts] {
@@ -487,29 +529,35 @@ proc split_inner_loads {} {
     if {!$inner || ![llength $registers]} {
       continue
     }
-    set x 0.0
-    set y 0.0
+    set leaves [leaf_buffers_below $net]
+    if {![llength $leaves]} {
+      continue
+    }
     foreach iterm $registers {
       set box [[$iterm getInst] getBBox]
-      set x [expr {$x + [microns [$box xMin]]}]
-      set y [expr {$y + [microns [$box yMin]]}]
-    }
-    set output_net [add_clock_buffer clock_split$count sky130_fd_sc_hd__clkbuf_8 $net \
-      [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]]
-    foreach iterm $registers {
+      set best ""
+      set best_distance 1e18
+      foreach leaf $leaves {
+        set leaf_box [$leaf getBBox]
+        set distance [expr {abs([$leaf_box xMin] - [$box xMin]) + abs([$leaf_box yMin] - [$box yMin])}]
+        if {$distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
       $iterm disconnect
-      $iterm connect $output_net
+      $iterm connect [[$best findITerm X] getNet]
+      incr count
     }
-    incr count
   }
-  puts "clock trunk: $count inner buffers' registers moved to buffers of their own"
+  puts "clock trunk: $count registers moved from inner buffers to leaves"
 }
 
 # Leaf buffers, each an item of its own
 proc clock_leaf_items {} {
   set items {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^(clkbuf_|clock_split)} [$inst getName]]} {
+    if {![string match clkbuf_* [$inst getName]]} {
       continue
     }
     set net [[$inst findITerm X] getNet]

@@ -37,29 +37,32 @@ foreach inst [$block getInsts] {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -start_incremental
 
-# Read the extracted wires again once the incremental route has started
-# Without this, the first ECO run balanced the clock to 6.59 ns, where the extracted wires give at most 6.35.
-read_spef $spef_file
-
-# Repair slew and hold in func
-# Shift hold is repaired before routing only, since OpenSTA cannot take a port's delay with a reference pin
-# twice in one session, and each mode here would cost a detailed route.
-foreach port [all_inputs] {
-  catch {unset_case_analysis $port}
-}
 puts "eco at $corner"
 report_worst_slack -min
 report_worst_slack -max
 
-# Balance the clock branches again on the extracted wires
+# Balance the clock branches again on the extracted wires, with the mode's constants as sign-off has them
 # The trunk's estimate takes every clock wire as met4, so the long spine and the delay cells come out
-# differently once routed.
+# differently once routed. With scan_en and test_mode left free, the first ECO run balanced the clock to
+# 6.59 ns, where the extracted wires give at most 6.35 ns in func.
 if {[info exists clock_trunk_script] && [info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK)} {
   source [file join $level_dir $clock_trunk_script]
   set ::clock_parasitics_extracted 1
   balance_clock_branches
+  report_worst_slack -min
+  report_worst_slack -max
+}
+
+# Repair slew and hold in func
+# Scan and test inputs are left free, so that scan paths keep their hold repair. Shift hold is repaired before
+# routing only, since OpenSTA cannot take a port's delay with a reference pin twice in one session, and each
+# mode here would cost a detailed route. Hold repair takes the smaller delay cells, as before routing.
+foreach port [all_inputs] {
+  catch {unset_case_analysis $port}
 }
 repair_design -slew_margin 10 -cap_margin 10
+set_dont_use {sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlymetal6s4s_1
+  sky130_fd_sc_hd__dlymetal6s6s_1}
 repair_timing -hold -hold_margin 0.05
 
 # Place the new cells, then drop the wires of every net whose pins changed or moved
