@@ -308,13 +308,18 @@ Each tap drives these branches:
   the SRAMs a tree of their own that arrives far ahead of the registers;
 - a branch along the channel to the ``fe_clk`` gate in the tile's west gap.
 
-Delay stages are then added, one per branch and pass, until every branch reaches the latest one within 0.15 ns at
-ss. A branch is a tile (the pin's arrival plus the tile's own tree), a column's ungated registers, the registers
-behind one clock gate, one SRAM clock pin or one ``fe_clk`` port. A branch short by more than 0.65 ns gets a
-``clkdlybuf4s25_2`` (about 0.5 ns), and a smaller shortfall a ``clkbuf_2`` (about 0.3 ns). A macro pin's first stage
-is a ``clkbuf_8``. The leaves of the tree builder are evened out the same way, and the ``s_axi_aclk`` gate is
+Registers that the tree builder hangs on an inner buffer of a tree are moved to the nearest leaf below it, since
+they would arrive a stage or two early. Delay stages are then added, one per branch and pass, until every branch is
+within 0.15 ns of the latest branch at ss, counted without its own delay stages. A branch is a tile (the pin's
+arrival plus the tile's own tree), a column's ungated registers, the registers behind one clock gate, one SRAM clock
+pin or one ``fe_clk`` port. A branch short by more than 0.65 ns gets a ``clkdlybuf4s25_2`` (about 0.5 ns), and a
+smaller shortfall a ``clkbuf_2`` (about 0.3 ns). A macro pin's first stage is a ``clkbuf_8``. A branch that comes out
+late gives a stage back. The leaves of the tree builder are evened out the same way, and the ``s_axi_aclk`` gate is
 delayed to the AXI registers' mean arrival. The estimate behind these figures takes every clock wire as met4.
-After routing, the hold ECO at ss repeats the balancing on the extracted wires before it repairs hold.
+
+After routing, the ECO stage at ss balances the branches again on the extracted wires, then repairs slew and hold
+(``12_eco_slow``), and a second ECO stage repairs hold at ff (``12_eco``). Each ends with an incremental detailed
+route.
 
 The double-width rule of the spine is not applied yet.
 

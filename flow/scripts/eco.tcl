@@ -100,7 +100,8 @@ global_route -end_incremental
 
 # Route the changes
 # The router rejects some wires of the routed database as non-orthogonal (DRT-1010) and stops. Those nets
-# lose their wires and are routed again too.
+# lose their wires and are routed again too. Rerouted nets broke the antenna rule on 36 nets in the first
+# ECO run, so antenna repair follows as after detailed routing.
 set end_iterations 20
 if {[info exists ::env(ROUTE_END_ITERATIONS)] && $::env(ROUTE_END_ITERATIONS) ne ""} {
   set end_iterations $::env(ROUTE_END_ITERATIONS)
@@ -110,32 +111,47 @@ proc route_eco {} {
   detailed_route -output_drc [file join $report_dir $::env(ECO_OUTPUT)_drc.rpt] -droute_end_iter $end_iterations \
     -verbose 1
 }
-for {set attempt 1} {$attempt <= 4} {incr attempt} {
-  set route_log_file [file join $report_dir $::env(ECO_OUTPUT)_route_$attempt.log]
-  set failed [catch {tee -file $route_log_file route_eco} message]
-  if {!$failed} {
-    break
-  }
-  set channel [open $route_log_file]
-  set route_log [read $channel]
-  close $channel
-  set rejected {}
-  foreach {-> name} [regexp -all -inline -line {DRT-1010\] .* on net (\S+)$} $route_log] {
-    lappend rejected [string map {\\ ""} $name]
-  }
-  set rejected [lsort -unique $rejected]
-  if {![llength $rejected] || $attempt == 4} {
-    error "eco: detailed routing failed: $message"
-  }
-  puts "eco: $message on [llength $rejected] nets, routing them again"
-  global_route -start_incremental
-  foreach name $rejected {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+proc route_changes {label} {
+  global report_dir
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set route_log_file [file join $report_dir $::env(ECO_OUTPUT)_${label}_$attempt.log]
+    set failed [catch {tee -file $route_log_file route_eco} message]
+    if {!$failed} {
+      return
     }
+    set channel [open $route_log_file]
+    set route_log [read $channel]
+    close $channel
+    set rejected {}
+    foreach {-> name} [regexp -all -inline -line {DRT-1010\] .* on net (\S+)$} $route_log] {
+      lappend rejected [string map {\\ ""} $name]
+    }
+    set rejected [lsort -unique $rejected]
+    if {![llength $rejected]} {
+      break
+    }
+    puts "eco: $message on [llength $rejected] nets, routing them again"
+    global_route -start_incremental
+    foreach name $rejected {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
   }
-  global_route -end_incremental
+  error "eco: detailed routing failed: $message"
+}
+route_changes route
+
+# Repair the antennas that the new routes broke, and route the diodes
+set round 1
+while {[check_antennas] && $round <= 3} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+  puts "eco antenna round $round: routing the diodes"
+  route_changes antenna$round
+  incr round
 }
 check_antennas -verbose
 
@@ -143,6 +159,8 @@ check_antennas -verbose
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef_file
 read_spef $spef_file
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 puts "after eco at $corner"
 report_worst_slack -min
 report_worst_slack -max
