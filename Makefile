@@ -40,12 +40,14 @@ all: place tile-abstract check-floorplan
 place: tile-place strip-place
 
 # Synthesis with ORFS
+# The flow's synthesis runs without the caller's job server, since under make -j two of its steps copied the SDC
+# to the same file at once and stopped it.
 # LEVEL, SDC
 define synth_stage
 	$(RUN) -name $(1)-synth -stamp build/$(1)/stamps/1_synth -log build/$(1)/logs/1_synth.log \
 	  -inputs "flow/$(1)/config.mk $(2) $(3)" \
 	  -outputs "build/$(1)/orfs/results/sky130hd/$(1)/base/1_2_yosys.v" -- \
-	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)/orfs \
+	  $(MAKE) -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)/orfs \
 	  SDC_FILE=$(CURDIR)/$(2) NUM_CORES=$(NUM_CORES) clean_synth synth
 endef
 
