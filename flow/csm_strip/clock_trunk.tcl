@@ -326,15 +326,16 @@ proc undelay_pin {iterm lateness} {
     return 0
   }
 
-  # Leave a stage in place that would overshoot by more than it now misses
+  if {[[$head getMaster] getName] ni [list $short_delay_cell $::pin_driver_cell]} {
+    $head swapMaster [[ord::get_db] findMaster $short_delay_cell]
+    return 1
+  }
+
+  # Leave a short stage in place that would overshoot by more than it now misses
   set head_delay [expr {[get_property [get_pins "[$head getName]/X"] arrival_max_rise] -
                         [get_property [get_pins "[$head getName]/A"] arrival_max_rise]}]
   if {$lateness < $head_delay / 2.0} {
     return 0
-  }
-  if {[[$head getMaster] getName] ni [list $short_delay_cell $::pin_driver_cell]} {
-    $head swapMaster [[ord::get_db] findMaster $short_delay_cell]
-    return 1
   }
   set input_net [[$head findITerm A] getNet]
   set output_net [[$head findITerm X] getNet]
@@ -382,6 +383,10 @@ proc balance_branches {items target} {
     puts [format "clock trunk: %-44s %.3f ns against %.3f, %d stages" $label [{*}$command] $target \
       [expr {[info exists stages($label)] ? $stages($label) : 0}]]
   }
+}
+
+proc offset_arrival {pin_name offset} {
+  return [expr {[pin_arrival $pin_name] + $offset}]
 }
 
 proc tile_arrival {tile insertion} {
@@ -448,8 +453,12 @@ proc clock_branch_items {tile_insertion} {
       [list tile_arrival $tile $tile_insertion]]
     set leaf [$block findInst clock_leaf$tile]
     lappend items [list "column $tile leaves" [$leaf findITerm A] [list mean_arrival [clock_sinks [[$leaf findITerm X] getNet]]]]
-    lappend items [list "fe_clk\[$tile\]" [trunk_gate_iterm "u_clock_gen/u_fe_gate$tile/*" CLK] \
-      [list pin_arrival "fe_clk\[$tile\]"]]
+    # Front-end clock at its port, measured at the gate's output plus the wire to the port
+    # With extracted wires loaded, the port's own arrival does not follow stages added ahead of the gate.
+    set fe_gate [[trunk_gate_iterm "u_clock_gen/u_fe_gate$tile/*" CLK] getInst]
+    set fe_output "[$fe_gate getName]/GCLK"
+    set fe_wire [expr {[pin_arrival "fe_clk\[$tile\]"] - [pin_arrival $fe_output]}]
+    lappend items [list "fe_clk\[$tile\]" [$fe_gate findITerm CLK] [list offset_arrival $fe_output $fe_wire]]
   }
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -597,8 +606,8 @@ proc balance_clock_branches {} {
   set tile_insertion [lindex [read $file] 1]
   close $file
 
-  set items [clock_branch_items $tile_insertion]
   update_clock_parasitics
+  set items [clock_branch_items $tile_insertion]
   set target 0.0
   foreach item $items {
     set target [expr {max($target, [{*}[lindex $item 2]] - [chain_delay [lindex $item 1]])}]
@@ -615,8 +624,11 @@ proc balance_clock_branches {} {
   set axi_gate [[trunk_gate_iterm "u_clock_gen/u_axi_gate/*" GCLK] getInst]
   set axi_sinks [clock_sinks [[$axi_gate findITerm GCLK] getNet]]
   update_clock_parasitics
-  balance_branches [list [list s_axi_aclk [trunk_gate_iterm "u_clock_gen/u_aclk_gate/*" CLK] \
-    [list pin_arrival s_axi_aclk]]] [mean_arrival $axi_sinks]
+  set aclk_gate [[trunk_gate_iterm "u_clock_gen/u_aclk_gate/*" CLK] getInst]
+  set aclk_output "[$aclk_gate getName]/GCLK"
+  set aclk_wire [expr {[pin_arrival s_axi_aclk] - [pin_arrival $aclk_output]}]
+  balance_branches [list [list s_axi_aclk [$aclk_gate findITerm CLK] [list offset_arrival $aclk_output $aclk_wire]]] \
+    [mean_arrival $axi_sinks]
 }
 
 # Parasitics for each balancing pass: placement estimates, or the extracted wires in an ECO
