@@ -145,8 +145,8 @@ strip-route: strip-cts
 
 # Hold and slew ECO on the routed strip, the slow corner and then the fast one
 strip-eco: strip-route
-	$(call openroad_stage,csm_strip,$(STRIP_SDC),12_eco_slow,eco.tcl,build/csm_strip/11_detail_route.odb,$(STRIP_MACROS) flow/csm_strip/clock_trunk.tcl build/csm_tile/reports/clock_insertion.txt,$(ROUTE_CORES),ECO_CORNER=ss_100C_1v60 ECO_CLOCK=1 ECO_INPUT=11_detail_route ECO_OUTPUT=12_eco_slow)
-	$(call openroad_stage,csm_strip,$(STRIP_SDC),12_eco,eco.tcl,build/csm_strip/12_eco_slow.odb,$(STRIP_MACROS),$(ROUTE_CORES),ECO_CORNER=ff_n40C_1v95 ECO_INPUT=12_eco_slow ECO_OUTPUT=12_eco)
+	$(call openroad_stage,csm_strip,$(STRIP_SDC),12_eco_slow,eco.tcl,build/csm_strip/11_detail_route.odb,$(STRIP_MACROS) flow/scripts/extract.tcl flow/csm_strip/clock_trunk.tcl build/csm_tile/reports/clock_insertion.txt,$(ROUTE_CORES),ECO_CORNER=ss_100C_1v60 ECO_CLOCK=1 ECO_INPUT=11_detail_route ECO_OUTPUT=12_eco_slow)
+	$(call openroad_stage,csm_strip,$(STRIP_SDC),12_eco,eco.tcl,build/csm_strip/12_eco_slow.odb,$(STRIP_MACROS) flow/scripts/extract.tcl,$(ROUTE_CORES),ECO_CORNER=ff_n40C_1v95 ECO_INPUT=12_eco_slow ECO_OUTPUT=12_eco)
 
 strip-final: strip-eco
 	$(RUN) -name csm_strip-final -stamp build/csm_strip/stamps/final -log build/csm_strip/logs/final.log \

@@ -9,11 +9,12 @@ set ::clock_tree_built 1
 open_stage $::env(ECO_INPUT) [list $corner]
 set_thread_count $thread_count
 
-# Extract the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Extract the routed wires in a session of their own
+# Extraction drops the router's patches from the database in memory, and an ECO that saved after it left
+# 322 met3 minimum-area markers on the routed strip.
 set spef_file [file join $build_dir $::env(ECO_OUTPUT).spef]
-write_spef $spef_file
+exec env EXTRACT_STAGE=$::env(ECO_INPUT) EXTRACT_SPEF=$spef_file \
+  openroad -no_init -threads $thread_count -exit [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
 read_spef $spef_file
 
 # Record the nets and instances before the edits
@@ -155,7 +156,9 @@ while {[check_antennas] && $round <= 3} {
 }
 check_antennas -verbose
 
-# Report the result on fresh parasitics
+# Save, then report the result on fresh parasitics
+save_stage $::env(ECO_OUTPUT)
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef_file
 read_spef $spef_file
@@ -164,4 +167,3 @@ set_case_analysis 0 [get_ports scan_en]
 puts "after eco at $corner"
 report_worst_slack -min
 report_worst_slack -max
-save_stage $::env(ECO_OUTPUT)
