@@ -94,6 +94,13 @@ proc build_clock_trunk {} {
   set mux_x [microns [$mux_box xMin]]
   set mux_y [microns [$mux_box yMax]]
 
+  # Place the forwarded AXI clock's gate at its port on the west edge
+  # Placed by the placer, it drove the port over a long wire, at 1.02 ns of slew at ss.
+  set aclk_gate [[trunk_gate_iterm "u_clock_gen/u_aclk_gate/*" CLK] getInst]
+  set port_box [[$block findBTerm s_axi_aclk] getBBox]
+  $aclk_gate setLocation [expr {[$port_box xMax] + [dbu 12.0]}] [$port_box yMin]
+  $aclk_gate setPlacementStatus PLACED
+
   # Sort the sinks by column and kind
   # SRAM clock pins are left off the tree builder's nets and get buffers of their own afterwards, because it
   # builds them a macro tree that arrives well ahead of the registers. Clock gates hang off the tap on short
