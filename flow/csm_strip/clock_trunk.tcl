@@ -485,6 +485,15 @@ proc is_clock_cell {inst} {
   return [regexp {clkbuf|clkdlybuf|sdlclkp} [[$inst getMaster] getName]]
 }
 
+proc drives_clock_cell {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_clock_cell [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Leaf buffers below a clock net, the buffers whose nets drive no other clock cell
 proc leaf_buffers_below {net} {
   set leaves {}
@@ -501,13 +510,7 @@ proc leaf_buffers_below {net} {
       if {$output eq "NULL"} {
         continue
       }
-      set inner 0
-      foreach load [$output getITerms] {
-        if {[$load isInputSignal] && [is_clock_cell [$load getInst]]} {
-          set inner 1
-        }
-      }
-      if {$inner} {
+      if {[drives_clock_cell $output]} {
         lappend pending $output
       } else {
         lappend leaves $inst
@@ -580,14 +583,8 @@ proc clock_leaf_items {} {
     if {$net eq "NULL"} {
       continue
     }
-    set leaf 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [is_clock_cell [$iterm getInst]]} {
-        set leaf 0
-      }
-    }
     set sinks [clock_sinks $net]
-    if {$leaf && [llength $sinks]} {
+    if {![drives_clock_cell $net] && [llength $sinks]} {
       lappend items [list [$inst getName] [$inst findITerm A] [list mean_arrival $sinks]]
     }
   }
