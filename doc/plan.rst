@@ -299,7 +299,8 @@ met5.
 
 Each tap drives these branches:
 
-- the tile's ``clk`` pin, whose own tree takes 1.97 ns at ss on average (the routed tile's figure);
+- the tile's ``clk`` pin, whose own tree takes 1.96 ns at ss on average (the routed tile's figure at the frozen
+  outline);
 - a leaf root for the column's ungated registers, below which the tree builder builds the leaves;
 - a feed for the column's clock gates. A gate with more than 30 registers takes the feed itself, and smaller gates
   sit in groups of four on a buffer at the group's centre. The ``axi_clk`` gate takes the tap itself, because its
@@ -490,7 +491,8 @@ GDS"), with taps included and macros at their own size. They replace the estimat
 
 The strip is 8.5:1. Its width stays four tile pitches of 1,922.80 um (a 1,899.80 um tile and its 23 um channel) and one
 more channel, and every channel between tiles stays at 23 um. The tile is 5.44 um lower than in the first pass, which
-routed at 58 rows with met1 at 72% of its capacity.
+routed at 58 rows with met1 at 72% of its capacity. The frozen-outline pass routed both levels at these outlines
+without overflow, at 49.56% in the tile and 44.96% in the strip (runs, "Frozen-outline pass").
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~

@@ -94,6 +94,36 @@ Runs
      - 25 (``m4.2``)
      - 212,161 um2 cells, 46.1%
      - ``strip-route.rst``
+   * - frozen pass, tile
+     - ``csm_tile``
+     - GDS, full sign-off from a clean checkout (PASS)
+     - +0.232 ns
+     - 0
+     - +0.078 ns (ff, output)
+     - 0
+     - 0
+     - 137,785 um2 cells, 49.56%
+     - ``frozen-pass.rst``
+   * - frozen pass, strip
+     - ``csm_strip``
+     - GDS, full sign-off from a clean checkout (FAIL)
+     - -0.677 ns
+     - -1.806 ns
+     - +0.043 ns (ff)
+     - 0
+     - 322 (``m3.6``)
+     - 211,373 um2 cells, 44.96%
+     - ``frozen-pass.rst``
+   * - frozen pass, strip ECO run
+     - ``csm_strip``
+     - ECO stages again, GDS, full sign-off (OPEN)
+     - +0.348 ns
+     - 0
+     - +0.063 ns (ff)
+     - 0
+     - 0
+     - 211,065 um2 cells, 44.95%
+     - ``frozen-pass.rst``
 
 Slack figures of the placement runs are at placement, with ideal clocks and placement parasitics, and overflow is the
 global route that the detailed-placement stage runs for its congestion report. Figures of the routed runs are

@@ -3,19 +3,19 @@ csm_strip,bench_cycles,2791
 csm_strip,bench_mcounts_per_s,320
 csm_strip,bench_workload_end_ns,30912.5
 csm_strip,bench_workload_start_ns,8412.5
-csm_strip,cell_area_um2,212161
-csm_strip,core_area_um2,6.77739e+06
-csm_strip,die_area_um2,6.96347e+06
-csm_strip,excepted_endpoints,238
+csm_strip,cell_area_um2,211065
+csm_strip,core_area_um2,6.86132e+06
+csm_strip,die_area_um2,7.04762e+06
+csm_strip,excepted_endpoints,128
 csm_strip,exceptions,8
-csm_strip,hold_slack_ns,-0.736608
+csm_strip,hold_slack_ns,0.063079
 csm_strip,max_delays_ns,10
 csm_strip,period_ns,50
-csm_strip,power_mw,138.192
-csm_strip,setup_slack_ns,-0.074715
+csm_strip,power_mw,137.499
+csm_strip,setup_slack_ns,0.3484
 csm_strip,synth_cells,12125
-csm_strip,timed_endpoints,15481
-csm_strip,wire_length_um,1.91123e+06
+csm_strip,timed_endpoints,15426
+csm_strip,wire_length_um,1.91377e+06
 csm_tile,bench_cycles,2791
 csm_tile,bench_mcounts_per_s,320
 csm_tile,bench_workload_end_ns,30912.5

@@ -8,35 +8,39 @@ frames that a readout engine streams south. It is built in sky130 (sky130hd cell
 
 ![Routed strip](runs/csm_strip_routed_small.png)
 
-The design is not signed off. Both levels are routed to GDS and have had a full `signoff run`: the tile is OPEN on one
-output-setup row, and the strip is OPEN on the classes listed below, each with its row in `signoff/pending`. The RTL is
-frozen (`runs/runs.rst`, "RTL freeze"), and the outlines for the next run are fixed in `doc/plan.rst`, "Frozen outline".
+The tile is signed off: its run from a clean checkout is SIGNOFF PASS. The strip is not. Its run from the same
+checkout was SIGNOFF FAIL. With its ECO stages run again on that layout after two fixes, it is SIGNOFF OPEN: clock-pin
+slew on the `axi_clk` tree, slew on long clock and scan-enable nets and the unbuffered ports are open, and so is the
+insertion delay in the project's own check (`runs/frozen-pass.rst`, each with its row in `signoff/pending`). The RTL is frozen (`runs/runs.rst`, "RTL
+freeze"), and both levels are built at the frozen outlines (`doc/plan.rst`, "Frozen outline").
 
 ## Targets and results
 
-Figures come from commit 1fe9606: the tile's run in `runs/tile-route.rst` and the strip's in `runs/strip-route.rst`,
-both on `signoff` with extracted parasitics. SRAM figures rest on the kit's typical view and PLL figures on the
-project's own PLL views, so they are estimates.
+The tile's figures and the strip's first figures come from `make -k signoff` in a fresh clone at commit bbc1899. The
+strip's ECO figures come from its ECO stages run again on that routed strip at commit d62fc15, then `signoff run
+--record` (commit 6a1e8ba) and the own timing checks (`runs/frozen-pass.rst`, "ECO run"). SRAM figures rest on the kit's typical view and PLL figures
+on the project's own PLL views, so they are estimates.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 80 MHz at ss, setup, tile | -0.031 ns (3 edge outputs against the 3.0 ns launch share) | `runs/tile-route.rst` |
-| 80 MHz at ss, setup, strip | -0.075 ns (`ro_ready` to frame control, 1 endpoint) | `runs/strip-route.rst` |
-| Hold at ff (and every corner) | tile +0.070 ns; strip func -0.17 ns at ff and -0.30 ns at ss, shift -0.74 ns at ss | both |
-| Flat timing across both levels | func setup -0.050 ns, hold -0.324 ns (ss); shift hold -0.766 ns (ss) | `runs/strip-route.rst` |
-| Insertion delay from the PLL at most 6.0 ns at ss | 8.23 ns (flat, worst sink) | `runs/strip-route.rst` |
-| Skew at most 0.7 ns | 1.73 ns at ss (flat); tile alone 0.19 ns | `runs/strip-route.rst` |
-| 320 M counts/s sustained | 320.0 (bench run workload) | `runs/function.rst` |
-| Static IR drop: tile 1%, strip 2% (VPWR/VGND 3%, VDDA 2%) | tile 0.008%, strip 0.28% (5.07 mV, estimate) | both |
-| Tile utilization 50% | 48.1% routed, taps included (frozen outline: 49.8%) | `runs/tile-route.rst` |
-| Strip utilization 45% | 46.1% routed, macros and taps included (frozen outline: 44.9%) | `runs/strip-route.rst` |
-| Outline about 8:1, long edges as wide as the matrix | 7,734.44 x 900.32 um routed; frozen at 7,734.44 x 911.20 um (8.5:1) | `doc/plan.rst` |
+| 80 MHz at ss, setup, tile | +0.232 ns | clean checkout |
+| 80 MHz at ss, setup, strip | -0.677 ns (`ro_ready`, 9 endpoints) in the clean-checkout run; +0.348 ns after the ECO run (flat +0.362 ns) | both |
+| Hold at every corner | tile +0.078 ns (ff); strip +0.063 ns (ff) after the ECO run; flat +0.059 ns (ff, shift) | both |
+| Flat timing across both levels | func setup +0.362 ns (ss), hold +0.061 ns (ff); shift setup +6.73 ns, hold +0.059 ns | ECO run |
+| Insertion delay from the PLL at most 6.0 ns at ss | 6.31 ns (flat, worst sink) | ECO run |
+| Skew at most 0.7 ns | 0.51 ns at ss, 0.36 ns at tt (flat) | ECO run |
+| Clock-pin slew at most 150 ps at tt | tile 135.5 ps; strip 369 ps on 74 `axi_clk` pins | both |
+| 320 M counts/s sustained | 320.0 (bench run workload) | sign-off runs |
+| Static IR drop: tile 1%, strip 2% (VPWR/VGND 3%, VDDA 2%) | tile 0.012%; strip 0.29% (5.27 mV), VDDA 0.0066% (estimates) | both |
+| Tile utilization 50% | 49.56% routed, taps included | clean checkout |
+| Strip utilization 45% | 44.96% routed, macros and taps included | clean checkout |
+| Outline about 8:1, long edges as wide as the matrix | tile 1,899.80 x 163.20 um, strip 7,734.44 x 911.20 um (8.5:1) | clean checkout |
 | About 71,000 cells | 87,169 synthesized at `NUM_THRESHOLDS` 2 | `runs/synthesis.rst` |
-| PLL keep-out 25 um, no met1 to met4 signal over it | clear (closest cell 25.40 um, no shape) | `runs/strip-route.rst` |
-| Global-route overflow (R8) | 0 at both levels | `runs/strip-route.rst` |
-| DRC, LVS, antennas | tile clean; strip LVS clean, 25 `m4.2` markers, 2 antenna nets | both |
-| Scan shift through every chain, PLL unlocked (R2) | 8 chains shift in the routed strip | `runs/strip-route.rst` |
-| No control output unknown after `rst_n` (R3) | 45 signals known over 1,000 cycles | `make reset-sim` |
+| PLL keep-out 25 um, no met1 to met4 signal over it | clear (closest cell 25.40 um, no shape) | clean checkout |
+| Global-route overflow (R8) | 0 at both levels | clean checkout |
+| DRC, LVS, antennas | tile clean; strip clean after the ECO run (322 `m3.6` markers in the clean-checkout run) | both |
+| Scan shift through every chain, PLL unlocked (R2) | 8 chains shift in the routed strip | clean checkout |
+| No control output unknown after `rst_n` (R3) | 45 signals known over 1,000 cycles | clean checkout |
 | Mutants (26 of 30, 14 of 20 in control) | pass at both levels | sign-off runs |
 | Coverage 90% of lines and branches | strip 98.7% lines, 96.0% branches; tile 100% | sign-off runs |
 
@@ -44,32 +48,27 @@ project's own PLL views, so they are estimates.
 
 Closed: the specification and review table, the Murphi models, the RTL at full size (frozen), the bench with mutants
 and coverage, the constraints of both modes, the flow from synthesis to GDS for both levels with a database per stage,
-and the project's own checks (scan shift, four-state reset, flat timing, insertion delay and skew, utilization, PLL
-keep-out, global-route overflow), each also run once on a bad input.
+the routed strip's ECO stages, the tile's sign-off, and the project's own checks (scan shift, four-state reset, flat
+timing, insertion delay and skew, utilization, PLL keep-out, global-route overflow), each also run once on a bad input.
+`make signoff` has run once from a clean checkout.
 
-Open, each with its row in `signoff/pending` or in the run records:
+Open, each with its row in `signoff/pending`:
 
-- Clock insertion delay (8.23 ns) and skew (1.73 ns): the strip's trunk and its top leaf trees are too slow, and the SRAM
-  clock pins added to leaf nets after the tree builder overload them (642 ps of clock slew at tt).
-- Strip hold on `ro_ready` in func and on `s_axi_rready` in shift, and one setup endpoint; the strip repairs hold at the
-  fast corner alone on placement parasitics, and nothing repairs it after routing yet (no ECO stage).
-- 25 met4 spacing markers under the SRAMs' south edges, where signal wires reach the write-port pins beside the ends
-  of the strip's met4 straps.
-- Two antenna nets and slew of up to 1.83 ns on the PLL's `cfg` pins; 597 strip ports without their own buffer.
-- The tile's three edge outputs 0.031 ns short at ss.
-- The frozen outlines are set in the flow but have not been run yet.
-- `make signoff` has not yet run once from a clean checkout; the figures above come from the same stages run one by one
-  in one build folder.
-
-## Using it
+- Insertion delay at ss, 6.31 ns against 6.0. The spine to the far tile and the tile's own tree take about 5.9 ns
+  before any branch is balanced, so it needs a faster spine or a shallower tile tree.
+- Clock-pin slew on the `axi_clk` tree (369 ps at tt on 74 pins) and slew on long clock and scan-enable nets at ss
+  (209 pins over 0.5 ns), with `s_axi_aclk` at 1.06 ns from its gate. Commit 4a3b5a0 places that gate at its port;
+  it has been run through the clock-tree stage only.
+- 593 strip ports without a buffer of their own, since the pixel inputs cross a die margin where no cell can sit.
+- The strip has not yet had a full run from a clean checkout with the ECO fixes (commits bf68fab and later).
 
 ## Using it
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: function checks, coverage and mutants of both levels, the tile's flow through placement with its flow and floorplan checks (each also run once on a bad input), and the early sign-off of both levels |
-| `make signoff` | both levels from synthesis to GDS, `signoff run` on the tile and then the strip, and the project's own checks (several hours) |
-| `make place`, `make tile-final`, `make strip-final` | the flow up to placement, or to the routed and filled database, netlist, SPEF and GDS of a level |
+| `make signoff` | both levels from synthesis to GDS, `signoff run` on the tile and then the strip, and the project's own checks (about three hours on 8 threads; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`) |
+| `make place`, `make tile-final`, `make strip-final` | the flow up to placement, or to the routed and filled database, netlist, SPEF and GDS of a level (the strip's hold stages at ss and ff in func and shift, and its ECO stages after routing, included) |
 | `make scan-shift-strip`, `make reset-sim`, `make checks-timing` | the project's own checks; each has a `-fails` target that runs it on a bad input |
 | `make pictures` | pictures of the routed levels in `build/LEVEL/images` |
 | `make model` | the Murphi models, outside CI (about four minutes) |
