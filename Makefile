@@ -32,7 +32,7 @@ TILE_RTL = $(sort $(wildcard rtl/csm_tile*.v) $(wildcard rtl/*.vh))
 STRIP_RTL = $(sort $(filter-out rtl/csm_tile% rtl/csm_pll.v,$(wildcard rtl/*.v)) $(wildcard rtl/*.vh))
 
 .PHONY: strip-cts strip-route strip-eco strip-final
-.PHONY: all place tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract strip-synth strip-floorplan strip-place \
+.PHONY: all place tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final tile-abstract strip-synth strip-floorplan strip-place \
         sram-views check-floorplan check-floorplan-fails
 
 all: place tile-abstract check-floorplan
@@ -82,11 +82,17 @@ tile-route: tile-cts
 	$(call openroad_stage,csm_tile,$(TILE_SDC),10_global_route,global_route.tcl,build/csm_tile/9_cts.odb)
 	$(call openroad_stage,csm_tile,$(TILE_SDC),11_detail_route,detail_route.tcl,build/csm_tile/10_global_route.odb,,$(ROUTE_CORES))
 
-tile-final: tile-route
+# Slew, hold and antenna ECO on the routed tile, at the slow corner on extracted wires
+# Detailed routing left two pins at 0.81 ns of slew at ss (limit 0.75) and one net over the antenna ratio
+# in the clean-checkout run at b737f12.
+tile-eco: tile-route
+	$(call openroad_stage,csm_tile,$(TILE_SDC),12_eco,eco.tcl,build/csm_tile/11_detail_route.odb,flow/scripts/extract.tcl,$(ROUTE_CORES),ECO_CORNER=ss_100C_1v60 ECO_INPUT=11_detail_route ECO_OUTPUT=12_eco)
+
+tile-final: tile-eco
 	$(RUN) -name csm_tile-final -stamp build/csm_tile/stamps/final -log build/csm_tile/logs/final.log \
-	  -inputs "$(STAGE_SCRIPTS) flow/scripts/final.tcl flow/csm_tile/settings.tcl $(TILE_SDC) build/csm_tile/11_detail_route.odb" \
+	  -inputs "$(STAGE_SCRIPTS) flow/scripts/final.tcl flow/csm_tile/settings.tcl $(TILE_SDC) build/csm_tile/12_eco.odb" \
 	  -outputs "build/csm_tile/final.odb build/csm_tile/final.def build/csm_tile/final.v build/csm_tile/final.spef" -- \
-	  env LEVEL=csm_tile SDC_FILE=$(CURDIR)/$(TILE_SDC) NUM_CORES=$(NUM_CORES) $(OPENROAD) flow/scripts/final.tcl
+	  env LEVEL=csm_tile FINAL_INPUT=12_eco SDC_FILE=$(CURDIR)/$(TILE_SDC) NUM_CORES=$(NUM_CORES) $(OPENROAD) flow/scripts/final.tcl
 	$(RUN) -name csm_tile-gds -stamp build/csm_tile/stamps/gds -log build/csm_tile/logs/gds.log \
 	  -inputs "flow/scripts/stream_gds.sh build/csm_tile/final.def" -outputs "build/csm_tile/final.gds" -- \
 	  sh flow/scripts/stream_gds.sh csm_tile

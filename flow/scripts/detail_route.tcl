@@ -15,9 +15,9 @@ detailed_route \
 
 # Repair the antennas that routing left, and route the diodes
 # The layer assignment of the detailed router differs from the global route's, so some nets break the ratio
-# only now.
+# only now. Each round leaves fewer nets (26, 3, 2 and 1 on the tile in one run), so up to five rounds run.
 set round 1
-while {[check_antennas] && $round <= 3} {
+while {[check_antennas] && $round <= 5} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
   puts "antenna round $round: routing the diodes"
   detailed_route -output_drc [file join $report_dir 11_route_drc_$round.rpt] -droute_end_iter $end_iterations -verbose 1

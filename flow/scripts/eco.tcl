@@ -156,6 +156,24 @@ proc route_changes {label} {
     foreach {-> name} [regexp -all -inline -line {DRT-1010\] .* on net (\S+)$} $route_log] {
       lappend rejected [string map {\\ ""} $name]
     }
+    # A pin without access point (DRT-1231) stops the router on a net that the ECO did not touch: its net
+    # loses its wires too and is routed again.
+    foreach {-> pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} "$route_log\n$message"] {
+      set slash [string last / $pin]
+      set inst_name [string range $pin 0 [expr {$slash - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        puts "eco: no instance for pin $pin"
+        continue
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend rejected [[$iterm getNet] getName]
+      }
+    }
     set rejected [lsort -unique $rejected]
     if {![llength $rejected]} {
       break
@@ -168,7 +186,7 @@ proc route_changes {label} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
   }
   error "eco: detailed routing failed: $message"
 }
@@ -176,7 +194,7 @@ route_changes route
 
 # Repair the antennas that the new routes broke, and route the diodes
 set round 1
-while {[check_antennas] && $round <= 3} {
+while {[check_antennas] && $round <= 5} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
   puts "eco antenna round $round: routing the diodes"
   route_changes antenna$round
