@@ -5,7 +5,7 @@
 # spread over 2.2 mm of the west column and the PLL_CFG synchronizer went to 1.75 mm, and the tree's leaves there
 # reached 369 ps of clock slew at tt. The global placer cannot take a region here (it counts the whole core's taps
 # into the region's fixed area, GPL-0305, and the detailed placer crashed on an inclusive group), so the cells are
-# moved after it: their spread is scaled into a box beside the AXI pins, keeping their order, and the detailed
+# moved after it: their spread is mapped into a box beside the AXI pins, keeping their order, and the detailed
 # placer legalizes them there.
 set block [ord::get_db_block]
 set core [core_box]
@@ -39,14 +39,22 @@ foreach inst [$block getInsts] {
   set y_high [expr {max($y_high, [$box yMin])}]
 }
 
-# Scale it into the box
-set x_scale [expr {double($east - $west - [dbu 10.0]) / max(1, $x_high - $x_low)}]
+# Map it into the box
+# x goes by rank, so that the members spread evenly over the box's width; y is scaled. Scaled in x as well, in
+# a box 120 um wide, they piled up 20 to 60 um from the west edge, and the router left one met1 spacing marker
+# there after routing and 961 markers after the ECO's route (clean-checkout run at b737f12).
+set ranked [lsort -integer -index 1 [lmap inst $members {list $inst [[$inst getBBox] xMin]}]]
+set span [expr {$east - $west - [dbu 10.0]}]
+set count [llength $ranked]
 set y_scale [expr {min(1.0, double($pin_high - $pin_low - [dbu 10.0]) / max(1, $y_high - $y_low))}]
 set y_base [expr {($pin_low + $pin_high) / 2 - ($y_high - $y_low) * $y_scale / 2}]
-foreach inst $members {
+set rank 0
+foreach pair $ranked {
+  set inst [lindex $pair 0]
   set box [$inst getBBox]
-  $inst setLocation [expr {int($west + ([$box xMin] - $x_low) * $x_scale)}] \
+  $inst setLocation [expr {int($west + double($rank) * $span / max(1, $count - 1))}] \
     [expr {int($y_base + ([$box yMin] - $y_low) * $y_scale)}]
+  incr rank
 }
 puts [format "axi_clk registers: %d cells moved from %.0f x %.0f um into %.0f x %.0f um at the west edge" \
   [llength $members] [microns [expr {$x_high - $x_low}]] [microns [expr {$y_high - $y_low}]] $axi_region_width \

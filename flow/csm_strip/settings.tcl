@@ -39,7 +39,7 @@ set pll_keep_out 25.0
 
 # Region of the axi_clk registers at the west end, beside the AXI pins
 set region_script axi_region.tcl
-set axi_region_width 120.0
+set axi_region_width 200.0
 
 # Pins
 set vertical_pin_layer met2
