@@ -136,14 +136,56 @@ proc clear_congested_guides {} {
   puts "eco: $count congested guides cleared"
 }
 
+# Nets that the router's markers name, signal nets only
+proc marker_nets {} {
+  global report_dir
+  set block [ord::get_db_block]
+  set channel [open [file join $report_dir $::env(ECO_OUTPUT)_drc.rpt]]
+  set report [read $channel]
+  close $channel
+  set nets {}
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $report] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} $name]]
+    }
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets [$net getName]
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+proc reroute_nets {names} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+}
+
 proc route_changes {label} {
   global report_dir
   set block [ord::get_db_block]
+  set reroutes 0
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     set route_log_file [file join $report_dir $::env(ECO_OUTPUT)_${label}_$attempt.log]
     set failed [catch {tee -file $route_log_file route_eco} message]
     if {!$failed} {
-      return
+      # Markers that the router's iterations left: their nets lose their wires and are routed again from new
+      # guides, twice at most. The detailed router's repair stays inside its own windows.
+      set nets [marker_nets]
+      if {![llength $nets] || $reroutes >= 2} {
+        return
+      }
+      incr reroutes
+      puts "eco: markers left on [llength $nets] nets, routing them again"
+      reroute_nets $nets
+      continue
     }
     set channel [open $route_log_file]
     set route_log [read $channel]
@@ -179,14 +221,10 @@ proc route_changes {label} {
       break
     }
     puts "eco: $message on [llength $rejected] nets, routing them again"
-    global_route -start_incremental
-    foreach name $rejected {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental -allow_congestion
+    reroute_nets $rejected
+  }
+  if {!$failed} {
+    return
   }
   error "eco: detailed routing failed: $message"
 }
