@@ -62,6 +62,72 @@ foreach port [all_inputs] {
   catch {unset_case_analysis $port}
 }
 repair_design -slew_margin 10 -cap_margin 10
+
+# Upsize the drivers of nets whose extracted slew breaks the limit less a tenth
+# The resizer has no estimate of the routed wires here (EST-0027) and judges nets by their pins only, so
+# repair_design left two tile pins at 0.815 ns of slew at ss (limit 0.75) in the clean-checkout run at 266269b.
+# The timer has the extracted wires: its violators at a limit lowered by a tenth get the next drive strength of
+# their driver's cell, up to three passes.
+proc upsize_slew_drivers {} {
+  global sdc_file
+  set channel [open $sdc_file]
+  set sdc [read $channel]
+  close $channel
+  if {![regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} $sdc -> limit]} {
+    error "eco: no set_max_transition on the design in $sdc_file"
+  }
+  set_max_transition [expr {0.9 * $limit}] [current_design]
+  set total 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set drivers {}
+    foreach {-> name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {$pin eq ""} {
+        continue
+      }
+      foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+        if {[get_property $other direction] eq "output"} {
+          dict set drivers [get_full_name [get_cells -of_objects $other]] [get_cells -of_objects $other]
+        }
+      }
+    }
+    set count 0
+    dict for {name cell} $drivers {
+      set inst [sta::sta_to_db_inst $cell]
+      set master [$inst getMaster]
+      set clock 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clock 1
+        }
+      }
+      # A clock cell keeps its size, since the branches are balanced with it
+      if {$clock || [$master getType] ne "CORE" || ![regexp {^(.*)_([0-9]+)$} [$master getName] -> base size]} {
+        puts "eco: slew driver $name ([$master getName]) not resized"
+        continue
+      }
+      foreach larger {2 4 6 8 12 16} {
+        set bigger [[ord::get_db] findMaster ${base}_$larger]
+        if {$larger > $size && $bigger ne "NULL"} {
+          $inst swapMaster $bigger
+          incr count
+          break
+        }
+      }
+    }
+    puts "eco: slew pass $pass, [dict size $drivers] drivers over [expr {0.9 * $limit}] ns, $count upsized"
+    incr total $count
+    if {!$count} {
+      break
+    }
+  }
+  set_max_transition $limit [current_design]
+  return $total
+}
+upsize_slew_drivers
 set_dont_use {sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlymetal6s4s_1
   sky130_fd_sc_hd__dlymetal6s6s_1}
 repair_timing -hold -hold_margin 0.05
