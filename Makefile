@@ -230,15 +230,20 @@ include mk/checks_timing.mk
 include mk/views.mk
 
 # Full sign-off of both levels from a clean checkout
-# The tile runs first, since the strip's levels check reads its result.
+# The tile runs first, since the strip's levels check reads its result. Its exit status is kept and judged at the
+# end, so that a tile that fails does not stop the strip's run (make -k leaves out every target after a failed
+# prerequisite).
 .PHONY: signoff signoff-tile signoff-strip own-checks
 signoff: signoff-tile signoff-strip own-checks
+	@status=$$(cat build/signoff/csm_tile.status); test "$$status" = 0 || \
+	  { echo "csm_tile: signoff run exited with $$status"; exit 1; }
 
 # SIGNOFF_FLAGS=--record adds each run to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff-tile: tile-abstract
-	signoff run signoff/csm_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/csm_tile $(SIGNOFF_FLAGS)
+	mkdir -p build/signoff; signoff run signoff/csm_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/csm_tile $(SIGNOFF_FLAGS); \
+	  echo $$? > build/signoff/csm_tile.status
 
 # The pin tables are written first, since the strip's configuration compares them with the committed ones.
 signoff-strip: signoff-tile strip-final views-pins

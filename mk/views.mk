@@ -58,7 +58,7 @@ views-sdc: views-netlist views-copy
 views-copy:
 	sh scripts/views/collect.sh $(VIEWS_OUT)
 
-views-pins:
+views-pins: strip-final
 	env VIEWS_OUT=$(VIEWS_OUT) $(VIEW_OPENROAD) scripts/views/pins.tcl
 
 views-reports: views-copy views-lef
