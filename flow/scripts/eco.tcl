@@ -49,6 +49,14 @@ report_worst_slack -max
 if {[info exists clock_trunk_script] && [info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK)} {
   source [file join $level_dir $clock_trunk_script]
   set ::clock_parasitics_extracted 1
+  # Time every pass from scratch
+  # With extracted wires, the timer's incremental update does not carry a stage added ahead of a clock gate
+  # through the gate: on the routed strip two stages ahead of the axi_clk gate moved its CLK pin by 0.284 ns and
+  # left its GCLK pin and its 70 registers where they were, until all delays were computed again. An ECO on that
+  # strip thus added 16 stages to the axi_clk branch, and its registers arrived 2.9 ns late (hold -0.37 ns at ss).
+  proc update_clock_parasitics {} {
+    sta::delays_invalid
+  }
   balance_clock_branches
   report_worst_slack -min
   report_worst_slack -max
