@@ -230,13 +230,13 @@ include mk/checks_timing.mk
 include mk/views.mk
 
 # Full sign-off of both levels from a clean checkout
-# The tile runs first, since the strip's levels check reads its result. Its exit status is kept and judged at the
+# The tile runs first, since the strip's levels check reads its result. Each level's exit status is kept and judged at the
 # end, so that a tile that fails does not stop the strip's run (make -k leaves out every target after a failed
 # prerequisite).
 .PHONY: signoff signoff-tile signoff-strip own-checks
 signoff: signoff-tile signoff-strip own-checks
-	@status=$$(cat build/signoff/csm_tile.status); test "$$status" = 0 || \
-	  { echo "csm_tile: signoff run exited with $$status"; exit 1; }
+	@for level in csm_tile csm_strip; do status=$$(cat build/signoff/$$level.status); test "$$status" = 0 || \
+	  { echo "$$level: signoff run exited with $$status"; exit 1; }; done
 
 # SIGNOFF_FLAGS=--record adds each run to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -246,10 +246,12 @@ signoff-tile: tile-abstract
 	  echo $$? > build/signoff/csm_tile.status
 
 # The pin tables are written first, since the strip's configuration compares them with the committed ones.
+# The own timing checks read the netlist and parasitics that the strip's run writes, so they come after it.
 signoff-strip: signoff-tile strip-final views-pins
-	signoff run signoff/csm_strip.toml -j $(SIGNOFF_CORES) --out build/signoff/csm_strip $(SIGNOFF_FLAGS)
+	signoff run signoff/csm_strip.toml -j $(SIGNOFF_CORES) --out build/signoff/csm_strip $(SIGNOFF_FLAGS); \
+	  echo $$? > build/signoff/csm_strip.status
 
-own-checks: tile-final strip-final
+own-checks: tile-final strip-final signoff-strip
 	$(MAKE) -k scan-shift-tile scan-shift-strip scan-shift-fails reset-sim reset-sim-fails checks-timing checks-timing-fails \
 	  strip-check-flow strip-check-flow-fails
 

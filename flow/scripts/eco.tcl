@@ -69,7 +69,12 @@ if {[info exists clock_trunk_script] && [info exists ::env(ECO_CLOCK)] && $::env
 foreach port [all_inputs] {
   catch {unset_case_analysis $port}
 }
-repair_design -slew_margin 10 -cap_margin 10
+# Slew and capacitance are repaired at the slow corner only
+# Run at ff, repair_design put clkbuf_2 repeaters on long readout wires, which at ss gave 1.44 ns of slew
+# (limit 0.5) in the strip's sign-off.
+if {$corner eq $slow_corner} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 
 # Upsize the drivers of nets whose extracted slew breaks the limit less a tenth
 # The resizer has no estimate of the routed wires here (EST-0027) and judges nets by their pins only, so
@@ -135,7 +140,9 @@ proc upsize_slew_drivers {} {
   set_max_transition $limit [current_design]
   return $total
 }
-upsize_slew_drivers
+if {$corner eq $slow_corner} {
+  upsize_slew_drivers
+}
 set_dont_use {sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlymetal6s4s_1
   sky130_fd_sc_hd__dlymetal6s6s_1}
 repair_timing -hold -hold_margin 0.05
