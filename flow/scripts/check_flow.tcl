@@ -59,8 +59,18 @@ foreach line [split [read [open $sdc_file]] \n] {
   }
 }
 set unbounded {}
+set pin_variables 0
+# Only variables that hold pins count: the bounds between clocks name clock objects.
 foreach variable [lsort -unique $bounded_pins] {
-  set pins [get_pins -quiet [set ::$variable]]
+  set pins {}
+  foreach object [set ::$variable] {
+    if {[sta::is_object $object] && [sta::object_type $object] eq "Pin"} {
+      lappend pins $object
+    }
+  }
+  if {[llength $pins]} {
+    incr pin_variables
+  }
   foreach pin $pins {
     sta::redirect_string_begin
     report_checks -from $pin -path_delay max -format full -digits 3
@@ -72,7 +82,7 @@ foreach variable [lsort -unique $bounded_pins] {
   }
 }
 result "bounds from macro outputs" [expr {[llength $unbounded] == 0}] \
-  "[llength [lsort -unique $bounded_pins]] pin variables, [llength $unbounded] without a bounded path $unbounded"
+  "$pin_variables pin variables, [llength $unbounded] without a bounded path $unbounded"
 
 # Check the macros: placed, inside the core and apart
 set block [ord::get_db_block]
