@@ -51,10 +51,41 @@ foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+# Route every signal net from scratch
+# On a routed database the global router leaves the nets that have wires, and it routed none on the routed
+# strip of the closure run, so the wires are dropped here (in this session only).
+set block [ord::get_db_block]
+set signal_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  incr signal_nets
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+}
 set report [file join $out_dir congestion.rpt]
 file delete $report
 global_route -allow_congestion -verbose -congestion_iterations [setting CONGESTION_ITERATIONS 100] \
   -congestion_report_file $report
+
+# Every net with two or more pins must have been routed
+set routed 0
+set multi_pin 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  incr multi_pin
+  if {[llength [$net getGuides]]} {
+    incr routed
+  }
+}
+result "nets routed" [expr {$multi_pin > 0 && $routed == $multi_pin}] "$routed of $multi_pin nets with two or more pins have a global route"
 
 # Read the usage of every gcell
 # The grid holds each layer's raw capacity and its usage with the adjustments and blockages, as the congestion map shows it.
