@@ -167,7 +167,10 @@ module csm_pll_sequencer #(
                         run <= 1'b0;
                     end
                 end
+                // run is low in STOP, HOLD and WAIT, as every entry there leaves it; held here as well, so that a
+                // power-up state in them cannot keep the gates open (the flops have no reset in function)
                 STOP: begin
+                    run <= 1'b0;
                     if (open_seen && !lock_lost) begin
                         state <= STOP;
                     end else begin
@@ -177,6 +180,7 @@ module csm_pll_sequencer #(
                     end
                 end
                 HOLD: begin
+                    run <= 1'b0;
                     if (target_held) begin
                         if (count == HOLD_LAST) begin
                             state <= WAIT;
@@ -190,6 +194,7 @@ module csm_pll_sequencer #(
                     end
                 end
                 WAIT: begin
+                    run <= 1'b0;
                     if (target_held) begin
                         if (!lock_seen) begin
                             count <= 8'd0;

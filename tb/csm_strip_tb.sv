@@ -536,11 +536,11 @@ module csm_strip_tb;
     realtime edge_time;
     edge_time = $realtime;
     #2;
-    // The clock gates' enables have no reset in function, so before the first fe_clk[0] edge they hold their
-    // power-up values and s_axi_aclk may pulse alone (seen in gate-level runs that start every state at
-    // random). The check starts with the first core cycle.
-    if (cycle > 0 && core_edge_time != edge_time) error("s_axi_aclk rose without a core_clk edge");
-    if (axi_last_cycle >= 0 && edge_time - axi_last_time < 30.0 && cycle - axi_last_cycle != 2)
+    // The clock gates' enables have no reset in function, so until the sequencer first opens the gates they hold
+    // their power-up values, and s_axi_aclk may pulse alone or out of step (seen in runs that start every state at
+    // random). The clock checks start at the first core release, as the fe_clk check does.
+    if (first_cycle >= 0 && core_edge_time != edge_time) error("s_axi_aclk rose without a core_clk edge");
+    if (first_cycle >= 0 && axi_last_cycle >= 0 && edge_time - axi_last_time < 30.0 && cycle - axi_last_cycle != 2)
       error($sformatf("s_axi_aclk edges %0d core cycles apart", cycle - axi_last_cycle));
     axi_last_cycle = cycle;
     axi_last_time = edge_time;
