@@ -32,6 +32,10 @@ module csm_pll_sequencer #(
     localparam [2:0] IDLE = 3'd5;
     localparam [2:0] TAKE = 3'd6;
 
+    // Kept in its binary code: the flops have no reset in function, and synthesis recoded the state one-hot,
+    // where the power-up code 000 (and any code with no bit or two bits set) is no state and was never left.
+    // In binary every code is a state or goes to STOP through the default branch.
+    (* fsm_encoding = "none" *)
     reg  [2:0] state;
     reg  [7:0] count;
     reg  [7:0] target;
