@@ -69,13 +69,11 @@ if {[info exists clock_trunk_script] && [info exists ::env(ECO_CLOCK)] && $::env
 foreach port [all_inputs] {
   catch {unset_case_analysis $port}
 }
-# Slew and capacitance are repaired at the slow corner only
-# Run at ff, repair_design put clkbuf_2 repeaters on long readout wires, which at ss gave 1.44 ns of slew
-# (limit 0.5) in the strip's sign-off.
-if {$corner eq $slow_corner} {
-  repair_design -slew_margin 10 -cap_margin 10
-}
-
+# No repair_design here
+# With no estimate of the routed wires (EST-0027), repair_design sized its repeaters for the pins alone: at ff it
+# put clkbuf_2 repeaters on long readout wires (1.44 ns of slew at ss against 0.5), and at ss it did the same on
+# a 640 um readout wire (1.51 ns) in the closure run's sign-off. Slew is repaired by upsizing drivers on the
+# extracted wires instead, at the slow corner only.
 # Upsize the drivers of nets whose extracted slew breaks the limit less a tenth
 # The resizer has no estimate of the routed wires here (EST-0027) and judges nets by their pins only, so
 # repair_design left two tile pins at 0.815 ns of slew at ss (limit 0.75) in the clean-checkout run at 266269b.
