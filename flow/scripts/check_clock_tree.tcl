@@ -33,10 +33,18 @@ set origin [get_property $pll_pin arrival_max_rise]
 
 # Collect the sinks of both levels
 # The SRAMs count among the registers, so their clock pins are sorted out of the flop pins.
+# The relock sequencer runs on ref_clk by design, not on the PLL's output: its registers are counted apart and
+# left out of insertion and skew.
 set groups {}
+set reference_sinks {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
   set name [get_full_name $pin]
+  set clock_names [lsort -unique [lmap clock [get_property $pin clocks] {get_name $clock}]]
+  if {$clock_names eq "ref_clk" && [string match u_clock_gen/u_sequencer/* $name]} {
+    lappend reference_sinks $name
+    continue
+  }
   if {[get_property $cell ref_name] eq "sky130_sram_1kbyte_1rw1r_32x256_8"} {
     set group "SRAM clocks"
   } elseif {[regexp {^(u_tile[0-9])/} $name -> tile]} {
@@ -49,6 +57,8 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 foreach port [get_ports fe_clk*] {
   dict lappend groups "fe_clk ports" [sta::get_port_pin $port]
 }
+
+puts "[llength $reference_sinks] registers of the relock sequencer on ref_clk alone, not judged here"
 
 # Measure the rising edge at every sink
 # The late arrival is taken, so the constraints' 5% derate is in the figures.
