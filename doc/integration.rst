@@ -11,6 +11,13 @@ The strip is not signed off. Its figures in this guide come from the strip's rou
 database. The tile's figures come from the tile's run in the same pass, which is SIGNOFF PASS. A figure that rests on
 the SRAMs' typical-only Liberty or on the project's own PLL views is marked as an estimate.
 
+A later clean-checkout run (the closure run, ``runs/closure.rst``) changed the strip's layout and is SIGNOFF FAIL on
+gate-level simulation, power, IR, clocks and electrical; its views were not built, since ``make views`` stops on the
+strip's IR reports, which that run did not write. Until a run of the current RTL signs off, this guide and its views
+describe the ECO run; the pins and clocks of the two runs are the same, their figures are not. The relock sequencer's
+power-up fault that the closure run found (its state register recoded one-hot, with no reset in function) is in the
+ECO run's netlist as well: a strip built from that netlist can stay with its clocks stopped after power-up.
+
 Placement under the matrix
 --------------------------
 

@@ -134,6 +134,46 @@ Runs
      - 0
      - 137,510 um2 cells
      - ``tile-clock.rst``
+   * - b737f12 run, tile
+     - ``csm_tile``
+     - GDS, full sign-off from a clean checkout (FAIL)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - ``closure.rst``
+   * - b737f12 run, strip
+     - ``csm_strip``
+     - stopped in the ECO (DRT-1231)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - ``closure.rst``
+   * - closure run, tile
+     - ``csm_tile``
+     - GDS with the ECO stage, full sign-off from a clean checkout (PASS), release run (PASS)
+     - +0.100 ns
+     - 0
+     - +0.038 ns (ff)
+     - 0
+     - 0
+     - 140,656 um2 cells, 50.56%
+     - ``closure.rst``
+   * - closure run, strip
+     - ``csm_strip``
+     - GDS with both ECO stages, full sign-off from a clean checkout (FAIL)
+     - +0.351 ns
+     - 0
+     - +0.040 ns (ff)
+     - 0
+     - 0
+     - 234,879 um2 cells, 45.30%
+     - ``closure.rst``
 
 Slack figures of the placement runs are at placement, with ideal clocks and placement parasitics, and overflow is the
 global route that the detailed-placement stage runs for its congestion report. Figures of the routed runs are
@@ -151,7 +191,7 @@ for. From here an RTL change needs a reason from a report, a review or a failing
 RTL changes after the freeze
 ----------------------------
 
-Four RTL changes follow the freeze, each with a review or a report as its reason.
+Five RTL changes follow the freeze, each with a review or a report as its reason.
 
 .. list-table::
    :header-rows: 1
@@ -177,5 +217,15 @@ Four RTL changes follow the freeze, each with a review or a report as its reason
    * - None (a directed section only)
      - Design review, case S6, a stalled readout
      - bench run stall, no fault found
+   * - The relock sequencer keeps its state register in binary (``fsm_encoding`` none) and holds ``run`` low in its
+       STOP, HOLD and WAIT states, where every entry already leaves it low (commits c066497 and the next)
+     - The strip's sign-off in the closure run (``closure.rst``): gate-level runs from zeros (the power check's
+       activity run) and from random seed 3 never reached a core cycle in 2 ms. Synthesis had recoded the state
+       one-hot, and with no reset in function the power-up code 000 is no state and is never left. At RTL, a
+       power-up state of WAIT kept ``run`` high and the clock gates open while the PLL locked, and an AXI read went
+       unanswered (random seed 23).
+     - bench runs unchanged, coverage and mutants; 90 RTL runs from random states (axi, workload and pll, seeds 1
+       to 30) pass; Yosys on the sequencer alone finds no FSM to recode. Not yet through the flow: the closure
+       run's layout has the RTL before this change.
 
 The bench keeps twelve runs by running formation with rehit and readystall with stall in one run each.

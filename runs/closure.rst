@@ -1,0 +1,191 @@
+Closure
+=======
+
+Run: ``make -k -j2 signoff NUM_CORES=6 ROUTE_CORES=8 SIGNOFF_CORES=4 SIGNOFF_FLAGS=--record`` in a fresh clone with
+an empty ``build/`` and an empty ``HOME`` ("closure run" below). It was started at commit 266269b and restarted in the
+same build folder after the clone was brought to later commits: the tile's stages up to detailed routing ran at
+266269b, the tile's ECO and everything after it at d6ce9cc, the strip from synthesis to detailed routing at 2476ca9,
+and the strip's ECO stages, netlist, GDS, both sign-off runs and the own checks at a023153. The flow rebuilds a stage
+when the digest of its inputs changes, not its date, and every stage that was kept has the same input content at
+a023153, so the build is the one that a023153 makes at these thread counts. The clock-tree check was run again on
+the same build at the next commit, which counts the relock sequencer's registers on ``ref_clk`` apart (below). SRAM figures rest on the kit's typical view only and PLL figures on
+the project's own PLL views, so they are estimates.
+
+The earlier runs that these classes refer to: the clean-checkout run of the frozen outline (commit bbc1899, "clean
+run"), its ECO stages run again (commit d62fc15, "ECO run"; both in ``frozen-pass.rst``), and an unfinished
+clean-checkout run at commit b737f12 ("b737f12 run"), whose strip stopped in its ECO stage.
+
+Strip misses, by class
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - The tool's own line (before)
+     - Cause
+     - Fix
+     - Before
+     - After (closure run)
+   * - 1. Insertion delay
+     - own check: ``insertion delay 6.307 ns at ss against 6.0 (u_counter1/w_data[2])`` (ECO run)
+     - the tile's own tree took 1.87 ns against 1.5 planned, the spine 0.70 to 0.77 ns a segment, and the branches
+       were balanced past the far tile
+     - the tile's tree built by hand, shallower (1.876 to 1.308 ns at ss, ``tile-clock.rst``); an inverter spine of
+       ``clkinv_16`` on met4 and met5 with repeaters; every branch balanced to the latest natural branch; slow
+       clock nets split (``doc/plan.rst``, "Clock tree")
+     - 6.307 ns flat at ss, skew 0.51 ns
+     - 6.127 ns flat at ss (limit 6.0) at ``u_bank1/read_pair[8]``, skew 0.980 ns at ss (limit 0.7), 0.602 at tt, 0.412 at ff; sign-off: core_clk latency 5.49 ns at ss. Open, in ``signoff/pending``
+   * - 2. ``axi_clk`` clock-pin slew
+     - ``clocks slew/func/tt_025C_1v80 fail | 369.18 ps (at most 150), u_reset_gen/u_axi_reset_sync/sync_stage[0]$_DFF_PN0_/CLK; 74 of 2642 pins over`` (ECO run)
+     - the ``axi_clk`` registers and their reset synchronizers were spread over 2.2 mm of the west column, and the
+       tree's leaves reached them on long wires
+     - every ``axi_clk`` register moved into a box beside the west AXI pins after global placement
+       (``flow/csm_strip/axi_region.tcl``); in the b737f12 run the box was 120 um wide and the register file piled
+       up in it, which left a router marker after routing and 961 after the ECO's route; the members are now spread
+       by rank over 200 um
+     - 369 ps at tt on 74 pins
+     - no ``axi_clk`` pin over; 170.3 ps at tt on 2 of 2,720 clock pins, read registers of ``u_bank0``. Open, in ``signoff/pending``
+   * - 3. Slew at ss
+     - ``electrical slew/func/ss_100C_1v60 fail | 209 pins over; worst s_axi_aclk 1.055 ns (at most 0.5), u_clock_gen/u_aclk_gate/u_cell/GCLK 1.033 ns (at most 0.5)`` (ECO run)
+     - ``s_axi_aclk`` from a gate far from its port, long clock leaf and delay-stage nets, an unbuffered
+       ``scan_en`` net and antenna diodes on long nets
+     - a ``clkbuf_8`` at each clock port after its gate, a two-level ``scan_en`` tree, clock nets split at
+       0.35 ns, wires repeated every 1,000 um; in the ECO, drivers over nine tenths of the limit on the extracted
+       wires get the next drive strength (the resizer there judges nets by their pins only, EST-0027)
+     - 209 pins at ss, 5 at tt
+     - 70 pins at ss, 9 at tt, 9 at ff; worst 1.507 ns on a ``clkbuf_2`` repeater that the ECO's ``repair_design`` put on a 640 um readout wire (taken out of the ECO since, f78b81d, not run); ``s_axi_aclk`` no longer among them. Open, in ``signoff/pending``
+   * - 4. Port buffers
+     - ``electrical port_buffers fail | 593 ports meet logic with no buffer or pad between: fe_clk[0], fe_clk[1], fe_clk[2], fe_clk[3], fe_height[0] and 588 more`` (ECO run)
+     - the pixel inputs went straight to the tiles' pins across a margin where no cell could sit; the forwarded
+       clocks came straight from their gates
+     - a ``buf_2`` under each pixel pin in three rows between the die's north edge and the tiles (tiles moved
+       south), ``buf_4`` at the other ports, ``clkbuf_8`` at the clock ports (``flow/csm_strip/port_buffers.tcl``)
+     - 593 ports
+     - passes: every switching port has its buffer
+   * - 5. Setup at ss on ``ro_ready``
+     - ``slack setup/func/ss_100C_1v60 fail | -0.67693 ns (at least 0), ro_ready to u_frame_control/closed_count[4]$_DFF_PN0_/D; 9 of 6758 endpoints miss, by 1.806 ns in all`` (clean run)
+     - ``ro_ready`` passed through seven cells of the readout and frame control before a flop
+     - a skid register behind the readout's output register and frame control's next values computed ahead
+       (``runs.rst``, "RTL changes after the freeze"); ``ro_ready`` reaches flops through at most four cells
+     - -0.677 ns
+     - +0.351 ns at ss (``u_frame_control/drain_slot[1]`` to ``u_readout/ro_data[22]``), flat +0.351 ns
+   * - 6. ``m3.6`` markers
+     - ``drc rule/m3.6 fail | 322 of 'm3.6 : min. m3 area : 0.240um²' at (7077.92, 572.90) in csm_strip ...`` (clean run)
+     - the ECO saved its database after an extraction that drops the router's patches
+     - the routed database is extracted in a session of its own, and the ECO saves before extracting (d62fc15)
+     - 322 markers
+     - DRC clean (0 markers), router markers 0
+   * - 7. Flow check on the PLL lock bound
+     - ``[WARNING STA-1554] ... 'u_clock_gen/u_pll/lock' is not a valid start point.``
+     - the bound is written from a macro's output pin, which the timer does not take as a start point for
+       ``set_max_delay -from``, though it applies the bound through the pin
+     - the flow check reports the path from the lock pin and shows the bound applied (``check_flow.tcl``, "bounds
+       from macro outputs"); it fails on an SDC without the bound (``make strip-check-flow-fails``)
+     - flow check failed
+     - passes (after a fix: the sequencer's bounds between clocks had stopped the check with STA-0332); its bad-input case fails on the bound
+
+Faults found on the way
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Seen
+     - Cause
+     - Fix
+   * - Tile gate-level simulation (b737f12 run)
+     - ``ERROR cycle 0 (977000): s_axi_aclk rose without a core_clk edge`` in 7 gate-level runs that start every
+       state at random
+     - the clock gates' enables have no reset in function (on purpose, so that no gate closes at any phase), so
+       before the first core edge ``s_axi_aclk`` can pulse alone; the bench check fired at power-up
+     - the check starts at the first ``fe_clk[0]`` edge (14 of 14 gate-level runs pass)
+   * - Tile antenna (b737f12 run)
+     - ``1 nets break an antenna rule: net2219 on met3 ... (ratio 503.11, at most 400.00)``
+     - three rounds of diode repair after routing left 26, 3, 2 and 1 nets
+     - up to five rounds, and a slew, hold and antenna ECO stage on the routed tile (``12_eco``)
+   * - Tile slew (b737f12 run)
+     - ``slew/func/ss_100C_1v60: 2 pins over; worst g_column[1].g_row[3].u_decision/_0932_/A 0.8148 ns (at most 0.75)``
+     - ``repair_design`` in the ECO had no estimate of the routed wires (EST-0027) and saw no violation
+     - the ECO upsizes the drivers that the timer, on the extracted wires, finds over nine tenths of the limit:
+       one ``nand3b_1`` on the tile
+   * - Strip ECO route (b737f12 run)
+     - ``[ERROR DRT-1231] Pin u_readout/skid_data\[6\]$_DFFE_PN0N_/RESET_B does not have access point``
+     - a pin beside a new or moved cell; the router stops
+     - that net loses its wires and is routed again; nets that the router's markers name after an ECO route are
+       routed again from new guides, twice at most
+   * - Strip ECO clock balancing (a trial ECO on a routed strip of this flow)
+     - the ``axi_clk`` branch got 16 delay stages, and hold at ss fell to -0.37 ns on ``u_registers`` from the
+       AXI inputs
+     - with extracted wires loaded, the timer's incremental update did not carry a stage added ahead of a clock
+       gate through the gate (two stages moved the gate's CLK pin by 0.284 ns and its GCLK pin not at all)
+     - every balancing pass in the ECO times the design from scratch (``sta::delays_invalid``); the branch then
+       took one stage
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup (worst, ss)
+     - Hold (worst)
+     - Clock
+     - Other
+   * - ``csm_tile``
+     - SIGNOFF PASS, 28 checks pass
+     - +0.100 ns (func)
+     - +0.038 ns (ff)
+     - latency 1.368 ns at ss, skew 0.340 ns, clock-pin slew 92.6 ps
+     - 22,958 placed cells, 50.56% utilization, IR drop 0.012% (0.216 mV), DRC and LVS clean, 0 antenna nets
+   * - ``csm_strip``
+     - SIGNOFF FAIL, 26 checks pass; gatesim, power, ir, clocks and electrical fail
+     - +0.351 ns (func), +6.11 ns (shift)
+     - +0.040 ns (ff), +0.290 ns at ss
+     - core_clk latency 5.49 ns at ss; port skew 1.213 ns in shift against 1.2
+     - 22,042 placed cells, 45.30% utilization, DRC and LVS clean, 0 antenna nets, router markers 0; no IR figure
+       (the IR check needs the activity run, which stopped)
+
+The power-up fault that stopped the strip's gate-level runs, its activity run and so its power and IR checks: the
+relock sequencer's state register was recoded one-hot by synthesis, and its flops have no reset in function, so a
+power-up code with no state (000, from zeros, or random seed 3) is never left and the clocks never start. The RTL keeps
+the register in binary since (commit 4fd9814), and the sequencer holds ``run`` low in STOP, HOLD and WAIT (commit
+c066497, after an RTL run from random seed 23 left an AXI read unanswered). Neither has been through the flow.
+
+Own checks on the closure run (``make own-checks`` inside ``make signoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift, PLL unlocked
+     - passes: tile 1 chain of 1,187 flops; strip 8 chains (1,187 x 4, 680 x 4)
+   * - Four-state reset simulation
+     - passes: 45 signals known in all 2,000 samples over 1,000 cycles
+   * - Flat timing, func and shift, ss, tt, ff
+     - passes: func setup +0.351 ns (ss), hold +0.040 ns (ff); shift setup +6.11 ns (ss), hold +0.040 ns (ff); SRAM
+       paths are estimates
+   * - Clock tree (insertion at ss, skew at every corner)
+     - fails at ss: insertion 6.127 ns (limit 6.0), skew 0.980 ns (limit 0.7); tt 0.602 ns and ff 0.412 ns pass. In the
+       run, the check also failed "sinks reached from the PLL" on the relock sequencer's 47 registers, which run on
+       ``ref_clk`` by design; the check counts them apart since, and was run again on the same build
+   * - PLL keep-out
+     - passes: closest cell 25.40 um, no met1 to met4 shape
+   * - Utilization
+     - passes: tile 50.56%, strip 45.30%
+   * - Global-route overflow
+     - passes: 0 at both levels, every net routed (22,707 tile, 21,074 strip). Before a fix in this run the check
+       routed no net on a routed database and passed vacuously, its routing-wall case too
+   * - Flow check
+     - passes
+   * - Each check on its bad input
+     - every one fails, as it must
+
+Hand-off views: ``make views`` on the closure run stops at the copy of the strip's IR reports, which the failed IR check
+did not write; the views of the earlier ECO run stand. ``signoff run --release`` was run on the tile only
+on the closure run's build: SIGNOFF PASS, 29 checks pass, the recorded figures match. The strip cannot pass a release with the rows above open, so release 1.0 is not made.
+
