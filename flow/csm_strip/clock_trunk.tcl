@@ -13,7 +13,11 @@ set pin_driver_cell sky130_fd_sc_hd__clkbuf_16
 set trunk_spacing 2400.0
 # Clock slew kept at ss before routing, with margin below the 0.5 ns limit
 set clock_slew_limit 0.35
-set clock_repeat_spacing 1000.0
+# A split's way to its far half is repeated at this spacing. At 1000 um the ref_clk port's clkbuf_8 drove 950 um
+# to its one split buffer, at 0.51 ns of slew at ss on the routed strip.
+set clock_repeat_spacing 600.0
+# Loads spread further than this in y lie on both sides of the SRAM or tile row, and are split north from south
+set clock_split_row_span 150.0
 set gate_group_size 4
 set direct_gate_fanout 30
 
@@ -530,14 +534,30 @@ proc slow_clock_nets {limit} {
 # Split the loads of a clock net in two by x, each half behind a buffer at its centre
 proc split_clock_net {net} {
   global trunk_buffer
+  # Each load at its pin, not at its cell's centre
+  # A tile's clk pin is on its south edge, and with the tile's centre a split buffer came out inside the tile,
+  # was legalized to the north edge and drove its loads under the tile round the tile's end (0.59 ns of slew
+  # at ss on the routed strip).
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      set box [[$iterm getInst] getBBox]
+      set box [$iterm getBBox]
       lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
     }
   }
-  set loads [lsort -integer -index 0 $loads]
+  # Halve along the loads' longer extent, and north from south wherever the loads span a row of macros
+  # Halved by x alone, a net of the tree builder with loads north and south of an SRAM gave a half on both
+  # sides: its buffer north of the SRAM drove three leaf buffers south of it, 530 um away.
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lappend xs [lindex $load 0]
+    lappend ys [lindex $load 1]
+  }
+  set y_extent [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set x_extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set axis [expr {$y_extent > $x_extent || $y_extent > [dbu $::clock_split_row_span] ? 1 : 0}]
+  set loads [lsort -integer -index $axis $loads]
   set half [expr {([llength $loads] + 1) / 2}]
   foreach part [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
     if {![llength $part]} {
@@ -550,14 +570,29 @@ proc split_clock_net {net} {
       incr y [lindex $load 1]
     }
     set count [llength $part]
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    # Keep the buffer out of the macros, on the side of the macro that faces the driver
+    set driver_box [[[$net getFirstOutput] getInst] getBBox]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        if {[$driver_box yMin] < $y} {
+          set y [expr {[$box yMin] - [dbu 4.0]}]
+        } else {
+          set y [expr {[$box yMax] + [dbu 1.0]}]
+        }
+      }
+    }
     while {[[ord::get_db_block] findInst clock_split$::split_count\_1] ne "NULL"} {
       incr ::split_count
     }
     # Repeat the way to a far half, since a few loads at the end of a long wire see its slew as well
-    set driver_box [[[$net getFirstOutput] getInst] getBBox]
     set output [repeat_clock_net clock_split$::split_count $net [microns [$driver_box xMin]] \
-      [microns [$driver_box yMin]] [microns [expr {$x / $count}]] [microns [expr {$y / $count}]] $trunk_buffer \
-      $::clock_repeat_spacing]
+      [microns [$driver_box yMin]] [microns $x] [microns $y] $trunk_buffer $::clock_repeat_spacing]
     incr ::split_count
     foreach load $part {
       [lindex $load 2] disconnect
@@ -567,11 +602,26 @@ proc split_clock_net {net} {
 }
 
 set split_count 0
+# Each net is split once
+# A net whose loads are already the heads of its split halves gains nothing from another split: the scan_clk
+# port's net was split in each of four passes, each adding a stage in series on its way to the clock muxes.
+array set split_nets {}
 proc split_slow_clock_nets {} {
   for {set pass 0} {$pass < 4} {incr pass} {
     estimate_parasitics -placement
-    set nets [slow_clock_nets $::clock_slew_limit]
+    set nets {}
+    foreach net [slow_clock_nets $::clock_slew_limit] {
+      if {[info exists ::split_nets([$net getName])]} {
+        puts "clock trunk:   [$net getName] split before, left as it is"
+      } else {
+        lappend nets $net
+        set ::split_nets([$net getName]) 1
+      }
+    }
     puts "clock trunk: [llength $nets] clock nets over $::clock_slew_limit ns of slew, pass $pass"
+    foreach net $nets {
+      puts "clock trunk:   [$net getName], [llength [$net getITerms]] pins"
+    }
     if {![llength $nets]} {
       return
     }
@@ -652,13 +702,15 @@ proc leaf_buffers_below {net} {
   return $leaves
 }
 
-# Move registers that hang off an inner buffer of the tree builder to the nearest leaf below it
+# Move registers that hang off an inner buffer of the tree builder or of a split to the nearest leaf below it
 # Such registers arrive a stage or two early. A buffer of their own made them 0.3 ns late on the routed strip.
+# A read register of u_bank0 left on a split buffer that fed leaf buffers 500 um apart took 227 ps of clock
+# slew at tt (limit 150) on the routed strip.
 proc move_inner_loads {} {
   set block [ord::get_db_block]
   set count 0
   foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
+    if {![string match clkbuf_* [$inst getName]] && ![string match clock_split* [$inst getName]]} {
       continue
     }
     set net [[$inst findITerm X] getNet]
@@ -780,4 +832,28 @@ proc update_clock_parasitics {} {
   if {![info exists ::clock_parasitics_extracted] || !$::clock_parasitics_extracted} {
     estimate_parasitics -placement
   }
+}
+
+# Bring the relock sequencer to the core registers in shift
+# In function the sequencer runs on ref_clk, a clock of its own. In shift its reference mux passes scan_clk,
+# and its registers took scan_clk at 5.49 ns at ss on the routed strip, against a mean of 6.71 ns over the
+# registers that the ports are timed against (1.21 ns of port skew, limit 1.2). The mux's scan_clk input
+# carries that clock in shift only, so stages there leave function alone. Run in a shift session.
+proc balance_shift_reference {} {
+  set block [ord::get_db_block]
+  set mux [$block findInst u_clock_gen/u_reference_mux/u_cell]
+  if {$mux eq "NULL"} {
+    error "clock trunk: no reference mux"
+  }
+  set sequencer_sinks [clock_sinks [[$mux findITerm X] getNet]]
+  set core_sinks {}
+  foreach tile {0 1 2 3} {
+    lappend core_sinks {*}[clock_sinks [[[$block findInst clock_leaf$tile] findITerm X] getNet]]
+  }
+  estimate_parasitics -placement
+  set target [mean_arrival $core_sinks]
+  puts [format "clock trunk: shift, sequencer at %.3f ns, column leaves' registers at %.3f ns" \
+    [mean_arrival $sequencer_sinks] $target]
+  balance_branches [list [list "sequencer in shift" [$mux findITerm A1] [list mean_arrival $sequencer_sinks]]] \
+    $target
 }

@@ -64,14 +64,18 @@ set input_buffer_cell sky130_fd_sc_hd__buf_4
 set output_buffer_cell sky130_fd_sc_hd__buf_4
 set clock_port_buffer_cell sky130_fd_sc_hd__clkbuf_8
 set fanout_tree_nets {scan_en}
-# scan_en reaches about 60 group buffers along the strip, so they are grouped again by eight, and the port's
-# own buffer at the south pin drives that level.
-set fanout_tree_groups {48 8}
+# scan_en's group buffers along the strip are grouped again by eight, and the port's own buffer at the south
+# pin drives that level.
+set fanout_tree_groups {32 8}
+# The groups are cut north from south across the SRAM and tile rows, and at most 32 loads each
+set fanout_tree_row_span 150.0
 
 # Repeat long wires
 # The PLL's configuration bits run 7 mm from the register file at the west end, and unbuffered they reached
 # 1.8 ns of slew and broke the antenna ratio at the PLL's pins.
-set max_wire_length 1000
+# At 1000 um, a buf_16 drove one load 842 um along the south channel, at 0.51 ns of slew at ss on the
+# routed strip.
+set max_wire_length 700
 
 # Pictures
 set picture_bands 2

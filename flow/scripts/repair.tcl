@@ -3,6 +3,30 @@
 source [file join [file dirname [info script]] load.tcl]
 open_stage 6_scan_stitch
 
+# Halve a set of loads until each part has at most the group size
+# Each cut is along the longer extent, and north from south wherever the loads spread further than the row span
+# in y. Grouped by x alone, the strip's scan_en groups held registers north and south of an SRAM, with the
+# group's buffer in the SRAM's gap, and the read registers' scan enables came out at 0.55 ns of slew at ss
+# (limit 0.5) on the routed strip.
+proc bisect_sinks {sinks group_size} {
+  if {[llength $sinks] <= $group_size} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 0]
+    lappend ys [lindex $sink 1]
+  }
+  set x_extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_extent [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$y_extent > $x_extent || $y_extent > [dbu $::fanout_tree_row_span] ? 1 : 0}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  return [concat [bisect_sinks [lrange $sinks 0 [expr {$half - 1}]] $group_size] \
+    [bisect_sinks [lrange $sinks $half end] $group_size]]
+}
+
 # Build trees for the high-fanout control nets
 # repair_design strings a long net with a thousand loads into one chain of buffers (7 ns from scan_en
 # across the tile), so the loads are first split by x into groups, each with its own buffer.
@@ -17,11 +41,19 @@ proc build_fanout_tree {net_name group_size {level ""}} {
       lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
     }
   }
-  set sinks [lsort -integer -index 0 $sinks]
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
-  set groups [expr {int(ceil(double([llength $sinks]) / $group_size))}]
+  if {[info exists ::fanout_tree_row_span]} {
+    set member_groups [bisect_sinks $sinks $group_size]
+  } else {
+    set sinks [lsort -integer -index 0 $sinks]
+    set member_groups {}
+    for {set first 0} {$first < [llength $sinks]} {incr first $group_size} {
+      lappend member_groups [lrange $sinks $first [expr {$first + $group_size - 1}]]
+    }
+  }
+  set groups [llength $member_groups]
   for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $sinks [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]]
+    set members [lindex $member_groups $group]
     set x 0
     set y 0
     foreach member $members {
