@@ -323,6 +323,43 @@ proc clock_sinks {net} {
   return $sinks
 }
 
+# Latest of the leaf groups below a net, each group the mean over the registers and SRAM pins of one net
+# A branch is judged by its latest leaf, since the leaf pass can delay a leaf but not take one earlier: judged by
+# their mean, column 2's registers were on time while two of its leaves came 0.2 ns past the target with no
+# stage to take back, and the tiles and the other columns stayed early (1.0 ns of skew at ss, flat, in the
+# f78b81d run).
+proc late_leaf_arrival {net} {
+  set latest -1e30
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {clkbuf|clkdlybuf|sdlclkp} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {[llength $sinks]} {
+      set latest [expr {max($latest, [mean_arrival $sinks])}]
+    }
+  }
+  if {$latest < -1e20} {
+    error "clock trunk: no sinks below [$net getName]"
+  }
+  return $latest
+}
+
 proc mean_arrival {pin_names} {
   set total 0.0
   foreach name $pin_names {
@@ -641,7 +678,7 @@ proc clock_branch_items {tile_insertion} {
     lappend items [list "tile $tile registers" [[tile_inst $tile] findITerm clk] \
       [list tile_arrival $tile $tile_insertion]]
     set leaf [$block findInst clock_leaf$tile]
-    lappend items [list "column $tile leaves" [$leaf findITerm A] [list mean_arrival [clock_sinks [[$leaf findITerm X] getNet]]]]
+    lappend items [list "column $tile leaves" [$leaf findITerm A] [list late_leaf_arrival [[$leaf findITerm X] getNet]]]
     # Front-end clock at its port, measured at the gate's output plus the wire to the port
     # With extracted wires loaded, the port's own arrival does not follow stages added ahead of the gate.
     set fe_gate [[trunk_gate_iterm "u_clock_gen/u_fe_gate$tile/*" CLK] getInst]
@@ -654,7 +691,7 @@ proc clock_branch_items {tile_insertion} {
     if {[is_clock_gate $inst] && ![regexp {u_aclk_gate|u_fe_gate} $name]} {
       set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
       if {[llength $sinks]} {
-        lappend items [list $name [$inst findITerm CLK] [list mean_arrival $sinks]]
+        lappend items [list $name [$inst findITerm CLK] [list late_leaf_arrival [[$inst findITerm GCLK] getNet]]]
       }
     } elseif {[regexp {^clock_sram_pin[0-9]+$} $name]} {
       lappend items [list $name [$inst findITerm A] [list mean_arrival [clock_sinks [[$inst findITerm X] getNet]]]]
@@ -757,10 +794,12 @@ proc move_inner_loads {} {
 }
 
 # Leaf buffers, each an item of its own
+# A split's last stage that drives registers alone is a leaf too: one such, not balanced, held a readout
+# register at 5.07 ns at ss, flat, against a mean of 5.66 ns (f78b81d run).
 proc clock_leaf_items {} {
   set items {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
+    if {![string match clkbuf_* [$inst getName]] && ![string match clock_split* [$inst getName]]} {
       continue
     }
     set net [[$inst findITerm X] getNet]

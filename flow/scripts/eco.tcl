@@ -42,38 +42,6 @@ puts "eco at $corner"
 report_worst_slack -min
 report_worst_slack -max
 
-# Balance the clock branches again on the extracted wires, with the mode's constants as sign-off has them
-# The trunk's estimate takes every clock wire as met4, so the long spine and the delay cells come out
-# differently once routed. With scan_en and test_mode left free, the first ECO run balanced the clock to
-# 6.59 ns, where the extracted wires give at most 6.35 ns in func.
-if {[info exists clock_trunk_script] && [info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK)} {
-  source [file join $level_dir $clock_trunk_script]
-  set ::clock_parasitics_extracted 1
-  # Time every pass from scratch
-  # With extracted wires, the timer's incremental update does not carry a stage added ahead of a clock gate
-  # through the gate: on the routed strip two stages ahead of the axi_clk gate moved its CLK pin by 0.284 ns and
-  # left its GCLK pin and its 70 registers where they were, until all delays were computed again. An ECO on that
-  # strip thus added 16 stages to the axi_clk branch, and its registers arrived 2.9 ns late (hold -0.37 ns at ss).
-  proc update_clock_parasitics {} {
-    sta::delays_invalid
-  }
-  balance_clock_branches
-  report_worst_slack -min
-  report_worst_slack -max
-}
-
-# Repair slew and hold in func
-# Scan and test inputs are left free, so that scan paths keep their hold repair. Shift hold is repaired before
-# routing only, since OpenSTA cannot take a port's delay with a reference pin twice in one session, and each
-# mode here would cost a detailed route. Hold repair takes the smaller delay cells, as before routing.
-foreach port [all_inputs] {
-  catch {unset_case_analysis $port}
-}
-# No repair_design here
-# With no estimate of the routed wires (EST-0027), repair_design sized its repeaters for the pins alone: at ff it
-# put clkbuf_2 repeaters on long readout wires (1.44 ns of slew at ss against 0.5), and at ss it did the same on
-# a 640 um readout wire (1.51 ns) in the closure run's sign-off. Slew is repaired by upsizing drivers on the
-# extracted wires instead, at the slow corner only.
 # Upsize the drivers of nets whose extracted slew breaks the limit less a tenth
 # The resizer has no estimate of the routed wires here (EST-0027) and judges nets by their pins only, so
 # repair_design left two tile pins at 0.815 ns of slew at ss (limit 0.75) in the clean-checkout run at 266269b.
@@ -138,6 +106,47 @@ proc upsize_slew_drivers {} {
   set_max_transition $limit [current_design]
   return $total
 }
+
+# Upsize first on the wires as extracted, and again after the clock balancing
+# In the closure run's ECO at cdcff0a, the pass after the balancing did not list a nand2_1 (u_registers/_0712_)
+# whose net the timer gives 0.51 ns of slew at ss on the same extraction in a session without the balancing's
+# edits, and the net left the ECO at 0.51 ns (limit 0.5).
+if {$corner eq $slow_corner} {
+  upsize_slew_drivers
+}
+
+# Balance the clock branches again on the extracted wires, with the mode's constants as sign-off has them
+# The trunk's estimate takes every clock wire as met4, so the long spine and the delay cells come out
+# differently once routed. With scan_en and test_mode left free, the first ECO run balanced the clock to
+# 6.59 ns, where the extracted wires give at most 6.35 ns in func.
+if {[info exists clock_trunk_script] && [info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK)} {
+  source [file join $level_dir $clock_trunk_script]
+  set ::clock_parasitics_extracted 1
+  # Time every pass from scratch
+  # With extracted wires, the timer's incremental update does not carry a stage added ahead of a clock gate
+  # through the gate: on the routed strip two stages ahead of the axi_clk gate moved its CLK pin by 0.284 ns and
+  # left its GCLK pin and its 70 registers where they were, until all delays were computed again. An ECO on that
+  # strip thus added 16 stages to the axi_clk branch, and its registers arrived 2.9 ns late (hold -0.37 ns at ss).
+  proc update_clock_parasitics {} {
+    sta::delays_invalid
+  }
+  balance_clock_branches
+  report_worst_slack -min
+  report_worst_slack -max
+}
+
+# Repair slew and hold in func
+# Scan and test inputs are left free, so that scan paths keep their hold repair. Shift hold is repaired before
+# routing only, since OpenSTA cannot take a port's delay with a reference pin twice in one session, and each
+# mode here would cost a detailed route. Hold repair takes the smaller delay cells, as before routing.
+foreach port [all_inputs] {
+  catch {unset_case_analysis $port}
+}
+# No repair_design here
+# With no estimate of the routed wires (EST-0027), repair_design sized its repeaters for the pins alone: at ff it
+# put clkbuf_2 repeaters on long readout wires (1.44 ns of slew at ss against 0.5), and at ss it did the same on
+# a 640 um readout wire (1.51 ns) in the closure run's sign-off. Slew is repaired by upsizing drivers on the
+# extracted wires instead, at the slow corner only.
 if {$corner eq $slow_corner} {
   upsize_slew_drivers
 }
