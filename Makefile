@@ -141,7 +141,7 @@ STRIP_MACROS := $(TILE_VIEWS) $(SRAM_VIEWS) $(PLL_VIEWS)
 strip-cts: strip-place
 	$(call openroad_stage,csm_strip,$(STRIP_SDC),9_cts,cts.tcl,build/csm_strip/8_detail_place.odb,$(STRIP_MACROS) flow/csm_strip/clock_trunk.tcl build/csm_tile/reports/clock_insertion.txt)
 	$(call openroad_stage,csm_strip,$(STRIP_SDC),9_hold_ss_func,hold.tcl,build/csm_strip/9_cts.odb,$(STRIP_MACROS),,HOLD_CORNER=ss_100C_1v60 HOLD_MODE=func HOLD_INPUT=9_cts HOLD_OUTPUT=9_hold_ss_func)
-	$(call openroad_stage,csm_strip,$(STRIP_SDC),9_hold_ss_shift,hold.tcl,build/csm_strip/9_hold_ss_func.odb,$(STRIP_MACROS) flow/csm_strip/clock_trunk.tcl,,HOLD_CORNER=ss_100C_1v60 HOLD_MODE=shift HOLD_INPUT=9_hold_ss_func HOLD_OUTPUT=9_hold_ss_shift)
+	$(call openroad_stage,csm_strip,$(STRIP_SDC),9_hold_ss_shift,hold.tcl,build/csm_strip/9_hold_ss_func.odb,$(STRIP_MACROS),,HOLD_CORNER=ss_100C_1v60 HOLD_MODE=shift HOLD_INPUT=9_hold_ss_func HOLD_OUTPUT=9_hold_ss_shift)
 	$(call openroad_stage,csm_strip,$(STRIP_SDC),9_hold_ff_func,hold.tcl,build/csm_strip/9_hold_ss_shift.odb,$(STRIP_MACROS),,HOLD_CORNER=ff_n40C_1v95 HOLD_MODE=func HOLD_INPUT=9_hold_ss_shift HOLD_OUTPUT=9_hold_ff_func)
 	$(call openroad_stage,csm_strip,$(STRIP_SDC),9_hold,hold.tcl,build/csm_strip/9_hold_ff_func.odb,$(STRIP_MACROS),,HOLD_CORNER=ff_n40C_1v95 HOLD_MODE=shift HOLD_INPUT=9_hold_ff_func HOLD_OUTPUT=9_hold)
 

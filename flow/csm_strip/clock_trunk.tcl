@@ -872,27 +872,3 @@ proc update_clock_parasitics {} {
     estimate_parasitics -placement
   }
 }
-
-# Bring the relock sequencer to the core registers in shift
-# In function the sequencer runs on ref_clk, a clock of its own. In shift its reference mux passes scan_clk,
-# and its registers took scan_clk at 5.49 ns at ss on the routed strip, against a mean of 6.71 ns over the
-# registers that the ports are timed against (1.21 ns of port skew, limit 1.2). The mux's scan_clk input
-# carries that clock in shift only, so stages there leave function alone. Run in a shift session.
-proc balance_shift_reference {} {
-  set block [ord::get_db_block]
-  set mux [$block findInst u_clock_gen/u_reference_mux/u_cell]
-  if {$mux eq "NULL"} {
-    error "clock trunk: no reference mux"
-  }
-  set sequencer_sinks [clock_sinks [[$mux findITerm X] getNet]]
-  set core_sinks {}
-  foreach tile {0 1 2 3} {
-    lappend core_sinks {*}[clock_sinks [[[$block findInst clock_leaf$tile] findITerm X] getNet]]
-  }
-  estimate_parasitics -placement
-  set target [mean_arrival $core_sinks]
-  puts [format "clock trunk: shift, sequencer at %.3f ns, column leaves' registers at %.3f ns" \
-    [mean_arrival $sequencer_sinks] $target]
-  balance_branches [list [list "sequencer in shift" [$mux findITerm A1] [list mean_arrival $sequencer_sinks]]] \
-    $target
-}

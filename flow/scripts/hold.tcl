@@ -11,13 +11,6 @@ open_stage $::env(HOLD_INPUT) [list $corner]
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Balance the clock branches that only shift uses, ahead of the shift hold repair at the slow corner
-# This comes before the case analysis is lifted, so that test_mode selects scan_clk at both clock muxes.
-if {$::env(HOLD_MODE) eq "shift" && $corner eq $slow_corner && [info exists clock_trunk_script]} {
-  source [file join $level_dir $clock_trunk_script]
-  balance_shift_reference
-}
-
 # Repair one mode
 # OpenSTA cannot take a port's delay with a reference pin twice, so func and shift need sessions of their own.
 # Shift has clocks of its own (scan_clk at every gate, the AXI ports against its mean arrival), which the
