@@ -6,17 +6,21 @@ You place it under the pixel matrix with its north edge toward the front ends. T
 and hit flag down to the north pins of their column and run on the ``fe_clk`` bit of their tile, the readout and test
 pins leave from the south edge, and the slow-control neighbor meets the AXI4-Lite port on the west edge.
 
-The strip is not signed off. Its figures in this guide come from the strip's routed ECO run (Frozen-outline pass,
-"ECO run"), which is SIGNOFF OPEN with the misses listed under `Open items`_, and the views are built from that run's
-database. The tile's figures come from the tile's run in the same pass, which is SIGNOFF PASS. A figure that rests on
-the SRAMs' typical-only Liberty or on the project's own PLL views is marked as an estimate.
+The strip is not signed off. The figures in this guide come from the strip's routed ECO run (Frozen-outline pass,
+"ECO run"), which is SIGNOFF OPEN with the misses listed under `Open items`_; the tile's figures come from the tile's
+run in the same pass, which is SIGNOFF PASS. A figure that rests on the SRAMs' typical-only Liberty or on the
+project's own PLL views is marked as an estimate.
 
-A later clean-checkout run (the closure run, ``runs/closure.rst``) changed the strip's layout and is SIGNOFF FAIL on
-gate-level simulation, power, IR, clocks and electrical; its views were not built, since ``make views`` stops on the
-strip's IR reports, which that run did not write. Until a run of the current RTL signs off, this guide and its views
-describe the ECO run; the pins and clocks of the two runs are the same, their figures are not. The relock sequencer's
-power-up fault that the closure run found (its state register recoded one-hot, with no reset in function) is in the
-ECO run's netlist as well: a strip built from that netlist can stay with its clocks stopped after power-up.
+Two later clean-checkout runs changed the strip's layout (``runs/closure.rst``). The latest, closure run 2 at commit
+cdcff0a, is SIGNOFF FAIL on hold in shift into the relock sequencer's scan inputs (-0.468 ns at ss) and OPEN on slew
+(4 pins at ss); its gate-level runs, power and IR checks pass, and ``make views`` built the hand-off views from its
+database (``runs/handoff-summary.txt``: flat timing, clock tree and the static drop of each supply, 0.62% on
+``VPWR`` of the strip, an estimate). Its pins are those of the committed pin tables, which its sign-off compared with
+the rebuilt ones; the tiles in it sit 8.16 um lower than below (y = 728.96 to 892.16 um), with the pixel input
+buffers in rows above them. The clock, IR and budget figures of the sections below have not been brought to that run
+yet, and its own open items are in ``signoff/pending`` and the README. The ECO run's netlist has the relock
+sequencer's power-up fault (its state register recoded one-hot, with no reset in function), which closure run 2's
+does not: a strip built from the ECO run's netlist can stay with its clocks stopped after power-up.
 
 Placement under the matrix
 --------------------------

@@ -1,8 +1,160 @@
 Closure
 =======
 
+Three clean-checkout runs of ``make -k -j2 signoff NUM_CORES=6 ROUTE_CORES=8 SIGNOFF_CORES=4
+SIGNOFF_FLAGS=--record`` are recorded here, latest first: closure run 2 at commit cdcff0a, the run at f78b81d, and
+closure run 1 (a023153). SRAM figures rest on the kit's typical view only and PLL figures on the project's own PLL
+views, so they are estimates.
+
+Closure run 2
+-------------
+
+Run in a fresh clone at commit cdcff0a with an empty ``build/``, every stage in one invocation. Before the strip's
+sign-off started, ``signoff/pending`` was brought to the misses that the run was expected to leave (commit 62dd8aa,
+which changes that file alone; no stage reads it).
+
+The run at f78b81d came before it: cloned at 4fd9814 and brought to f78b81d before the tile's ECO, with the strip's
+fast ECO, netlist, GDS, both sign-off runs and the own checks run at d8c1bcf, whose flow files are those of f78b81d.
+It took the relock sequencer's power-up fix and the ECO without ``repair_design`` through the flow, and its misses are
+the "before" of the table below.
+
+.. list-table:: Closure run 2
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup (worst, ss)
+     - Hold (worst)
+     - Clock
+     - Other
+   * - ``csm_tile``
+     - SIGNOFF PASS, 27 checks pass (``lock`` not applicable: no ``../shared`` beside the clone); ``signoff run
+       --release`` on the same build: PASS
+     - +0.100 ns (func)
+     - +0.038 ns (ff)
+     - latency 1.368 ns at ss, skew 0.340 ns, clock-pin slew 92.6 ps
+     - 22,958 placed cells, 50.56% utilization, IR drop 0.012% (0.216 mV), DRC and LVS clean; the same figures as
+       closure run 1 (the tile's inputs did not change)
+   * - ``csm_strip``
+     - SIGNOFF FAIL, 28 checks pass; ``slack`` fails (hold in shift), ``electrical`` open (slew, 4 pins)
+     - +0.252 ns (func), +5.257 ns (shift)
+     - func +0.057 ns (ff), +0.191 ns at ss; shift -0.468 ns at ss, -0.325 ns at tt, -0.248 ns at ff
+     - core_clk latency 6.21 ns at ss (sign-off's figure), clock-pin slew 109.8 ps at tt, port skew 1.027 ns
+     - 22,080 placed cells, 45.41% utilization, DRC 0, LVS clean, router markers 0; gate-level 24 of 24; IR drop
+       0.62% (11.1 mV) and power 135.8 mW, both estimates (SRAM and PLL power from their views)
+
+.. list-table:: What the f78b81d run left, and what cdcff0a changed
+   :header-rows: 1
+
+   * - Item
+     - The tool's own line (f78b81d run)
+     - Cause
+     - Fix (cdcff0a)
+     - Closure run 2
+   * - Gate-level runs, power, IR, capacitance, port skew in shift
+     - ``fail pending/*: nothing fails under the pending row csm_strip:gatesim:*: remove the row`` (likewise power,
+       IR, capacitance and port skew)
+     - fixed by the relock sequencer's RTL fix and the ECO without ``repair_design``
+     - rows taken out of ``signoff/pending``
+     - gate-level 24 of 24, power and IR pass, no capacitance miss, port skew passes
+   * - Slew at ss, scan enables
+     - ``slew/func/ss_100C_1v60: 35 pins over; worst u_bank1/read_pair[43]$_DFF_P_/SCE 0.5534 ns (at most 0.5)``
+     - ``scan_en``'s groups were cut by x alone, so a group held read registers north of an SRAM and cells south of
+       it, with its buffer in the SRAM's gap
+     - groups by bisection along the longer extent, north from south wherever the loads spread over 150 um in y, at
+       most 32 loads (``flow/scripts/repair.tcl``)
+     - no scan-enable pin over
+   * - Slew at ss, clock splits
+     - ``clock_delay3/A 0.518035`` (a tile pin's delay stage), ``port_buffer_ref_clk/X 0.514526``
+     - a split buffer was placed at the centre of its loads' cells; with a tile among them it fell inside the tile,
+       was legalized to the north edge and drove its load under the tile round the tile's end. The ``ref_clk``
+       port's ``clkbuf_8`` drove 950 um to its one split buffer (one stage per 1,000 um)
+     - loads at their pins, buffers kept out of macros, a stage per 600 um (``flow/csm_strip/clock_trunk.tcl``)
+     - neither over
+   * - Slew at ss, long data wire
+     - ``u_readout/place11341/A 0.512454``: a ``buf_16`` driving one load 842 um along the south channel
+     - long wires were repeated from 1,000 um
+     - from 700 um
+     - not over
+   * - Clock-pin slew at tt
+     - ``slew/func/tt_025C_1v80: 226.86 ps (at most 150), u_bank0/read_pair[60]$_DFF_P_/CLK; 1 of 2716 pins over``
+     - the register hung on a split buffer that fed leaf buffers north and south of an SRAM, 530 um apart
+     - split halves cut north from south across the SRAM row, each net split once, and registers on a split net
+       moved to a leaf below it
+     - passes (clocks 13 of 13)
+   * - Clock tree at ss (own check)
+     - ``insertion delay 6.020 ns at u_counter2/clear_address[6]$_DFFE_PN0P_/CLK (limit 6.0)``, ``skew 1.000 ns``
+     - column 2's latest leaves came 0.2 ns past the balancing target behind a tree net that spans an SRAM, with no
+       stage to take back; the tiles stayed early
+     - none in cdcff0a beyond the split changes above; branches judged by their latest leaf since e76f9f2 (not run)
+     - fails at ss: insertion 6.164 ns at ``u_bank2/read_pair[16]`` (column 2), skew 0.921 ns; tt 0.538 ns and ff pass
+   * - Global-route overflow (own check)
+     - ``global-route overflow 0 tracks over capacity in 0 gcells, 6 entries in .../congestion.rpt``
+     - the check's own route of all nets left six 2D congestion entries at ``u_queue3`` in the north channel, where
+       the flow's global route had none; the 3D total was 0
+     - none
+     - fails: 0 tracks over, 13 entries in the router's report; the flow's own global route had no overflow and
+       detailed routing left no marker
+
+New in closure run 2:
+
+- Hold in shift: ``hold/shift/ss_100C_1v60: -0.46803 ns (at least 0), u_frame_control/close_delay[0]$_DFF_PN0_/Q to
+  u_clock_gen/u_sequencer/applied[5]$_DFFE_PN1P_/SCD; 2 of 6854 endpoints miss`` (also -0.325 ns at tt and -0.248 ns
+  at ff). cdcff0a put four delay stages on the relock sequencer's ``scan_clk`` leg to bring it to the core registers
+  in shift (closure run 1 had missed port skew in shift by 13 ps there); shift hold is repaired before routing only,
+  and after routing the stages left the scan path into the sequencer short. The stages are out again since commit
+  172a2ad (the f78b81d run, without them, passed port skew in shift); not yet through the flow.
+- Slew at ss: ``slew/func/ss_100C_1v60: 4 pins over; worst u_registers/shadow_window[0]$_DFFE_PN0P_/D 0.5554 ns (at
+  most 0.5)``, from ``u_registers/_0712_`` (``nand2_1``), and ``u_counter0/_0848_/B`` with its diode at 0.512 ns. The
+  ECO's slew pass after its clock balancing did not list the ``nand2_1``, whose net the timer gives 0.51 ns on the same
+  extraction in a session without the balancing's edits. The ECO upsizes before the balancing too since commit
+  e76f9f2; not yet through the flow.
+
+Own checks on closure run 2 (``make own-checks`` inside ``make signoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift, PLL unlocked
+     - passes: tile 1 chain of 1,187 flops; strip 8 chains (1,187 x 4, 679 x 4)
+   * - Four-state reset simulation
+     - passes: 45 signals known in all 2,000 samples over 1,000 cycles. Its first bad input no longer failed (it
+       had also passed in the f78b81d run): since the sequencer holds ``run`` low in STOP, HOLD and WAIT, dropping
+       the default branch's assignment alone leaves nothing unknown. The case drops all four since (commit 8601413)
+       and fails on ``fe_clk[0]``, as it must
+   * - Flat timing, func, ss, tt, ff
+     - passes: setup +0.252 ns (ss), hold +0.057 ns (ff); SRAM paths are estimates
+   * - Flat timing, shift, ss, tt, ff
+     - fails on hold: -0.468 ns at ss, -0.325 ns at tt, -0.248 ns at ff, into the relock sequencer's scan inputs (as
+       sign-off); setup passes
+   * - Clock tree (insertion at ss, skew at every corner)
+     - fails at ss: insertion 6.164 ns (limit 6.0), skew 0.921 ns (limit 0.7), strip registers 5.430 to 6.164 ns,
+       tiles 5.243 to 5.741 ns; tt 0.538 ns and ff 0.367 ns pass
+   * - PLL keep-out
+     - passes: closest cell 25.40 um, no met1 to met4 shape
+   * - Utilization
+     - passes: tile 50.56%, strip 45.41%
+   * - Global-route overflow
+     - tile passes (0, 22,707 nets routed); strip fails: 0 tracks over capacity, but 13 entries in the router's
+       congestion report (21,464 nets routed)
+   * - Flow check
+     - passes
+   * - Each check on its bad input
+     - every one fails as it must, except the reset simulation's first case (above)
+
+Hand-off views of closure run 2: ``make views`` on its build wrote 64 files to ``build/handoff`` (GDS, LEF,
+Liberty at three corners, netlists, SPEF, the integration SDC of both modes, the PLL views, the pin tables and the
+reports); its summary is in ``handoff-summary.txt``. ``doc/integration.rst`` still gives the ECO run's figures.
+``signoff run --release`` was run on the tile on this build: SIGNOFF PASS, 28 checks pass. The strip cannot pass a
+release with the rows above open, so release 1.0 is not made.
+
+Closure run 1
+-------------
+
 Run: ``make -k -j2 signoff NUM_CORES=6 ROUTE_CORES=8 SIGNOFF_CORES=4 SIGNOFF_FLAGS=--record`` in a fresh clone with
-an empty ``build/`` and an empty ``HOME`` ("closure run" below). It was started at commit 266269b and restarted in the
+an empty ``build/`` and an empty ``HOME`` ("closure run" in this section). It was started at commit 266269b and restarted in the
 same build folder after the clone was brought to later commits: the tile's stages up to detailed routing ran at
 266269b, the tile's ECO and everything after it at d6ce9cc, the strip from synthesis to detailed routing at 2476ca9,
 and the strip's ECO stages, netlist, GDS, both sign-off runs and the own checks at a023153. The flow rebuilds a stage
@@ -16,7 +168,7 @@ run"), its ECO stages run again (commit d62fc15, "ECO run"; both in ``frozen-pas
 clean-checkout run at commit b737f12 ("b737f12 run"), whose strip stopped in its ECO stage.
 
 Strip misses, by class
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +238,7 @@ Strip misses, by class
      - passes (after a fix: the sequencer's bounds between clocks had stopped the check with STA-0332); its bad-input case fails on the bound
 
 Faults found on the way
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +276,7 @@ Faults found on the way
        took one stage
 
 Results
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1

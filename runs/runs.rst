@@ -154,7 +154,7 @@ Runs
      - not run
      - not read
      - ``closure.rst``
-   * - closure run, tile
+   * - closure run 1, tile
      - ``csm_tile``
      - GDS with the ECO stage, full sign-off from a clean checkout (PASS), release run (PASS)
      - +0.100 ns
@@ -164,7 +164,7 @@ Runs
      - 0
      - 140,656 um2 cells, 50.56%
      - ``closure.rst``
-   * - closure run, strip
+   * - closure run 1, strip
      - ``csm_strip``
      - GDS with both ECO stages, full sign-off from a clean checkout (FAIL)
      - +0.351 ns
@@ -173,6 +173,36 @@ Runs
      - 0
      - 0
      - 234,879 um2 cells, 45.30%
+     - ``closure.rst``
+   * - f78b81d run, strip
+     - ``csm_strip``
+     - GDS with both ECO stages, full sign-off from a clean checkout (FAIL)
+     - +0.380 ns
+     - 0
+     - +0.052 ns (ff)
+     - 0
+     - 0
+     - 236,150 um2 cells, 45.32%
+     - ``closure.rst``
+   * - closure run 2, tile
+     - ``csm_tile``
+     - GDS with the ECO stage, full sign-off from a clean checkout (PASS), release run (PASS)
+     - +0.100 ns
+     - 0
+     - +0.038 ns (ff)
+     - 0
+     - 0
+     - 140,656 um2 cells, 50.56%
+     - ``closure.rst``
+   * - closure run 2, strip
+     - ``csm_strip``
+     - GDS with both ECO stages, full sign-off from a clean checkout (FAIL)
+     - +0.252 ns
+     - 0
+     - func +0.057 ns (ff); shift -0.468 ns (ss)
+     - 0
+     - 0
+     - 241,968 um2 cells, 45.41%
      - ``closure.rst``
 
 Slack figures of the placement runs are at placement, with ideal clocks and placement parasitics, and overflow is the
@@ -219,13 +249,13 @@ Five RTL changes follow the freeze, each with a review or a report as its reason
      - bench run stall, no fault found
    * - The relock sequencer keeps its state register in binary (``fsm_encoding`` none) and holds ``run`` low in its
        STOP, HOLD and WAIT states, where every entry already leaves it low (commits c066497 and the next)
-     - The strip's sign-off in the closure run (``closure.rst``): gate-level runs from zeros (the power check's
+     - The strip's sign-off in closure run 1 (``closure.rst``): gate-level runs from zeros (the power check's
        activity run) and from random seed 3 never reached a core cycle in 2 ms. Synthesis had recoded the state
        one-hot, and with no reset in function the power-up code 000 is no state and is never left. At RTL, a
        power-up state of WAIT kept ``run`` high and the clock gates open while the PLL locked, and an AXI read went
        unanswered (random seed 23).
      - bench runs unchanged, coverage and mutants; 90 RTL runs from random states (axi, workload and pll, seeds 1
-       to 30) pass; Yosys on the sequencer alone finds no FSM to recode. Not yet through the flow: the closure
-       run's layout has the RTL before this change.
+       to 30) pass; Yosys on the sequencer alone finds no FSM to recode. Through the flow in the f78b81d run and
+       closure run 2: the strip's gate-level runs pass (24 of 24), and so do its power and IR checks.
 
 The bench keeps twelve runs by running formation with rehit and readystall with stall in one run each.
