@@ -40,22 +40,33 @@ foreach inst [$block getInsts] {
 }
 
 # Map it into the box
-# x goes by rank, so that the members spread evenly over the box's width; y is scaled. Scaled in x as well, in
-# a box 120 um wide, they piled up 20 to 60 um from the west edge, and the router left one met1 spacing marker
-# there after routing and 961 markers after the ECO's route (clean-checkout run at b737f12).
+# x and y both go by rank, so that the members spread evenly over the box's width and the top of the pins' span,
+# region_height tall. Scaled in x as well, in a box 120 um wide, they piled up 20 to 60 um from the west edge,
+# and the router left one met1 spacing marker there after routing and 961 markers after the ECO's route
+# (clean-checkout run at b737f12). With y scaled, most members kept the placer's narrow band: in closure run 2
+# the register file sat at full density in y 460 to 520 um, where the strip's congestion check listed 13 router
+# entries and a nand2_1 drove 0.555 ns of slew at ss after the ECO. Spread by rank over the whole span of the
+# pins (337 um), the global route overflowed by 3,588 tracks (3,379 on met5), its 134 entries over bank 0's
+# SRAMs and gap; spread over the top 200 um, it routed with no overflow.
+set region_height 200.0
 set ranked [lsort -integer -index 1 [lmap inst $members {list $inst [[$inst getBBox] xMin]}]]
 set span [expr {$east - $west - [dbu 10.0]}]
 set count [llength $ranked]
-set y_scale [expr {min(1.0, double($pin_high - $pin_low - [dbu 10.0]) / max(1, $y_high - $y_low))}]
-set y_base [expr {($pin_low + $pin_high) / 2 - ($y_high - $y_low) * $y_scale / 2}]
+set box_high [expr {$pin_high - [dbu 5.0]}]
+set box_low [expr {max($pin_low + [dbu 5.0], $box_high - [dbu $region_height])}]
+set y_span [expr {$box_high - $box_low}]
+set rank 0
+foreach pair [lsort -integer -index 1 [lmap inst $members {list $inst [[$inst getBBox] yMin]}]] {
+  set y_rank([lindex $pair 0]) $rank
+  incr rank
+}
 set rank 0
 foreach pair $ranked {
   set inst [lindex $pair 0]
-  set box [$inst getBBox]
   $inst setLocation [expr {int($west + double($rank) * $span / max(1, $count - 1))}] \
-    [expr {int($y_base + ([$box yMin] - $y_low) * $y_scale)}]
+    [expr {int($box_low + double($y_rank($inst)) * $y_span / max(1, $count - 1))}]
   incr rank
 }
 puts [format "axi_clk registers: %d cells moved from %.0f x %.0f um into %.0f x %.0f um at the west edge" \
   [llength $members] [microns [expr {$x_high - $x_low}]] [microns [expr {$y_high - $y_low}]] $axi_region_width \
-  [microns [expr {$pin_high - $pin_low}]]]
+  [microns $y_span]]

@@ -323,13 +323,18 @@ proc clock_sinks {net} {
   return $sinks
 }
 
-# Latest of the leaf groups below a net, each group the mean over the registers and SRAM pins of one net
-# A branch is judged by its latest leaf, since the leaf pass can delay a leaf but not take one earlier: judged by
-# their mean, column 2's registers were on time while two of its leaves came 0.2 ns past the target with no
-# stage to take back, and the tiles and the other columns stayed early (1.0 ns of skew at ss, flat, in the
-# f78b81d run).
+# Latest of the leaf groups below a net, each group the mean over the registers and SRAM pins of one net, less
+# the delay stages in front of its leaf buffer
+# A branch is judged by its latest leaf, since the leaf pass can delay a leaf but not take one earlier than its
+# own stages allow: judged by their mean, column 2's registers were on time while two of its leaves came 0.2 ns
+# past the target with no stage to take back, and the tiles and the other columns stayed early (1.0 ns of skew
+# at ss, flat, in the f78b81d run). The leaf's own stages are left out, since the leaf pass takes them back: with
+# them in, two leaves of columns 0 and 1 that the pass before routing had delayed by 0.56 and 0.71 ns came out at
+# 5.87 ns on the routed strip, and the ECO balanced every branch up to them (run at 172a2ad from closure run 2's
+# placement; on its routed database this rule gave a target of 5.53 ns).
 proc late_leaf_arrival {net} {
   set latest -1e30
+  set start $net
   set pending [list $net]
   while {[llength $pending]} {
     set net [lindex $pending 0]
@@ -351,11 +356,16 @@ proc late_leaf_arrival {net} {
       }
     }
     if {[llength $sinks]} {
-      set latest [expr {max($latest, [mean_arrival $sinks])}]
+      set arrival [mean_arrival $sinks]
+      set driver [[$net getFirstOutput] getInst]
+      if {$net ne $start && [regexp {^(clkbuf_|clock_split)} [$driver getName]]} {
+        set arrival [expr {$arrival - [chain_delay [$driver findITerm A]]}]
+      }
+      set latest [expr {max($latest, $arrival)}]
     }
   }
   if {$latest < -1e20} {
-    error "clock trunk: no sinks below [$net getName]"
+    error "clock trunk: no sinks below [$start getName]"
   }
   return $latest
 }
@@ -457,7 +467,11 @@ proc balance_branches {items target} {
     set changed 0
     foreach item $items {
       lassign $item label iterm command
-      set shortfall [expr {$target - [{*}$command]}]
+      set arrival [{*}$command]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+        error "clock trunk: no clock arrival for $label"
+      }
+      set shortfall [expr {$target - $arrival}]
       set first_at_macro [expr {[chain_head $iterm] eq "NULL" && [[[$iterm getInst] getMaster] isBlock]}]
       if {$shortfall > $balance_tolerance && !($first_at_macro && $shortfall < $pin_driver_threshold)} {
         delay_pin $iterm [expr {$shortfall > $long_delay_threshold ? $long_delay_cell : $short_delay_cell}]
@@ -795,20 +809,49 @@ proc move_inner_loads {} {
 
 # Leaf buffers, each an item of its own
 # A split's last stage that drives registers alone is a leaf too: one such, not balanced, held a readout
-# register at 5.07 ns at ss, flat, against a mean of 5.66 ns (f78b81d run).
+# register at 5.07 ns at ss, flat, against a mean of 5.66 ns (f78b81d run). Only the leaves below the taps
+# count: taken from every buffer in the strip, the items at 172a2ad held splits of the scan_clk and test_mode
+# port nets, whose loads are no core_clk sinks, and the slow-corner ECO put 16 delay stages on each of the five
+# that had no arrival at all (test_mode's among them).
 proc clock_leaf_items {} {
   set items {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf_* [$inst getName]] && ![string match clock_split* [$inst getName]]} {
+  set pending {}
+  foreach tile {0 1 2 3} {
+    lappend pending [tap_net $tile]
+  }
+  array set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[info exists seen([$net getName])]} {
       continue
     }
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set sinks [clock_sinks $net]
-    if {![drives_clock_cell $net] && [llength $sinks]} {
-      lappend items [list [$inst getName] [$inst findITerm A] [list mean_arrival $sinks]]
+    set seen([$net getName]) 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_clock_cell $inst]} {
+        continue
+      }
+      set output_net NULL
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set output_net [$output getNet]
+        }
+      }
+      if {$output_net eq "NULL"} {
+        continue
+      }
+      if {[drives_clock_cell $output_net]} {
+        lappend pending $output_net
+        continue
+      }
+      if {![string match clkbuf_* [$inst getName]] && ![string match clock_split* [$inst getName]]} {
+        continue
+      }
+      set sinks [clock_sinks $output_net]
+      if {[llength $sinks]} {
+        lappend items [list [$inst getName] [$inst findITerm A] [list mean_arrival $sinks]]
+      }
     }
   }
   return $items
