@@ -890,6 +890,12 @@ proc balance_clock_branches {} {
   foreach entry [lrange [lsort -real -decreasing -index 1 $natural] 0 11] {
     puts [format "clock trunk: natural %-44s %.3f ns" {*}$entry]
   }
+  # Aim a tolerance under the latest branch
+  # A branch is left alone within the tolerance of the target, so with the latest branch as the target the others
+  # landed up to 0.15 ns past it: on the routed strip of the run at 172a2ad, the slow-corner ECO with a target of
+  # 5.531 ns left registers at up to 5.791 ns, which sign-off's extraction reads about 0.2 ns later still (6.0 ns
+  # limit). A tolerance under it, the latest branch itself stays within the tolerance and the others end no later.
+  set target [expr {$target - $::balance_tolerance}]
   puts [format "clock trunk: %d branches to %.3f ns, tile tree %.3f ns" [llength $items] $target $tile_insertion]
   balance_branches $items $target
 
