@@ -261,6 +261,13 @@ proc route_changes {label} {
   set block [ord::get_db_block]
   set reroutes 0
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    # Note the nets that this attempt routes
+    set unrouted {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unrouted [$net getName]
+      }
+    }
     set route_log_file [file join $report_dir $::env(ECO_OUTPUT)_${label}_$attempt.log]
     set failed [catch {tee -file $route_log_file route_eco} message]
     if {!$failed} {
@@ -308,8 +315,11 @@ proc route_changes {label} {
     if {![llength $rejected]} {
       break
     }
-    puts "eco: $message on [llength $rejected] nets, routing them again"
-    reroute_nets $rejected
+    # Route the attempt's nets again as well
+    # Routed again with only the rejected net cleared after a stop on DRT-1231, the strip at 01ae7a1 began the
+    # next attempt with 310 shorts and spacing markers and kept them through every later pass.
+    puts "eco: $message on [llength $rejected] nets, routing them and the attempt's [llength $unrouted] nets again"
+    reroute_nets [lsort -unique [concat $rejected $unrouted]]
   }
   if {!$failed} {
     return
