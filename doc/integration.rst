@@ -6,27 +6,16 @@ You place it under the pixel matrix with its north edge toward the front ends. T
 and hit flag down to the north pins of their column and run on the ``fe_clk`` bit of their tile, the readout and test
 pins leave from the south edge, and the slow-control neighbor meets the AXI4-Lite port on the west edge.
 
-The strip is not signed off. The figures in this guide come from the strip's routed ECO run (Frozen-outline pass,
-"ECO run"), which is SIGNOFF OPEN with the misses listed under `Open items`_; the tile's figures come from the tile's
-run in the same pass, which is SIGNOFF PASS. A figure that rests on the SRAMs' typical-only Liberty or on the
-project's own PLL views is marked as an estimate.
-
-Two later clean-checkout runs changed the strip's layout (``runs/closure.rst``). The latest, closure run 2 at commit
-cdcff0a, is SIGNOFF FAIL on hold in shift into the relock sequencer's scan inputs (-0.468 ns at ss) and OPEN on slew
-(4 pins at ss); its gate-level runs, power and IR checks pass, and ``make views`` built the hand-off views from its
-database (``runs/handoff-summary.txt``: flat timing, clock tree and the static drop of each supply, 0.62% on
-``VPWR`` of the strip, an estimate). Its pins are those of the committed pin tables, which its sign-off compared with
-the rebuilt ones; the tiles in it sit 8.16 um lower than below (y = 728.96 to 892.16 um), with the pixel input
-buffers in rows above them. The clock, IR and budget figures of the sections below have not been brought to that run
-yet, and its own open items are in ``signoff/pending`` and the README. The ECO run's netlist has the relock
-sequencer's power-up fault (its state register recoded one-hot, with no reset in function), which closure run 2's
-does not: a strip built from the ECO run's netlist can stay with its clocks stopped after power-up.
+The strip and the tile are signed off. The figures in this guide come from closure run 3, whose build is release
+1.0: SIGNOFF PASS and ``signoff run --release`` PASS at both levels. A figure that rests on the SRAMs' typical-only
+Liberty or on the project's own PLL views is marked as an estimate.
 
 Placement under the matrix
 --------------------------
 
-The die is 7,734.44 x 911.20 um and is placed unrotated (R0), north edge up. The tiles sit flush with the north core
-edge at y = 737.12 to 900.32 um, each 1,899.80 um wide, with a 23 um channel west of every tile and east of tile 3.
+The die is 7,734.44 x 911.20 um and is placed unrotated (R0), north edge up. The tiles sit at y = 728.96 to
+892.16 um, under the rows of the pixel input buffers along the north edge, each 1,899.80 um wide, with a 23 um
+channel west of every tile and east of tile 3.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +53,7 @@ the chip may route over the strip. The exact order and position of every pin on 
 tables ``doc/pins_north.csv`` and ``doc/pins_south.csv``. They are generated from the routed database by
 ``scripts/views/pins.tcl``, which also checks that every pixel input lies over its own column, and the strip's
 sign-off compares them with the tables that ``make views`` writes. The west edge carries the 100 AXI4-Lite pins
-between y = 199.58 and 536.18 um, with ``s_axi_aclk`` at the top.
+between y = 185.83 and 522.73 um, with ``s_axi_aclk`` at the top.
 
 The south edge carries, west to east, the scan pins of chains 0 and 4 (x = 967 to 999 um) and of chains 1 and 5
 (2,890 to 2,922 um), the stream and strobe with ``scan_en`` (3,802.59 to 3,931.39 um), the scan pins of chains 2 and
@@ -103,9 +92,9 @@ port. The strip forwards it to you on two kinds of output.
 
 ``fe_clk[t]`` is the clock of tile t's front ends. They launch the pixel data on its rising edge, and the strip
 captures it at its registers with ``core_clk`` one period later. The forwarded clocks and the strip's registers come
-from the same tree, so a rising edge of ``fe_clk`` at its pin and at the capture registers are close. In the ECO run the
-``fe_clk`` ports are reached 5.970 to 6.054 ns after the PLL output at ss, and the strip's and tiles' registers 5.797
-to 6.307 ns after it (flat clock-tree check). The pixel data must arrive at the pins within the budget in `Port
+from the same tree, so a rising edge of ``fe_clk`` at its pin and at the capture registers are close. In closure run 3
+the ``fe_clk`` ports are reached 5.375 to 5.516 ns after the PLL output at ss, and the strip's and tiles' registers
+5.138 to 5.804 ns after it (flat clock-tree check). The pixel data must arrive at the pins within the budget in `Port
 budgets`_, counted from ``fe_clk`` at the pin, and any delay of your own clock distribution from the ``fe_clk`` pin to
 the front ends counts against it.
 
@@ -118,9 +107,9 @@ stops low after a full pulse and restarts with a full pulse, never with a short 
 the ``s_axi_aclk`` pin counts against the AXI budgets.
 
 In the strip's timing model every arc counts from the rising edge of ``ref_clk``, with the PLL output taken as aligned
-with it. Timed with the integration SDC's 20 fF of load, ``fe_clk`` rises 5.78 to 5.86 ns after ``ref_clk`` at ss and
-``s_axi_aclk`` 5.88 ns after it, without on-chip variation (3.13 to 3.24 ns and 3.33 ns at tt, 2.05 to 2.12 ns and
-2.18 ns at ff). These figures rest on the PLL's own views and are estimates until the analog team gives the PLL's
+with it. Timed with the integration SDC's 20 fF of load, ``fe_clk`` rises 5.24 to 5.38 ns after ``ref_clk`` at ss and
+``s_axi_aclk`` 5.43 ns after it, without on-chip variation (2.81 to 2.93 ns and 3.01 ns at tt, 1.86 to 1.94 ns and
+2.00 ns at ff). These figures rest on the PLL's own views and are estimates until the analog team gives the PLL's
 phase offset.
 
 Power
@@ -172,24 +161,24 @@ the strip. The strip's figures are estimates, with each SRAM taken at 5 mW and t
      - Run
    * - ``VPWR``, tile
      - 1%
-     - 0.0116% (0.208 mV)
-     - tile's run, frozen-outline pass
+     - 0.0104% (0.187 mV)
+     - closure run 3
    * - ``VGND``, tile
      - 1%
-     - 0.0079% (0.142 mV)
-     - tile's run, frozen-outline pass
+     - 0.0120% (0.216 mV)
+     - closure run 3
    * - ``VPWR``, strip
      - 2%
-     - 0.29% (5.24 mV)
-     - ECO run
+     - 0.62% (11.10 mV)
+     - closure run 3
    * - ``VGND``, strip
      - 2%
-     - 0.29% (5.27 mV)
-     - ECO run
+     - 0.47% (8.54 mV)
+     - closure run 3
    * - ``VDDA``, ``VSSA``
      - 2%
-     - 0.0066% (0.119 mV)
-     - ECO run
+     - 0.0064% (0.116 mV)
+     - closure run 3
 
 Resets and PLL configuration
 ----------------------------
@@ -341,7 +330,7 @@ the SDC adds as the source latency of ``core_clk`` (func) or folds into the dela
      - 0, 12.0 ns
 
 ``rst_n`` and ``s_axi_aresetn`` are asynchronous in func, and ``s_axi_aresetn`` is masked in test mode. The mean
-register arrivals were measured by ``make views`` on the ECO run's database.
+register arrivals were measured by ``make views`` on closure run 3's database.
 
 .. list-table::
    :header-rows: 1
@@ -350,19 +339,20 @@ register arrivals were measured by ``make views`` on the ECO run's database.
      - ``core_clk`` (func)
      - ``scan_clk`` (shift)
    * - ss_100C_1v60
-     - 5.819 ns
-     - 5.874 ns
+     - 5.334 ns
+     - 6.092 ns
    * - tt_025C_1v80
-     - 3.253 ns
-     - 3.281 ns
+     - 2.947 ns
+     - 3.366 ns
    * - ff_n40C_1v95
-     - 2.132 ns
-     - 2.149 ns
+     - 1.964 ns
+     - 2.235 ns
 
-The ECO run's sign-off meets these budgets. Its worst setup slack is +0.348 ns at ss, on the path from ``ro_ready``
-to the frame control, and its worst hold slack +0.063 ns at ff. The flat timing of both levels gives +0.362 ns and
-+0.061 ns in func and +6.73 ns and +0.059 ns in shift. The worst slack of each port group at each corner is in
-``reports/timing/model_against_signoff.txt``. Slacks on paths into or out of the SRAMs are estimates.
+Closure run 3's sign-off meets these budgets. Its worst setup slack is +0.332 ns at ss, on the path from the frame
+control to the readout's output register (``u_readout/ro_data[20]``), and its worst hold slack +0.033 ns at ff. The
+flat timing of both levels gives the same figures in func, and +5.374 ns and +0.033 ns in shift. The worst slack of
+each port group at each corner is in ``reports/timing/model_against_signoff.txt``. Slacks on paths into or out of the
+SRAMs are estimates.
 
 Test mode and scan
 ------------------
@@ -386,21 +376,16 @@ budgets above apply.
      - ``scan_out[t]``
      - 1,187 each
      - the chain of tile t
-   * - 4, 5, 6
-     - ``scan_in[4]`` to ``scan_in[6]``
-     - ``scan_out[4]`` to ``scan_out[6]``
-     - 661 each
-     - the strip's own registers
-   * - 7
-     - ``scan_in[7]``
-     - ``scan_out[7]``
-     - 659
+   * - 4 to 7
+     - ``scan_in[4]`` to ``scan_in[7]``
+     - ``scan_out[4]`` to ``scan_out[7]``
+     - 679 each
      - the strip's own registers
 
 The chains are stitched by placement, so each chain's ports sit on the south edge under the part of the strip that it
 covers (chain t and chain t+4 under tile t). A pattern of 1,187 shift cycles loads every chain. The lengths are those of
-the clean-checkout run of the frozen-outline pass, where the project's scan shift simulation of the routed strip passed
-on all eight chains with the PLL unlocked. The simulation has not been run on the ECO run's netlist.
+closure run 3, where the project's scan shift simulation of the routed strip passed on all eight chains with the PLL
+unlocked.
 
 Hand-off views
 --------------
@@ -408,7 +393,7 @@ Hand-off views
 ``make views`` builds the views into ``build/handoff/`` after ``make signoff``, from the routed databases, sign-off's
 extracted parasitics and the run's reports. It takes about three and a half minutes on 4 threads, starts from an empty
 folder, and stops with the name of the first missing input. ``make views-fails`` then runs each of its checks once on
-a bad input. The sizes below are those of the views built from the ECO run.
+a bad input. The sizes below are those of the views built from closure run 3.
 
 .. list-table::
    :header-rows: 1
@@ -419,7 +404,7 @@ a bad input. The sizes below are those of the views built from the ECO run.
      - Content
    * - GDS
      - ``gds/csm_strip.gds``, ``gds/csm_tile.gds``
-     - 112 MB, 25 MB
+     - 115 MB, 26 MB
      - The strip with the four tiles and the eight SRAMs merged in (the SRAMs from the PDK's
        ``sky130_sram_macros`` layout, not by reference). The ``csm_pll`` cell is empty, and you replace it with the analog
        team's layout. The build checks that the tile and SRAM cells hold shapes and that the PLL cell is empty.
@@ -439,13 +424,13 @@ a bad input. The sizes below are those of the views built from the ECO run.
        its own abstract build, written the same way.
    * - Netlists
      - ``netlist/LEVEL.v``, ``netlist/LEVEL_power.v``
-     - strip 3.1 MB and 9.4 MB, tile 4.4 MB and 6.3 MB
+     - strip 3.5 MB and 10.0 MB, tile 4.6 MB and 6.5 MB
      - Verilog of both levels, without and with supply pins. The first leaves out fill, taps and antenna diodes, so that
        it simulates with the kit's models. The second keeps taps and diodes, and ties the SRAMs' ``vccd1`` and
        ``vssd1`` to ``VPWR`` and ``VGND`` and the PLL to ``VDDA`` and ``VSSA``.
    * - SPEF
      - ``spef/LEVEL_CORNER.spef``
-     - strip 33 to 34 MB, tile 23 MB each
+     - strip 36 to 37 MB, tile 24 to 25 MB
      - Sign-off's extraction of both levels at each corner
    * - SDC
      - ``sdc/csm_strip_func.sdc``, ``sdc/csm_strip_shift.sdc``
@@ -473,12 +458,12 @@ The strip's timing model is written after the generated clocks are removed and `
 ``core_clk``, because a model can only refer to ports and the PLL's view has no arc from ``ref_clk``. The model
 therefore takes the PLL output as aligned with ``ref_clk``, and every arc in it is an estimate until the PLL's phase
 is known. Only the rising edges of the forwarded clocks are kept, and their waveforms are in the integration SDC. An
-output pin's capacitance in the model is the strip's own load on that net (0.21 pF on ``s_axi_aclk``), which the
-model's tables count as part of the total load.
+output pin's capacitance in the model is the strip's own load on that net (2 fF on ``s_axi_aclk``), which the model's
+tables count as part of the total load.
 
 ``make views`` also times the model as a chip would, in a wrapper with the strip's ports under the func SDC, and
-writes its worst slack by port group beside sign-off's (``reports/timing/model_against_signoff.txt``). On the ECO run
-the model's setup slacks lie 0.05 ns below to 0.82 ns above sign-off's and its hold slacks 0.04 to 0.68 ns above, the
+writes its worst slack by port group beside sign-off's (``reports/timing/model_against_signoff.txt``). On closure run 3
+the model's setup slacks lie 0.02 ns below to 0.83 ns above sign-off's and its hold slacks 0.07 to 0.56 ns above, the
 largest at the south inputs at ss. The model carries none of sign-off's 5% on-chip variation, so you must apply your
 own derates to it.
 
@@ -491,19 +476,12 @@ enter the IR analysis. The note in ``pll/README.rst`` says where each figure is 
 Open items
 ----------
 
-These items are open in the ECO run, each as its run record and the sign-off's list of open items state it.
+No item of sign-off is open on closure run 3, and ``signoff/pending`` holds no row. These limits of the views remain.
 
-- Insertion delay at ss is 6.31 ns from the PLL output against the 6.0 ns limit (``u_counter1/w_data[2]``). The spine
-  to the far tile and the tile's own tree take about 5.9 ns before any branch is balanced, so it needs a faster spine
-  or a shallower tile tree. Skew passes (0.51 ns at ss against 0.7 ns).
-- Clock-pin slew on the ``axi_clk`` tree is 369 ps at tt on 74 of 2,642 clock pins, against 150 ps.
-- Slew on long nets exceeds 0.5 ns on 209 pins at ss and 5 at tt, among them ``s_axi_aclk`` at 1.06 ns from its
-  gate, inputs on long clock and scan-enable nets, and antenna diodes. A later change places the ``s_axi_aclk`` gate
-  at its port, but it has been run through the clock-tree stage of a placed strip only.
-- 593 ports have no buffer of their own. The pixel inputs go straight to the tiles' buffered pins across the die
-  margin above the tiles, where no cell can sit, and ``fe_clk`` and ``s_axi_aclk`` come straight from their clock
-  gates.
-- The ECO run's layout has not been rebuilt from a clean checkout. Its clock tree, hold stages and routing are those
-  of the clean-checkout run.
+- The SRAM figures rest on the kit's typical view, and every PLL figure on the project's own PLL views. They are
+  estimates until the memory's slow and fast views and the analog team's PLL views replace them.
 - The antenna rule at the tile's inputs is not checked at the strip, because the tile's abstract has no antenna
   values.
+- One driver on the strip (``u_bank3/wire16718``, bank 3's low SRAM read address) is sized by a listed fix after the
+  ECO, which sign-off's extraction called for. Closure run 3's margins to the clock limits are 0.20 ns of insertion
+  delay and 0.035 ns of skew at ss.

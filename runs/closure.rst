@@ -1,10 +1,143 @@
 Closure
 =======
 
-Three clean-checkout runs of ``make -k -j2 signoff NUM_CORES=6 ROUTE_CORES=8 SIGNOFF_CORES=4
-SIGNOFF_FLAGS=--record`` are recorded here, latest first: closure run 2 at commit cdcff0a, the run at f78b81d, and
-closure run 1 (a023153). SRAM figures rest on the kit's typical view only and PLL figures on the project's own PLL
-views, so they are estimates.
+Four clean-checkout runs of ``make -k -j2 signoff NUM_CORES=6 ROUTE_CORES=8 SIGNOFF_CORES=4
+SIGNOFF_FLAGS=--record`` are recorded here, latest first: closure run 3 at commit 8522bed, closure run 2 at cdcff0a,
+the run at f78b81d, and closure run 1 (a023153). SRAM figures rest on the kit's typical view only and PLL figures on
+the project's own PLL views, so they are estimates.
+
+Closure run 3
+-------------
+
+Run in a fresh clone at commit 8522bed with an empty ``build/``, where sign-off could compare the locked limits
+(its ``lock`` check passed at both levels). The clone was brought to commit fcabf9f while the strip's global route ran, before any stage
+that reads the changed file (``flow/scripts/eco.tcl``, the ECO's retry after a router stop). The tile's ECO, which had
+run with the earlier file, ran again at the end of the invocation and gave a database of the same content, so
+nothing after it ran again. The first sign-off of the strip failed on one row of ``signoff/pending`` that no longer
+failed and opened on one pin of slew:
+
+- ``pending/hold/shift/* fail nothing fails under the pending row csm_strip:slack:hold/shift/*: remove the row``
+- ``slew/func/ss_100C_1v60 fail 1 pins over; worst u_bank3/u_low/u_macro/addr1[3] 0.5037 ns (at most 0.5)``
+
+Every own check passed on that build. Commit 20270bb adds a stage after the ECO (``12_eco_fix``) that resizes the
+``buf_12`` driving that pin to ``buf_16`` (``flow/csm_strip/eco_fix.tcl``; the ECO's own slew pass, at nine tenths of
+the limit on OpenROAD's extraction, had not listed it), and takes the four rows of ``signoff/pending`` out. A second
+``make -k -j2 signoff`` with the same arguments in the same build then ran that stage, the strip's netlist, GDS and
+sign-off, the tile's sign-off and the own checks. The figures below are those of the second invocation.
+
+.. list-table:: Closure run 3
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup (worst, ss)
+     - Hold (worst)
+     - Clock
+     - Other
+   * - ``csm_tile``
+     - SIGNOFF PASS, 28 checks pass, ``lock`` among them; ``signoff run --release`` on the same build: PASS, 29
+       checks pass
+     - +0.100 ns (func)
+     - +0.038 ns (ff)
+     - latency 1.368 ns at ss, skew 0.340 ns, clock-pin slew 92.6 ps
+     - 22,958 placed cells, 50.56% utilization, IR drop 0.012% (0.216 mV), DRC and LVS clean; the same figures as
+       closure runs 1 and 2 (the tile's inputs did not change)
+   * - ``csm_strip``
+     - SIGNOFF PASS, 31 checks pass (``frozen``, ``faults`` and ``record`` not applicable); ``signoff run
+       --release`` on the same build: PASS, 32 checks pass
+     - +0.332 ns (func), +5.374 ns (shift)
+     - func +0.033 ns (ff), +0.115 ns at tt, +0.233 ns at ss; shift +0.033 ns (ff), +0.233 ns at ss
+     - core_clk latency 6.09 ns at ss and skew 0.441 ns (sign-off's figures), clock-pin slew 109.8 ps at tt, port skew
+       0.207 ns
+     - 22,157 placed cells, 45.43% utilization, DRC 0, LVS clean, router markers 0; gate-level 24 of 24; IR drop
+       0.62% (11.15 mV) and power 136.2 mW, both estimates (SRAM and PLL power from their views)
+
+.. list-table:: What closure run 2 left, and what changed
+   :header-rows: 1
+
+   * - Item
+     - The tool's own line (closure run 2)
+     - Cause
+     - Fix
+     - Closure run 3
+   * - Hold in shift
+     - ``hold/shift/ss_100C_1v60: -0.46803 ns (at least 0), u_frame_control/close_delay[0]$_DFF_PN0_/Q to
+       u_clock_gen/u_sequencer/applied[5]$_DFFE_PN1P_/SCD; 2 of 6854 endpoints miss``
+     - four delay stages on the relock sequencer's ``scan_clk`` leg, repaired for shift hold before routing only
+     - the stages taken out (172a2ad)
+     - passes: +0.233 ns at ss, +0.115 ns at tt, +0.033 ns at ff
+   * - Slew at ss
+     - ``slew/func/ss_100C_1v60: 4 pins over; worst u_registers/shadow_window[0]$_DFFE_PN0P_/D 0.5554 ns (at most
+       0.5)``
+     - the register file sat at full density in a band 60 um tall (y 460 to 520 um), where a ``nand2_1`` drove a
+       long net, and the ECO's slew pass after its clock balancing did not list it
+     - the ``axi_clk`` registers spread by rank in x and y over the top 200 um of the AXI pins' span (01ae7a1), and
+       the ECO upsizes before its clock balancing as well (e76f9f2). The first sign-off of this run then listed one
+       SRAM address pin at 0.5037 ns, which the stage ``12_eco_fix`` resizes (20270bb)
+     - passes: no pin over at any corner (19 of 19 electrical items)
+   * - Clock tree at ss (own check)
+     - ``insertion delay 6.164 ns at u_bank2/read_pair[16]$_DFF_P_/CLK (limit 6.0)``, ``skew 0.921 ns``
+     - the slow-corner ECO judged each column by its latest leaf with the leaf's own delay stages in: leaves that the
+       pass before routing had delayed by 0.56 to 0.71 ns came out late once routed, and every branch was balanced
+       up to them. Its leaf items also held splits of the ``scan_clk`` and ``test_mode`` nets, five with no arrival
+       and 16 stages each (seen in a run at 172a2ad from closure run 2's placement, whose ECO balanced to 5.875 ns in
+       OpenROAD's extraction)
+     - leaf items taken only below the four taps, a branch judged by its latest leaf less that leaf's own stages,
+       an item with no arrival stops the stage (01ae7a1), and the target a tolerance (0.15 ns) under the latest
+       branch (8522bed)
+     - passes: insertion 5.804 ns at ss at ``u_counter0/h1_data[0]`` (limit 6.0), skew 0.665 ns at ss (limit 0.7),
+       0.458 ns at tt, 0.317 ns at ff; strip registers 5.359 to 5.804 ns, tiles 5.138 to 5.575 ns, ``fe_clk`` ports
+       5.375 to 5.516 ns
+   * - Global-route check (own check)
+     - ``global-route overflow 0 tracks over capacity in 0 gcells, 13 entries in .../congestion.rpt``
+     - the same band of the register file at full density by the west AXI pins
+     - the spread above (01ae7a1); spread over the pins' whole 337 um span instead, the flow's global route
+       overflowed by 3,588 tracks (3,379 on met5) over bank 0's SRAMs, so the band is 200 um tall
+     - passes: 0 tracks over capacity, 0 entries, 21,609 nets routed
+
+Found on the way, not fixed: in a trial of the slow-corner ECO on this run's placement at 01ae7a1, the router stopped
+on ``DRT-1231`` (``Pin u_counter1/clear_address\[4\]$_DFFE_PN0P_/RESET_B does not have access point``) halfway
+through its first pass. The next attempt began with 310 shorts and spacing markers, on clock splits and their
+neighbors and on met5 beside the power straps, and kept them through every later pass and antenna round. Routing the
+attempt's own nets again as well (fcabf9f) did not clear them on the same database (253 markers, kept to the end). In
+closure run 3 the router did not stop, and its ECO routes ended with no marker. The ECO's retry after a stop in the
+middle of a pass is therefore not known to recover.
+
+Own checks on closure run 3 (``make own-checks`` inside ``make signoff``, second invocation):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift, PLL unlocked
+     - passes: tile 1 chain of 1,187 flops; strip 8 chains (1,187 x 4, 679 x 4)
+   * - Four-state reset simulation
+     - passes: 45 signals known in all 2,000 samples over 1,000 cycles
+   * - Flat timing, func, ss, tt, ff
+     - passes: setup +0.332 ns (ss), hold +0.033 ns (ff); SRAM paths are estimates
+   * - Flat timing, shift, ss, tt, ff
+     - passes: setup +5.374 ns (ss), hold +0.033 ns (ff)
+   * - Clock tree (insertion at ss, skew at every corner)
+     - passes: insertion 5.804 ns at ss (limit 6.0), skew 0.665 ns at ss, 0.458 ns at tt, 0.317 ns at ff (limit 0.7)
+   * - PLL keep-out
+     - passes: closest cell 25.40 um, no met1 to met4 shape
+   * - Utilization
+     - passes: tile 50.56%, strip 45.43%
+   * - Global-route overflow
+     - passes at both levels: 0 tracks over capacity and 0 entries (22,707 tile nets, 21,609 strip nets routed)
+   * - Flow check
+     - passes
+   * - Each check on its bad input
+     - every one fails, as it must
+
+Hand-off views and release: ``make views`` on the build wrote 64 files to ``build/handoff`` (GDS, LEF,
+Liberty at three corners, netlists, SPEF, the integration SDC of both modes, the PLL views, the pin tables and the
+reports); its summary is in ``handoff-summary.txt``, and the strip's sign-off compared the committed pin tables with
+the rebuilt ones (``rebuilt`` passes). ``signoff run --release`` ran on both levels on this build, each with its own
+output folder, beside the second invocation: SIGNOFF PASS at both (tile 29 checks, strip 32, ``record`` among them).
+This build is release 1.0.
+
 
 Closure run 2
 -------------

@@ -204,6 +204,29 @@ Runs
      - 0
      - 241,968 um2 cells, 45.41%
      - ``closure.rst``
+   * - closure run 3, tile
+     - ``csm_tile``
+     - GDS with the ECO stage, full sign-off from a clean checkout (PASS), release run (PASS)
+     - +0.100 ns
+     - 0
+     - +0.038 ns (ff)
+     - 0
+     - 0
+     - 140,656 um2 cells, 50.56%
+     - ``closure.rst``
+   * - closure run 3, strip
+     - ``csm_strip``
+     - GDS with both ECO stages and the fix stage, full sign-off from a clean checkout (PASS), release run (PASS)
+     - +0.332 ns
+     - 0
+     - +0.033 ns (ff), func and shift
+     - 0
+     - 0
+     - 243,821 um2 cells, 45.43%
+     - ``closure.rst``
+
+Release 1.0 is closure run 3: both levels SIGNOFF PASS and ``signoff run --release`` PASS on its build, with the design
+and flow of commit 20270bb.
 
 Slack figures of the placement runs are at placement, with ideal clocks and placement parasitics, and overflow is the
 global route that the detailed-placement stage runs for its congestion report. Figures of the routed runs are

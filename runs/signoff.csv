@@ -3,19 +3,19 @@ csm_strip,bench_cycles,2791
 csm_strip,bench_mcounts_per_s,320
 csm_strip,bench_workload_end_ns,36575
 csm_strip,bench_workload_start_ns,14075
-csm_strip,cell_area_um2,241968
+csm_strip,cell_area_um2,243821
 csm_strip,core_area_um2,6.86132e+06
 csm_strip,die_area_um2,7.04762e+06
-csm_strip,excepted_endpoints,72
+csm_strip,excepted_endpoints,74
 csm_strip,exceptions,12
-csm_strip,hold_slack_ns,-0.468027
+csm_strip,hold_slack_ns,0.033101
 csm_strip,max_delays_ns,10
 csm_strip,period_ns,50
-csm_strip,power_mw,135.833
-csm_strip,setup_slack_ns,0.252212
+csm_strip,power_mw,136.151
+csm_strip,setup_slack_ns,0.332378
 csm_strip,synth_cells,12481
-csm_strip,timed_endpoints,15781
-csm_strip,wire_length_um,2.28957e+06
+csm_strip,timed_endpoints,15782
+csm_strip,wire_length_um,2.32711e+06
 csm_tile,bench_cycles,2791
 csm_tile,bench_mcounts_per_s,320
 csm_tile,bench_workload_end_ns,36575

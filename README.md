@@ -8,70 +8,67 @@ frames that a readout engine streams south. It is built in sky130 (sky130hd cell
 
 ![Routed strip](runs/csm_strip_routed_small.png)
 
-The tile is signed off: its run from a clean checkout is SIGNOFF PASS, and so is its `signoff run --release`. The
-strip is not: its latest clean-checkout run (closure run 2, commit cdcff0a, `runs/closure.rst`) is SIGNOFF FAIL.
-Gate-level runs, power, IR drop, clocks, routing, DRC, LVS, antennas, setup at every corner and hold in func pass;
-open are hold in shift into the relock sequencer's scan inputs (-0.468 ns at ss), slew on two nets at ss (4 pins,
-worst 0.555 ns), and in the project's own checks the insertion delay and skew at ss (6.164 ns and 0.921 ns) and
-13 congestion entries in the strip's global-route check. Fixes for the first three are committed since (e76f9f2,
-172a2ad) and have not been through the flow. Each open item has its row in `signoff/pending`.
+Both levels are signed off. Closure run 3 (`runs/closure.rst`), a build from a clean checkout at commit 8522bed
+that a second `make signoff` in the same folder finished at commit 20270bb (a fix stage after the strip's ECO),
+gives SIGNOFF PASS for the tile and the strip, and `signoff run --release` passes at both levels on the same build.
+Every project check passes on it too. This is release 1.0, at commit 20270bb. A single `make signoff` from an empty
+`build/` at 20270bb has not been run.
 
 ## Targets and results
 
-Figures come from closure run 2: `make -k -j2 signoff NUM_CORES=6 ROUTE_CORES=8 SIGNOFF_CORES=4 SIGNOFF_FLAGS=--record`
-in a fresh clone at commit cdcff0a with an empty `build/`. SRAM figures rest on the kit's typical view and PLL figures
-on the project's own PLL views, so they are estimates.
+Figures come from closure run 3: `make -k -j2 signoff NUM_CORES=6 ROUTE_CORES=8 SIGNOFF_CORES=4 SIGNOFF_FLAGS=--record`
+in a fresh clone with an empty `build/`, run at 8522bed (the ECO's retry at fcabf9f), then again at 20270bb for the
+strip's fix stage, netlist, GDS, sign-off and the project checks. SRAM figures rest on the kit's typical view and PLL
+figures on the project's own PLL views, so they are estimates.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 80 MHz at ss, setup, tile | +0.100 ns | closure run 2 |
-| 80 MHz at ss, setup, strip | +0.252 ns (flat +0.252 ns) | closure run 2 |
-| Hold at every corner | tile +0.038 ns (ff); strip func +0.057 ns (ff); strip shift -0.468 ns at ss, -0.248 ns at ff (open) | closure run 2 |
-| Flat timing across both levels | func setup +0.252 ns (ss), hold +0.057 ns (ff); shift setup +5.26 ns, hold -0.468 ns (ss, open) | closure run 2 |
-| Insertion delay from the PLL at most 6.0 ns at ss | 6.164 ns (flat, worst sink `u_bank2/read_pair[16]`); open | closure run 2 |
-| Skew at most 0.7 ns | 0.921 ns at ss (open), 0.538 ns at tt, 0.367 ns at ff (flat) | closure run 2 |
-| Clock-pin slew at most 150 ps at tt | tile 92.6 ps; strip 109.8 ps | closure run 2 |
-| Slew at most 0.5 ns on the strip | 4 pins over at ss, worst 0.555 ns (open); none at tt and ff | closure run 2 |
-| A buffer at every switching strip port | passes | closure run 2 |
-| 320 M counts/s sustained | 320.0 (bench run workload) | closure run 2 |
-| Static IR drop: tile 1%, strip 2% (VPWR/VGND 3%, VDDA 2%) | tile 0.012% (0.216 mV); strip 0.62% (11.1 mV), an estimate (SRAM and PLL power from their views) | closure run 2 |
-| Tile utilization 50% | 50.56% routed, taps included | closure run 2 |
-| Strip utilization 45% | 45.41% routed, macros and taps included | closure run 2 |
-| Outline about 8:1, long edges as wide as the matrix | tile 1,899.80 x 163.20 um, strip 7,734.44 x 911.20 um (8.5:1) | closure run 2 |
+| 80 MHz at ss, setup, tile | +0.100 ns | closure run 3 |
+| 80 MHz at ss, setup, strip | +0.332 ns (flat +0.332 ns) | closure run 3 |
+| Hold at every corner | tile +0.038 ns (ff); strip +0.033 ns (ff) in func and in shift | closure run 3 |
+| Flat timing across both levels | func setup +0.332 ns (ss), hold +0.033 ns (ff); shift setup +5.374 ns (ss), hold +0.033 ns (ff) | closure run 3 |
+| Insertion delay from the PLL at most 6.0 ns at ss | 5.804 ns (flat, worst sink `u_counter0/h1_data[0]`) | closure run 3 |
+| Skew at most 0.7 ns | 0.665 ns at ss, 0.458 ns at tt, 0.317 ns at ff (flat) | closure run 3 |
+| Clock-pin slew at most 150 ps at tt | tile 92.6 ps; strip 109.8 ps | closure run 3 |
+| Slew at most 0.5 ns on the strip | no pin over at any corner | closure run 3 |
+| A buffer at every switching strip port | passes | closure run 3 |
+| 320 M counts/s sustained | 320.0 (bench run workload) | closure run 3 |
+| Static IR drop: tile 1%, strip 2% (VPWR/VGND 3%, VDDA 2%) | tile 0.012% (0.216 mV); strip 0.62% (11.15 mV), an estimate (SRAM and PLL power from their views) | closure run 3 |
+| Tile utilization 50% | 50.56% routed, taps included | closure run 3 |
+| Strip utilization 45% | 45.43% routed, macros and taps included | closure run 3 |
+| Outline about 8:1, long edges as wide as the matrix | tile 1,899.80 x 163.20 um, strip 7,734.44 x 911.20 um (8.5:1) | closure run 3 |
 | About 71,000 cells | 87,169 synthesized at `NUM_THRESHOLDS` 2 | `runs/synthesis.rst` |
-| PLL keep-out 25 um, no met1 to met4 signal over it | clear (closest cell 25.40 um, no shape) | closure run 2 |
-| Global-route overflow (R8) | tile 0; strip 0 tracks over capacity, but 13 entries in the router's congestion report (open) | closure run 2 |
-| DRC, LVS, antennas | clean at both levels | closure run 2 |
-| Scan shift through every chain, PLL unlocked (R2) | 8 chains shift in the routed strip, 1 in the tile | closure run 2 |
-| No control output unknown after `rst_n` (R3) | 45 signals known over 1,000 cycles (RTL) | closure run 2 |
-| Gate-level runs | tile 14 of 14; strip 24 of 24 | closure run 2 |
-| Mutants (26 of 30, 14 of 20 in control) | tile 100% of both; strip 90% of both | closure run 2 |
-| Coverage 90% of lines and branches | strip 94.8% lines, 92.0% branches; tile 100% of both | closure run 2 |
+| PLL keep-out 25 um, no met1 to met4 signal over it | clear (closest cell 25.40 um, no shape) | closure run 3 |
+| Global-route overflow (R8) | 0 at both levels, no entry in the router's congestion report | closure run 3 |
+| DRC, LVS, antennas | clean at both levels | closure run 3 |
+| Scan shift through every chain, PLL unlocked (R2) | 8 chains shift in the routed strip, 1 in the tile | closure run 3 |
+| No control output unknown after `rst_n` (R3) | 45 signals known over 1,000 cycles (RTL) | closure run 3 |
+| Gate-level runs | tile 14 of 14; strip 24 of 24 | closure run 3 |
+| Mutants (26 of 30, 14 of 20 in control) | tile 100% of both; strip 90% of both | closure run 3 |
+| Coverage 90% of lines and branches | strip 94.8% lines, 92.0% branches; tile 100% of both | closure run 3 |
 
 ## What is closed and what is open
 
 Closed: the specification and review table (review cases S1 to S6), the Murphi models, the RTL at full size with its
 changes after the freeze (`runs/runs.rst`), the bench with mutants and coverage, the constraints of both modes, the
-flow from synthesis to GDS for both levels with a database per stage and ECO stages after routing, the tile's
-sign-off and release run, the strip's gate-level, power and IR checks (the relock sequencer's power-up fix through the
-flow), and the project's own checks, each also run once on a bad input.
+flow from synthesis to GDS for both levels with a database per stage and ECO stages after routing, sign-off and the
+release run of both levels, the hand-off views (`make views`, summary in `runs/handoff-summary.txt`, guide in
+`doc/integration.rst`), and the project's own checks, each also run once on a bad input. `signoff/pending` holds no
+row.
 
-Open (rows in `signoff/pending`, figures from closure run 2):
+Open, and known weaknesses:
 
-- Strip hold in shift, -0.468 ns at ss into the relock sequencer's scan inputs: four delay stages that cdcff0a put on
-  the sequencer's `scan_clk` leg, repaired for shift hold before routing only. Taken out since (172a2ad), not run.
-- Strip slew, 4 pins over 0.5 ns at ss (worst 0.555 ns on a `nand2_1` in the register file) that the ECO's slew pass
-  did not list after its clock balancing; the ECO upsizes before the balancing too since (e76f9f2), not run.
-- Insertion delay 6.164 ns at ss against 6.0 and skew 0.921 ns at ss against 0.7 (own check): column 2's latest
-  leaves, behind a tree net that spans an SRAM, and early tiles. Balancing by each branch's latest leaf since
-  (e76f9f2), not run; in a trial ECO on this run's routed database it put the strip's registers between 5.42 and
-  5.78 ns in OpenROAD's extraction, which read 0.2 ns under sign-off's on this run, so insertion would stay close to
-  the limit.
-- Global-route check on the strip: 13 congestion entries in the router's report where the flow's own global route and
-  detailed route had none.
-- Release 1.0: not made, since the strip is not signed off. The tile's `signoff run --release` on closure run 2's
-  build passes. `make views` on that build writes the hand-off views (summary in `runs/handoff-summary.txt`);
-  `doc/integration.rst` still gives the figures of the earlier ECO run.
+- The strip's last slew miss (one SRAM address pin at 0.5037 ns at ss) was fixed by a listed resize
+  (`flow/csm_strip/eco_fix.tcl`), not by the ECO's own slew pass, which works at nine tenths of the limit on
+  OpenROAD's extraction and reads under sign-off's there. A change upstream of the ECO renames cells, and the list
+  then has to be made again from that run's sign-off.
+- The ECO's route can stop on `DRT-1231` halfway through a pass. In a trial at 01ae7a1 the attempts after such a stop
+  kept 310 (later 253) shorts and spacing markers to the end, and the retry of fcabf9f did not clear them. Closure run
+  3's router did not stop.
+- Insertion delay and skew at ss pass with 0.20 ns and 0.035 ns to spare; OpenROAD's extraction, which the ECO
+  balances on, reads strip arrivals about 0.2 ns under sign-off's.
+- The antenna rule at the tile's inputs is not checked at the strip, because the tile's abstract has no antenna
+  values.
 
 ## Using it
 
