@@ -10,10 +10,10 @@ Closure run 3
 -------------
 
 Run in a fresh clone at commit 8522bed with an empty ``build/``, where sign-off could compare the locked limits
-(its ``lock`` check passed at both levels). The clone was brought to commit fcabf9f while the strip's global route ran, before any stage
-that reads the changed file (``flow/scripts/eco.tcl``, the ECO's retry after a router stop). The tile's ECO, which had
-run with the earlier file, ran again at the end of the invocation and gave a database of the same content, so
-nothing after it ran again. The first sign-off of the strip failed on one row of ``signoff/pending`` that no longer
+(its ``lock`` check passed at both levels). The clone was brought to commit fcabf9f while the strip's global route
+ran, before any strip stage that reads the changed file (``flow/scripts/eco.tcl``, the ECO's retry after a router
+stop). The tile's ECO, which had run with the earlier file, ran again at the end of the invocation and gave a
+database of the same content, so nothing after it ran again. The first sign-off of the strip failed on one row of ``signoff/pending`` that no longer
 failed and opened on one pin of slew:
 
 - ``pending/hold/shift/* fail nothing fails under the pending row csm_strip:slack:hold/shift/*: remove the row``
@@ -41,7 +41,7 @@ sign-off, the tile's sign-off and the own checks. The figures below are those of
      - +0.038 ns (ff)
      - latency 1.368 ns at ss, skew 0.340 ns, clock-pin slew 92.6 ps
      - 22,958 placed cells, 50.56% utilization, IR drop 0.012% (0.216 mV), DRC and LVS clean; the same figures as
-       closure runs 1 and 2 (the tile's inputs did not change)
+       closure runs 1 and 2 (the tile's database did not change)
    * - ``csm_strip``
      - SIGNOFF PASS, 31 checks pass (``frozen``, ``faults`` and ``record`` not applicable); ``signoff run
        --release`` on the same build: PASS, 32 checks pass
