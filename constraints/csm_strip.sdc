@@ -27,11 +27,11 @@ set pll_clock [get_pins -of_objects $pll -filter "lib_pin_name == clk_out"]
 set pll_lock [get_pins -of_objects $pll -filter "lib_pin_name == lock"]
 
 # Clocks in func
+# core_clk is created first, because sign-off takes the mode's period from its first clock.
 if {$mode eq "func"} {
-    create_clock -name ref_clk -period 50.0 [get_ports ref_clk]
-
     # The PLL's view has no arc from ref_clk, so the core clock starts at its output pin
     create_clock -name core_clk -period 12.5 $pll_clock
+    create_clock -name ref_clk -period 50.0 [get_ports ref_clk]
 
     # Gate core_clk open on every second cycle, which leaves it high for a quarter of the 25 ns period
     create_generated_clock -name axi_clk -source [gate_pin u_axi_gate CLK] -master_clock core_clk \

@@ -45,7 +45,7 @@ set_max_transition 0.75 [current_design]
 set edge_inputs [get_ports {west_hit_in west_peak_in west_state_in east_hit_in east_peak_in east_state_in}]
 set edge_outputs [get_ports {west_hit_out west_peak_out west_state_out east_hit_out east_peak_out east_state_out}]
 set pixel_inputs [get_ports {fe_height fe_hit}]
-set setting_inputs [get_ports {cfg_window cfg_threshold rst_n}]
+set setting_inputs [get_ports {cfg_window cfg_threshold cfg_mask rst_n}]
 set event_outputs [get_ports {ev_valid ev_pixel ev_mask}]
 set outside [at_mean_arrival $clock]
 
@@ -97,7 +97,7 @@ if {$mode eq "shift"} {
     set_output_delay {*}$outside -max 12.0 $edge_outputs
     set_output_delay {*}$outside -min -0.35 $edge_outputs
 
-    set inputs [get_ports {fe_height fe_hit cfg_window cfg_threshold rst_n scan_in}]
+    set inputs [get_ports {fe_height fe_hit cfg_window cfg_threshold cfg_mask rst_n scan_in}]
     set outputs [get_ports {ev_valid ev_pixel ev_mask scan_out}]
     set_input_delay {*}$outside -max 12.0 $inputs
     set_input_delay {*}$outside -min -0.7 $inputs

@@ -165,8 +165,8 @@ ignored.
    * - 0x00
      - ``ID``
      - RO
-     - 0xC5A101\ ``T``
-     - [31:16] 0xC5A1, [15:8] version 0x01, [7:0] ``T``
+     - 0xC5A102\ ``T``
+     - [31:16] 0xC5A1, [15:8] version 0x02, [7:0] ``T``
    * - 0x04
      - ``WINDOW``
      - RW
@@ -176,8 +176,8 @@ ignored.
      - ``COMMIT``
      - RW
      - 0
-     - Write 1 to bit 0: copy ``WINDOW`` and every ``THRESHOLD`` into the pending set. Read: [0] a committed set waits
-       for its strobe
+     - Write 1 to bit 0: copy ``WINDOW``, every ``THRESHOLD``, ``MASK0`` and ``MASK1`` into the pending set. Read: [0]
+       a committed set waits for its strobe
    * - 0x0C
      - ``STATUS``
      - RW1C
@@ -224,15 +224,39 @@ ignored.
      - RO
      - 32, 64, 128, 256
      - [9:0] threshold k in use, for k below ``T``
+   * - 0x60
+     - ``MASK0``
+     - RW
+     - 0
+     - [31:0] mask bits of pixels 0 to 31, bit p for pixel p
+   * - 0x64
+     - ``MASK1``
+     - RW
+     - 0
+     - [31:0] mask bits of pixels 32 to 63, bit p-32 for pixel p
+   * - 0x68
+     - ``ACTIVE_MASK0``
+     - RO
+     - 0
+     - [31:0] mask in use, pixels 0 to 31
+   * - 0x6C
+     - ``ACTIVE_MASK1``
+     - RO
+     - 0
+     - [31:0] mask in use, pixels 32 to 63
 
-Registers at and above 0x40 + 4T and 0x50 + 4T read as zero. The drop counters and ``FRAME`` are cleared by the core
-reset. The register file's other registers, apart from ``PLL_CFG``, are cleared by the AXI reset.
+The addresses below 0x60 hold the same registers for every accepted ``T``. The addresses that hold no register, and
+so read as zero, are 0x34 to 0x3C, 0x70 to 0xFC and, when T is below 4, 0x40 + 4T to 0x4C and 0x50 + 4T to 0x5C. Pixel p in the mask registers
+is pixel 16t + q of tile t, that is column p/4 and row p%4 of the matrix. ``FRAME``, the drop counters and the settings
+in use (``ACTIVE_WINDOW``, ``ACTIVE_THRESHOLDk``, ``ACTIVE_MASK0`` and ``ACTIVE_MASK1``) are cleared to their reset
+values by the core reset. The register file's other registers, apart from ``PLL_CFG``, are cleared by the AXI reset.
 
 Settings
 ~~~~~~~~
 
-The window length and the thresholds are used as one set. ``WINDOW`` and ``THRESHOLDk`` are shadow registers: writing
-them changes nothing in use. A write of 1 to ``COMMIT`` copies all of them together into the pending set and sets
+The window length, the thresholds and the pixel mask are used as one set. ``WINDOW``, ``THRESHOLDk``, ``MASK0`` and
+``MASK1`` are shadow registers: writing them changes nothing in use. A write of 1 to ``COMMIT`` copies all of them
+together into the pending set and sets
 ``COMMIT[0]``. At the next frame strobe the pending set becomes the set in use, for the frame that the strobe opens, and
 ``COMMIT[0]`` clears. A commit that meets a strobe in the same cycle waits for the next strobe, and the strobe applies the
 set committed before it, if any. A strobe with no committed set keeps the set in use. Writes to the shadow registers after a commit
@@ -241,7 +265,8 @@ change the pending set only through another commit, which replaces it. The thres
 The frame strobe in cycle s divides the work as follows. A window that closes in cycle s or earlier is compared with the
 old thresholds and counted in the old frame. A window that closes in cycle s+1 or later is compared with the new ones and
 counted in the new frame. A hit in cycle s+1 or later starts or extends a window with the new length, and a window that
-is already open keeps counting down from its last load.
+is already open keeps counting down from its last load. A mask bit in use takes its pixel out of event formation from
+cycle s+1, as Event formation gives.
 
 PLL configuration
 ~~~~~~~~~~~~~~~~~
@@ -519,11 +544,13 @@ to the clock of its domain.
      - Minimum length
    * - Core reset
      - ``rst_n`` low, or a relock from its stop edge S until the restart
-     - tiles, event queues, pipelines, frame control, readout, drop counters, settings in use (to the reset values)
+     - tiles, event queues, pipelines, frame control, readout, drop counters, settings in use (to the reset values,
+       with no pixel masked)
      - ``rst_n`` low for 50 ns (four ``core_clk`` periods)
    * - AXI reset
      - ``s_axi_aresetn`` low
-     - register file except ``PLL_CFG`` and a write's relock request, including the pending set
+     - register file except ``PLL_CFG`` and a write's relock request, including the shadow registers and the pending
+       set
      - two ``s_axi_aclk`` periods (50 ns)
    * - Relock
      - a ``PLL_CFG`` write, ``rst_n`` with a value other than 0x34 in use, or a loss of lock
@@ -537,8 +564,11 @@ gate's enable asynchronously, and a reset alone never stops a clock: only a relo
 
 A reset of one domain leaves the other running. During a core reset alone the register file answers every transfer.
 It reads zero in ``FRAME`` and in the drop counters, the reset values in the settings in use, and keeps a committed
-pending set, which the first strobe after the reset applies. During an AXI reset alone every AXI ready output is low, the
-pending set is lost, and the settings in use, the counts and the stream are not touched.
+pending set, which the first strobe after the reset applies. A relock resets the core, so it also clears the mask in
+use: every pixel takes part in event formation after a relock until software commits a mask again and a strobe applies
+it. During an AXI reset alone every AXI ready output is low, the
+shadow registers and the pending set are lost, and the settings in use (the mask in use included), the counts and the
+stream are not touched.
 
 No port accepts a transfer while the logic behind it is in reset. The core leaves reset at the second ``core_clk``
 rising edge after the later of the rise of ``rst_n`` and the restart of a relock (R+2 in PLL configuration), and takes
@@ -589,6 +619,10 @@ index is ``16t + q`` in tile t.
      - in
      - 10T
      - Threshold k on ``[10k+9:10k]``
+   * - ``cfg_mask``
+     - in
+     - 16
+     - Mask in use, pixel q on ``[q]``
    * - ``ev_valid``
      - out
      - 4
@@ -629,8 +663,10 @@ are zero unless the pixel is held. The strip ties
 tile 0's west inputs and tile 3's east inputs to zero.
 
 An event whose window closes in cycle n is on the lane ports in cycle n+4, for one cycle, and its mask is the comparison
-with ``cfg_threshold`` as it is in cycle n+3. A hit in cycle n loads the ``cfg_window`` of cycle n. Events with a zero
-mask are sent too; the strip drops and counts them. ``ev_pixel`` and ``ev_mask`` are zero while ``ev_valid`` is low.
+with ``cfg_threshold`` as it is in cycle n+3. A hit in cycle n loads the ``cfg_window`` of cycle n. A pixel whose ``cfg_mask`` bit is set in cycle n is neither hit
+nor open in cycle n (Event formation). The strip drives ``cfg_mask`` and ``cfg_window`` from the set in use, so both
+change in the same cycle. The neighbor tile needs no mask bits, because the edge outputs carry the masked pixel's
+registered hit and window state. Events with a zero mask are sent too; the strip drops and counts them. ``ev_pixel`` and ``ev_mask`` are zero while ``ev_valid`` is low.
 
 Event formation
 ---------------
@@ -685,3 +721,42 @@ old peak stays open, and its decision no longer sees the old peak.
 
 Across a tile edge, a pixel takes the retire condition from the neighbor's ``*_hit_in``, ``*_peak_in`` and hold-set bit
 for it in ``*_state_in``, all as they are in cycle n, so the rule needs no further port.
+
+Masked pixels
+~~~~~~~~~~~~~
+
+The mask takes a pixel whose front end is noisy out of event formation. A masked pixel is taken as never hit: it opens
+no window, extends no neighbor's window and never wins, in its own tile and in the neighbor tile. Its heights are read
+only with its hits, so they need no mask. The rules of this section hold for a strobe in cycle s that puts a mask bit
+in use or takes it out, and the set in use changes at the end of cycle s (Settings).
+
+A pixel whose bit the strobe puts in use behaves as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State of the pixel in cycle s
+     - Outcome
+   * - Idle, and not hit
+     - Stays idle. Its hits in cycle s+1 and later are dropped.
+   * - Open and not hit, and neither closing nor retiring in cycle s
+     - Idle in cycle s+1, with no decision and no event. It counts for no neighbor from cycle s+1, and it leaves the
+       hold sets of held neighbors at the end of cycle s+1.
+   * - Hit in cycle s, and open, idle or held
+     - Idle in cycle s+1 instead of open. The hit in cycle s still extends its neighbors' windows and still makes the
+       neighbors in a held pixel's hold set retire, as in cycle s the bit is not yet in use.
+   * - Closing in cycle s
+     - Decided as before with the old thresholds and counted in the old frame. It becomes held or idle as the rules
+       give.
+   * - Retiring in cycle s, or held and not hit in cycle s
+     - Held in cycle s+1 as the rules give. It stays held, and its peak counts as before for the neighbors in its hold
+       set, until the set is empty. It is never hit again, so it can make no neighbor retire and cannot start a new
+       window.
+
+A held pixel therefore keeps the neighbors that its peak beat from winning until they close, and no charge is counted
+twice. A pixel whose bit the strobe takes out is hit again from cycle s+1. It is idle, or still held if its hold set is
+not yet empty, and it opens on its next hit in cycle s+1 or later.
+
+At the tile, these outcomes follow from one rule on ``cfg_mask``. A pixel whose bit is set in cycle n is neither hit nor
+open in cycle n. Where the rules of cycle n-1 would leave it open, it is idle instead, and its hold set follows the
+rules.

@@ -27,6 +27,7 @@ module csm_registers (
     output wire [1:0]                        s_axi_rresp,
     output reg  [3:0]                        shadow_window,
     output reg  [10*`CSM_NUM_THRESHOLDS-1:0] shadow_threshold,
+    output reg  [63:0]                       shadow_mask,
     output reg                               commit_request,
     output reg  [7:0]                        pll_cfg,
     output reg                               pll_request,
@@ -41,6 +42,7 @@ module csm_registers (
     input  wire [4:0]                        closed_count,
     input  wire [3:0]                        active_window,
     input  wire [10*`CSM_NUM_THRESHOLDS-1:0] active_threshold,
+    input  wire [63:0]                       active_mask,
     input  wire [15:0]                       drop_zero,
     input  wire [15:0]                       drop_overrun,
     input  wire [63:0]                       drop_queue
@@ -74,6 +76,7 @@ module csm_registers (
     wire        acknowledge_seen;
 
     integer k;
+    integer b;
 
     // One transfer at a time; a write with address and data both waiting goes first
     always @(posedge axi_clk or negedge axi_rst_n) begin
@@ -145,6 +148,7 @@ module csm_registers (
         if (!axi_rst_n) begin
             shadow_window <= 4'd4;
             shadow_threshold <= THRESHOLD_RESET[10*T-1:0];
+            shadow_mask <= 64'd0;
         end else if (write_fire) begin
             if ((write_word == 6'h01) && s_axi_wstrb[0]) begin
                 shadow_window <= window_written;
@@ -155,6 +159,11 @@ module csm_registers (
                 end
                 if ((write_word == {4'h4, k[1:0]}) && s_axi_wstrb[1]) begin
                     shadow_threshold[10*k+8+:2] <= s_axi_wdata[9:8];
+                end
+            end
+            for (b = 0; b < 8; b = b + 1) begin
+                if ((write_word == {5'h0C, b[2]}) && s_axi_wstrb[b%4]) begin
+                    shadow_mask[8*b+:8] <= s_axi_wdata[8*(b%4)+:8];
                 end
             end
         end
@@ -226,7 +235,7 @@ module csm_registers (
     always @(*) begin
         read_value = 32'd0;
         case (read_word)
-            6'h00: read_value = {16'hC5A1, 8'h01, THRESHOLD_COUNT};
+            6'h00: read_value = {16'hC5A1, 8'h02, THRESHOLD_COUNT};
             6'h01: read_value = {28'd0, shadow_window};
             6'h02: read_value = {31'd0, commit_pending};
             6'h03: read_value = {29'd0, clearing, status_queue_drop, status_overrun};
@@ -239,6 +248,10 @@ module csm_registers (
             6'h0A: read_value = {16'd0, drop_queue[47:32]};
             6'h0B: read_value = {16'd0, drop_queue[63:48]};
             6'h0C: read_value = {24'd0, pll_cfg};
+            6'h18: read_value = shadow_mask[31:0];
+            6'h19: read_value = shadow_mask[63:32];
+            6'h1A: read_value = active_mask[31:0];
+            6'h1B: read_value = active_mask[63:32];
             default: begin
                 for (k = 0; k < T; k = k + 1) begin
                     if (read_word == {4'h4, k[1:0]}) begin

@@ -65,6 +65,8 @@ module csm_strip (
     wire [3:0]     active_window;
     wire [10*T-1:0] active_threshold;
     wire [10*T-1:0] tile_threshold;
+    wire [63:0]    shadow_mask;
+    wire [63:0]    active_mask;
 
     // Tile edges, three boundaries
     wire [11:0]    eastbound_hit;
@@ -162,6 +164,7 @@ module csm_strip (
         .fe_hit         (fe_hit[15:0]),
         .cfg_window     (active_window),
         .cfg_threshold  (tile_threshold),
+        .cfg_mask       (active_mask[15:0]),
         .ev_valid       (ev_valid[3:0]),
         .ev_pixel       (ev_pixel[15:0]),
         .ev_mask        (ev_mask[4*T-1:0]),
@@ -190,6 +193,7 @@ module csm_strip (
         .fe_hit         (fe_hit[31:16]),
         .cfg_window     (active_window),
         .cfg_threshold  (tile_threshold),
+        .cfg_mask       (active_mask[31:16]),
         .ev_valid       (ev_valid[7:4]),
         .ev_pixel       (ev_pixel[31:16]),
         .ev_mask        (ev_mask[8*T-1:4*T]),
@@ -218,6 +222,7 @@ module csm_strip (
         .fe_hit         (fe_hit[47:32]),
         .cfg_window     (active_window),
         .cfg_threshold  (tile_threshold),
+        .cfg_mask       (active_mask[47:32]),
         .ev_valid       (ev_valid[11:8]),
         .ev_pixel       (ev_pixel[47:32]),
         .ev_mask        (ev_mask[12*T-1:8*T]),
@@ -246,6 +251,7 @@ module csm_strip (
         .fe_hit         (fe_hit[63:48]),
         .cfg_window     (active_window),
         .cfg_threshold  (tile_threshold),
+        .cfg_mask       (active_mask[63:48]),
         .ev_valid       (ev_valid[15:12]),
         .ev_pixel       (ev_pixel[63:48]),
         .ev_mask        (ev_mask[16*T-1:12*T]),
@@ -531,10 +537,12 @@ module csm_strip (
         .commit_request   (commit_request),
         .shadow_window    (shadow_window),
         .shadow_threshold (shadow_threshold),
+        .shadow_mask      (shadow_mask),
         .commit_pending   (commit_pending),
         .active_window    (active_window),
         .active_threshold (active_threshold),
-        .tile_threshold   (tile_threshold)
+        .tile_threshold   (tile_threshold),
+        .active_mask      (active_mask)
     );
 
     csm_drop_counters u_drop_counters (
@@ -574,6 +582,7 @@ module csm_strip (
         .s_axi_rresp      (s_axi_rresp),
         .shadow_window    (shadow_window),
         .shadow_threshold (shadow_threshold),
+        .shadow_mask      (shadow_mask),
         .commit_request   (commit_request),
         .pll_cfg          (pll_cfg),
         .pll_request      (pll_request),
@@ -588,6 +597,7 @@ module csm_strip (
         .closed_count     (closed_count),
         .active_window    (active_window),
         .active_threshold (active_threshold),
+        .active_mask      (active_mask),
         .drop_zero        (drop_zero),
         .drop_overrun     (drop_overrun),
         .drop_queue       (drop_queue)

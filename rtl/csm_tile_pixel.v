@@ -4,6 +4,7 @@ module csm_tile_pixel (
     input  wire       clk,
     input  wire       rst_n,
     input  wire [2:0] reload_count,
+    input  wire       mask,
     input  wire       fe_hit,
     input  wire [7:0] fe_height,
     input  wire [7:0] neighbor_hit,
@@ -23,12 +24,13 @@ module csm_tile_pixel (
     wire       last;
     wire       take_height;
 
-    // Register the front-end inputs
+    // Register the front-end hit, dropped while masked
+    // The mask gates the hit ahead of this register, because the register also drives the neighbor tile.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             hit <= 1'b0;
         else
-            hit <= fe_hit;
+            hit <= fe_hit & ~mask;
     end
 
     // Load the height only with its hit, so it needs no reset
@@ -52,12 +54,12 @@ module csm_tile_pixel (
             remaining <= remaining - 3'd1;
     end
 
-    // Open on a hit, close after the last cycle or on retiring
+    // Open on a hit, close after the last cycle or on retiring, and go idle when masked
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             open <= 1'b0;
         else
-            open <= hit | (open & ~closing & ~retiring);
+            open <= ~mask & (hit | (open & ~closing & ~retiring));
     end
 
     // Keep the larger height while open, start afresh after retiring

@@ -96,13 +96,13 @@ reason = "PLL_CFG on axi_clk is held while its relock request is open; the seque
 # AXI fields the register map does not use
 [[allow]]
 what = "constant_output"
-names = ["s_axi_bresp[0]", "s_axi_bresp[1]", "s_axi_rresp[0]", "s_axi_rresp[1]", "s_axi_rdata[22]", "s_axi_rdata[25]", "s_axi_rdata[27]", "s_axi_rdata[28]", "s_axi_rdata[29]"]
-reason = "every response is OKAY, and no register reads a one in bits 22, 25, 27, 28 or 29: the ID value 0xC5A1 has zeros there and every other register is at most 22 bits wide"
+names = ["s_axi_bresp[0]", "s_axi_bresp[1]", "s_axi_rresp[0]", "s_axi_rresp[1]"]
+reason = "every response is OKAY"
 
 [[allow]]
 what = "unread_input"
-names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[1*]", "s_axi_wdata[2*]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
-reason = "registers are word addressed, and the widest writable field is the 10-bit threshold, so bits 31 to 10 of the write data and their two byte strobes are never read"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are word addressed, so the two low address bits are never read"
 
 # Tied event bits of the tile
 [[crossing]]

@@ -52,7 +52,7 @@ modes = ["func"]
 input_ns = [-0.7, 6.6]
 
 [[timing.port]]
-name = ["cfg_window", "cfg_threshold", "rst_n", "scan_in"]
+name = ["cfg_window", "cfg_threshold", "cfg_mask", "rst_n", "scan_in"]
 modes = ["func"]
 input_ns = [-0.7, 6.0]
 

@@ -48,7 +48,7 @@ set south_pitch 3.68
 place_edge_pin clk south $vertical_pin_layer $middle
 
 # Place reset and settings west of the clock
-set names [concat rst_n [port_bits cfg_window] [port_bits cfg_threshold]]
+set names [concat rst_n [port_bits cfg_window] [port_bits cfg_threshold] [port_bits cfg_mask]]
 place_pin_row $names south $vertical_pin_layer [expr {$middle - $south_pitch}] -$south_pitch
 
 # Place scan east of the clock
