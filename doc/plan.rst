@@ -64,6 +64,12 @@ and becomes held with the neighbors that were open with it, or opens with its ne
 second photon gives its own event. A tie-off beyond the matrix edge
 is never hit, open or held, so it never wins a tie. The rules are given cycle by cycle in Interface, "Event formation".
 
+A pixel mask takes noisy pixels out of event formation. Each tile takes the 16 mask bits in use on ``cfg_mask`` and
+gates each pixel's hit ahead of the hit register, which also drives the edge outputs, so the neighbor tile sees a
+masked edge pixel as never hit and needs no mask bits. A masked pixel that is open when its bit comes into use becomes
+idle without a decision. A held one stays held until its hold set is empty, so a neighbor that it beat cannot win later
+and no charge is counted twice.
+
 The winner's energy is the largest of its four 2x2 corner sums, neighbor columns included. It is compared with every
 threshold, and the event carries the pixel and a mask of the thresholds passed, because the thresholds need not be in
 order. An event whose window closes in cycle n is on the tile's lane ports in cycle n+4. The front ends' dead time allows
@@ -143,7 +149,8 @@ A strobe in cycle s divides the work so that every event is counted in the frame
 with. Windows that close in cycle s or earlier count in the old frame with the old thresholds, and windows that close
 in s+1 or later count in the new frame with the new ones. The new thresholds reach the tiles' compare stage in cycle
 s+4, and the queues switch their frame tag for events that are on the lane ports in cycle s+5 or later. Both delays
-are the tile's fixed latency, the same for all four tiles. The new window length applies to hits from cycle s+1 on.
+are the tile's fixed latency, the same for all four tiles. The new window length and the new mask apply to hits from
+cycle s+1 on.
 
 Readout
 ~~~~~~~

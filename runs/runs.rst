@@ -226,7 +226,10 @@ Runs
      - ``closure.rst``
 
 Release 1.0 is closure run 3: both levels SIGNOFF PASS and ``signoff run --release`` PASS on its build, with the design
-and flow of commit 20270bb.
+and flow of commit 20270bb. It stays buildable from that commit. A single ``make -k -j2 signoff NUM_CORES=6
+ROUTE_CORES=8 SIGNOFF_CORES=4`` from a clean checkout at c1caadf (the same design and flow, with the records of the run)
+repeated it in 2 h 56 min with exit status 0, both levels SIGNOFF PASS and every project check passing, and gave closure
+run 3's figures.
 
 Slack figures of the placement runs are at placement, with ideal clocks and placement parasitics, and overflow is the
 global route that the detailed-placement stage runs for its congestion report. Figures of the routed runs are

@@ -11,8 +11,10 @@ frames that a readout engine streams south. It is built in sky130 (sky130hd cell
 Both levels are signed off. Closure run 3 (`runs/closure.rst`), a build from a clean checkout at commit 8522bed
 that a second `make signoff` in the same folder finished at commit 20270bb (a fix stage after the strip's ECO),
 gives SIGNOFF PASS for the tile and the strip, and `signoff run --release` passes at both levels on the same build.
-Every project check passes on it too. This is release 1.0, at commit 20270bb. A single `make signoff` from an empty
-`build/` at 20270bb has not been run.
+Every project check passes on it too. This is release 1.0, at commit 20270bb. A single
+`make -k -j2 signoff NUM_CORES=6 ROUTE_CORES=8 SIGNOFF_CORES=4` from a clean checkout at c1caadf (empty `build/`, lock
+compared) ran in 2 h 56 min and ended with exit status 0: `csm_tile` SIGNOFF PASS (29 checks), `csm_strip` SIGNOFF
+PASS (32), every project check passing, with the figures of closure run 3.
 
 ## Targets and results
 
