@@ -11,11 +11,107 @@ set abstract_dir [file join $build_dir abstract]
 file mkdir $abstract_dir
 
 if {$view eq "lef"} {
+  read_db [file join $build_dir $stage.odb]
+
+  # Read the cells' gate and diffusion areas
+  # A pin with several values keeps the largest, as OpenROAD's antenna checker does.
+  set cell_areas {}
+  set channel [open $cell_lef]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^MACRO\s+(\S+)} $line -> cell]} {
+      continue
+    }
+    if {[regexp {^\s+PIN\s+(\S+)} $line -> cell_pin]} {
+      continue
+    }
+    if {[regexp {^\s+(ANTENNAGATEAREA|ANTENNADIFFAREA)\s+([0-9.]+)} $line -> kind value]} {
+      set key $cell/$cell_pin
+      if {![dict exists $cell_areas $key $kind] || [dict get $cell_areas $key $kind] < $value} {
+        dict set cell_areas $key $kind $value
+      }
+    }
+  }
+  close $channel
+
+  # Sum the areas behind each pin of the block
+  # Gate area counts every cell input on the pin's net, and diffusion every cell output. The diodes that the
+  # block's own repair placed are left out: they stand by the gates they protect and may join the pin only
+  # through the block's upper metal, where OpenROAD applies a pin's diffusion to every layer.
+  set pin_areas {}
+  set unloaded {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set gate 0.0
+    set diffusion 0.0
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$bterm getSigType] ni {POWER GROUND}} {
+      foreach iterm [$net getITerms] {
+        set mterm [$iterm getMTerm]
+        set master [$mterm getMaster]
+        set key [$master getName]/[$mterm getName]
+        if {[$master getType] eq "CORE_ANTENNACELL"} {
+          continue
+        }
+        if {[$mterm getIoType] eq "INPUT"} {
+          if {![dict exists $cell_areas $key ANTENNAGATEAREA]} {
+            error "abstract: $key on pin [$bterm getName] has no ANTENNAGATEAREA in $cell_lef"
+          }
+          set gate [expr {$gate + [dict get $cell_areas $key ANTENNAGATEAREA]}]
+        } elseif {[$mterm getIoType] eq "OUTPUT" && [dict exists $cell_areas $key ANTENNADIFFAREA]} {
+          set diffusion [expr {$diffusion + [dict get $cell_areas $key ANTENNADIFFAREA]}]
+        }
+      }
+      if {[$bterm getIoType] eq "INPUT" && $gate == 0.0} {
+        lappend unloaded [$bterm getName]
+      }
+    }
+    dict set pin_areas [$bterm getName] [list $gate $diffusion]
+  }
+
   # Write the abstract
   # Every layer that the block uses is blocked whole, so the top routes over it on met5 only.
-  read_db [file join $build_dir $stage.odb]
-  write_abstract_lef -bloat_occupied_layers [file join $abstract_dir $design.lef]
-  puts "wrote [file join $abstract_dir $design.lef]"
+  set lef_file [file join $abstract_dir $design.lef]
+  set bare_file [file join $abstract_dir $design.bare.lef]
+  write_abstract_lef -bloat_occupied_layers $bare_file
+
+  # Write the areas into the abstract's pins
+  # The block's own wire on each net (ANTENNAPARTIALMETALSIDEAREA) is left out, since OpenROAD's antenna checker,
+  # which the router's repair and sign-off use, reads only gate and diffusion areas. The top's check thus misses
+  # that wire, up to 0.68 of the side-area ratio limit on met3 at the routed tile's inputs.
+  set channel [open $bare_file]
+  set lines [split [read $channel] \n]
+  close $channel
+  file delete $bare_file
+  set edited {}
+  set written {}
+  set gated 0
+  set diffused 0
+  foreach line $lines {
+    lappend edited $line
+    if {![regexp {^\s+PIN\s+(\S+)\s*$} $line -> name]} {
+      continue
+    }
+    lassign [dict get $pin_areas $name] gate diffusion
+    if {$gate > 0.0} {
+      lappend edited [format "    ANTENNAGATEAREA %.6f ;" $gate]
+      incr gated
+    }
+    if {$diffusion > 0.0} {
+      lappend edited [format "    ANTENNADIFFAREA %.6f ;" $diffusion]
+      incr diffused
+    }
+    lappend written $name
+  }
+  foreach name [dict keys $pin_areas] {
+    if {$name ni $written} {
+      error "abstract: pin $name has no PIN in the abstract"
+    }
+  }
+  set channel [open $lef_file w]
+  puts -nonewline $channel [join $edited \n]
+  close $channel
+  puts "abstract: gate area on $gated pins, diffusion on $diffused of [llength $written]"
+  puts "abstract: [llength $unloaded] inputs reach no gate inside the block: [lsort -dictionary $unloaded]"
+  puts "wrote $lef_file"
 } else {
   # Write the timing model of one corner
   open_stage $stage [list $view]
