@@ -68,9 +68,10 @@ tile-floorplan: tile-synth
 	$(call openroad_stage,csm_tile,$(TILE_SDC),2_floorplan,floorplan.tcl,build/csm_tile/orfs/results/sky130hd/csm_tile/base/1_2_yosys.v)
 	$(call openroad_stage,csm_tile,$(TILE_SDC),3_scan,scan_insert.tcl,build/csm_tile/2_floorplan.odb)
 	$(call openroad_stage,csm_tile,$(TILE_SDC),4_pdn,pdn.tcl,build/csm_tile/3_scan.odb)
+	$(call openroad_stage,csm_tile,$(TILE_SDC),4_spares,spares.tcl,build/csm_tile/4_pdn.odb,flow/scripts/spare_cells.tcl)
 
 tile-place: tile-floorplan
-	$(call openroad_stage,csm_tile,$(TILE_SDC),5_global_place,global_place.tcl,build/csm_tile/4_pdn.odb)
+	$(call openroad_stage,csm_tile,$(TILE_SDC),5_global_place,global_place.tcl,build/csm_tile/4_spares.odb)
 	$(call openroad_stage,csm_tile,$(TILE_SDC),6_scan_stitch,scan_stitch.tcl,build/csm_tile/5_global_place.odb)
 	$(call openroad_stage,csm_tile,$(TILE_SDC),7_repair,repair.tcl,build/csm_tile/6_scan_stitch.odb)
 	$(call openroad_stage,csm_tile,$(TILE_SDC),8_detail_place,detail_place.tcl,build/csm_tile/7_repair.odb)
@@ -129,9 +130,10 @@ strip-floorplan: strip-synth
 	$(call openroad_stage,csm_strip,$(STRIP_SDC),2_floorplan,floorplan.tcl,build/csm_strip/orfs/results/sky130hd/csm_strip/base/1_2_yosys.v,$(TILE_VIEWS) $(SRAM_VIEWS) $(PLL_VIEWS))
 	$(call openroad_stage,csm_strip,$(STRIP_SDC),3_scan,scan_insert.tcl,build/csm_strip/2_floorplan.odb,$(TILE_VIEWS) $(SRAM_VIEWS) $(PLL_VIEWS))
 	$(call openroad_stage,csm_strip,$(STRIP_SDC),4_pdn,pdn.tcl,build/csm_strip/3_scan.odb,$(TILE_VIEWS) $(SRAM_VIEWS) $(PLL_VIEWS))
+	$(call openroad_stage,csm_strip,$(STRIP_SDC),4_spares,spares.tcl,build/csm_strip/4_pdn.odb,$(TILE_VIEWS) $(SRAM_VIEWS) $(PLL_VIEWS) flow/scripts/spare_cells.tcl flow/csm_strip/clock_trunk.tcl)
 
 strip-place: strip-floorplan
-	$(call openroad_stage,csm_strip,$(STRIP_SDC),5_global_place,global_place.tcl,build/csm_strip/4_pdn.odb,$(TILE_VIEWS) $(SRAM_VIEWS) $(PLL_VIEWS))
+	$(call openroad_stage,csm_strip,$(STRIP_SDC),5_global_place,global_place.tcl,build/csm_strip/4_spares.odb,$(TILE_VIEWS) $(SRAM_VIEWS) $(PLL_VIEWS))
 	$(call openroad_stage,csm_strip,$(STRIP_SDC),6_scan_stitch,scan_stitch.tcl,build/csm_strip/5_global_place.odb,$(TILE_VIEWS) $(SRAM_VIEWS) $(PLL_VIEWS))
 	$(call openroad_stage,csm_strip,$(STRIP_SDC),7_repair,repair.tcl,build/csm_strip/6_scan_stitch.odb,$(TILE_VIEWS) $(SRAM_VIEWS) $(PLL_VIEWS) flow/csm_strip/port_buffers.tcl flow/csm_strip/axi_region.tcl)
 	$(call openroad_stage,csm_strip,$(STRIP_SDC),8_detail_place,detail_place.tcl,build/csm_strip/7_repair.odb,$(TILE_VIEWS) $(SRAM_VIEWS) $(PLL_VIEWS))
@@ -153,13 +155,12 @@ strip-route: strip-cts
 strip-eco: strip-route
 	$(call openroad_stage,csm_strip,$(STRIP_SDC),12_eco_slow,eco.tcl,build/csm_strip/11_detail_route.odb,$(STRIP_MACROS) flow/scripts/extract.tcl flow/csm_strip/clock_trunk.tcl build/csm_tile/reports/clock_insertion.txt,$(ROUTE_CORES),ECO_CORNER=ss_100C_1v60 ECO_CLOCK=1 ECO_INPUT=11_detail_route ECO_OUTPUT=12_eco_slow)
 	$(call openroad_stage,csm_strip,$(STRIP_SDC),12_eco,eco.tcl,build/csm_strip/12_eco_slow.odb,$(STRIP_MACROS) flow/scripts/extract.tcl,$(ROUTE_CORES),ECO_CORNER=ff_n40C_1v95 ECO_INPUT=12_eco_slow ECO_OUTPUT=12_eco)
-	$(call openroad_stage,csm_strip,$(STRIP_SDC),12_eco_fix,eco_fix.tcl,build/csm_strip/12_eco.odb,$(STRIP_MACROS) flow/csm_strip/eco_fix.tcl,$(ROUTE_CORES),FIX_INPUT=12_eco FIX_OUTPUT=12_eco_fix)
 
 strip-final: strip-eco
 	$(RUN) -name csm_strip-final -stamp build/csm_strip/stamps/final -log build/csm_strip/logs/final.log \
-	  -inputs "$(STAGE_SCRIPTS) flow/scripts/final.tcl flow/csm_strip/settings.tcl $(STRIP_SDC) $(STRIP_MACROS) build/csm_strip/12_eco_fix.odb" \
+	  -inputs "$(STAGE_SCRIPTS) flow/scripts/final.tcl flow/csm_strip/settings.tcl $(STRIP_SDC) $(STRIP_MACROS) build/csm_strip/12_eco.odb" \
 	  -outputs "build/csm_strip/final.odb build/csm_strip/final.def build/csm_strip/final.v build/csm_strip/final.spef" -- \
-	  env LEVEL=csm_strip FINAL_INPUT=12_eco_fix SDC_FILE=$(CURDIR)/$(STRIP_SDC) NUM_CORES=$(NUM_CORES) $(OPENROAD) flow/scripts/final.tcl
+	  env LEVEL=csm_strip FINAL_INPUT=12_eco SDC_FILE=$(CURDIR)/$(STRIP_SDC) NUM_CORES=$(NUM_CORES) $(OPENROAD) flow/scripts/final.tcl
 	$(RUN) -name csm_strip-gds -stamp build/csm_strip/stamps/gds -log build/csm_strip/logs/gds.log \
 	  -inputs "flow/scripts/stream_gds.sh build/csm_strip/final.def build/csm_tile/final.gds $(STRIP_MACROS)" \
 	  -outputs "build/csm_strip/final.gds" -- \

@@ -20,12 +20,12 @@ STANDIN_STRIP_DB ?= build/csm_strip/8_detail_place.odb
 .PHONY: checks-timing checks-timing-fails checks-timing-views checks-timing-placed \
         check-clock-tree check-clock-tree-fails check-flat-timing check-flat-timing-fails \
         check-pll-keepout check-pll-keepout-fails check-utilization check-utilization-fails \
-        check-congestion check-congestion-fails
+        check-congestion check-congestion-fails check-spares check-spares-fails
 
-checks-timing: check-clock-tree check-flat-timing check-pll-keepout check-utilization check-congestion
+checks-timing: check-clock-tree check-flat-timing check-pll-keepout check-utilization check-congestion check-spares
 
 checks-timing-fails: check-clock-tree-fails check-flat-timing-fails check-pll-keepout-fails check-utilization-fails \
-                     check-congestion-fails
+                     check-congestion-fails check-spares-fails
 
 # One flat session per corner or mode, all run before the verdict
 # The SPEF reader's warnings stay in the session's log and are only counted on the console.
@@ -84,6 +84,16 @@ check-congestion:
 
 check-congestion-fails:
 	env CHECK_DB=$(CHECK_STRIP_DB) OPENROAD="$(CHECK_OPENROAD)" sh tests/check_congestion_fails.sh
+
+# Spare cell groups of both levels: contents, places, ties and reach
+check-spares:
+	status=0; \
+	env LEVEL=csm_tile CHECK_DB=$(CHECK_TILE_DB) $(CHECK_OPENROAD) flow/scripts/check_spares.tcl || status=1; \
+	env LEVEL=csm_strip CHECK_DB=$(CHECK_STRIP_DB) $(CHECK_OPENROAD) flow/scripts/check_spares.tcl || status=1; \
+	exit $$status
+
+check-spares-fails:
+	env CHECK_DB=$(CHECK_TILE_DB) OPENROAD="$(CHECK_OPENROAD)" sh tests/check_spares_fails.sh
 
 # Stand-in views of the placed levels, with placement parasitics in place of extracted ones
 checks-timing-views:

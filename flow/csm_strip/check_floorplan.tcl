@@ -32,9 +32,10 @@ proc pin_centre_y {inst pattern} {
 }
 
 proc check_level {} {
-  global block die core pll_keep_out
+  global block die core pll_keep_out pixel_buffer_rows
 
-  # Check the tiles flush with the north core edge and their channels
+  # Check the tiles under the port buffers' rows and their channels
+  set tile_top [expr {[$core yMax] - [dbu [expr {$pixel_buffer_rows * 2.72}]]}]
   set tiles {}
   foreach inst [instances_of csm_tile] {
     regexp {u_tile([0-9]+)} [$inst getName] -> index
@@ -46,13 +47,14 @@ proc check_level {} {
   set west_edge [$core xMin]
   foreach entry $tiles {
     set box [[lindex $entry 1] getBBox]
-    if {[$box yMax] != [$core yMax]} {
+    if {[$box yMax] != $tile_top} {
       set flush 0
     }
     lappend gaps [format %.2f [microns [expr {[$box xMin] - $west_edge}]]]
     set west_edge [$box xMax]
   }
-  result "tiles flush with north edge" [expr {$flush && [llength $tiles] == 4}] "[llength $tiles] tiles"
+  result "tiles under the port buffers' rows" [expr {$flush && [llength $tiles] == 4}] \
+    "[llength $tiles] tiles, $pixel_buffer_rows rows of 2.72 um"
   set widest [tcl::mathfunc::max {*}$gaps]
   set equal [expr {[llength [lsort -unique $gaps]] == 1}]
   result "channels west of each tile" [expr {$widest <= 25.0 && $equal}] "widths $gaps um (at most 25, all equal)"

@@ -11,6 +11,9 @@ set long_delay_cell sky130_fd_sc_hd__clkdlybuf4s25_2
 set short_delay_cell sky130_fd_sc_hd__clkbuf_2
 set pin_driver_cell sky130_fd_sc_hd__clkbuf_16
 set trunk_spacing 2400.0
+# Depths of the spine and the taps under the tiles' south edge, um
+set spine_depth 44.0
+set tap_depth 26.0
 # Clock slew kept at ss before routing, with margin below the 0.5 ns limit
 set clock_slew_limit 0.35
 # A split's way to its far half is repeated at this spacing. At 1000 um the ref_clk port's clkbuf_8 drove 950 um
@@ -181,8 +184,8 @@ proc build_clock_trunk {} {
     [llength $clock_trunk_gates] clock gates, [llength $clock_trunk_sram_pins] SRAM clock pins"
 
   # Root at the mux and spine west to the last tap
-  set spine_y [expr {[tile_south_y 0] - 44.0}]
-  set tap_y [expr {[tile_south_y 0] - 26.0}]
+  set spine_y [expr {[tile_south_y 0] - $::spine_depth}]
+  set tap_y [expr {[tile_south_y 0] - $::tap_depth}]
   set root_x [expr {$mux_x - 12.0}]
   # Build the root and spine of inverters
   # At the slow corner a clkinv_16 drives a spine segment in about 0.37 ns where a clkbuf_16 takes 0.63, and

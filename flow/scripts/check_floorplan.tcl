@@ -214,8 +214,14 @@ proc scan_sinks {net} {
 }
 
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
@@ -262,7 +268,7 @@ foreach ports $scan_chain_ports_all {
 }
 result "scan chains" [expr {$chains == [llength $scan_chain_ports_all] && $chain_faults eq ""}] \
   "$chains of [llength $scan_chain_ports_all] from scan_in to scan_out, own flops per chain: $lengths [lrange $chain_faults 0 2]"
-result "scan flops chained" [expr {$chained == $scan_flops}] "$chained of $scan_flops"
+result "scan flops chained" [expr {$chained == $scan_flops}] "$chained of $scan_flops, $spare_flops spare flops left out"
 
 # Check the level's own rules
 check_level

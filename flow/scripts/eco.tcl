@@ -42,20 +42,26 @@ puts "eco at $corner"
 report_worst_slack -min
 report_worst_slack -max
 
-# Upsize the drivers of nets whose extracted slew breaks the limit less a tenth
+# Upsize the drivers of nets whose extracted slew breaks a lowered limit
 # The resizer has no estimate of the routed wires here (EST-0027) and judges nets by their pins only, so
 # repair_design left two tile pins at 0.815 ns of slew at ss (limit 0.75) in the clean-checkout run at 266269b.
-# The timer has the extracted wires: its violators at a limit lowered by a tenth get the next drive strength of
-# their driver's cell, up to three passes.
+# The timer has the extracted wires: its violators at the lowered limit get the next drive strength of their
+# driver's cell, up to three passes.
+# The limit is lowered to 0.85 of the SDC's, because sign-off's extraction reads more slew than the flow's. On
+# the routed strip of release 1.0 (compare_slew.tcl), the 200 pins with the most slew at ss read 1.045 times the
+# flow's figure at the median and up to 1.134 times on signal pins (+0.057 ns), so a pin left at 0.425 ns reads
+# at most 0.482 ns in sign-off. At nine tenths, the pass did not list an SRAM address pin that sign-off gave
+# 0.5037 ns in closure run 3.
+set slew_target_fraction 0.85
 proc upsize_slew_drivers {} {
-  global sdc_file
+  global sdc_file slew_target_fraction
   set channel [open $sdc_file]
   set sdc [read $channel]
   close $channel
   if {![regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} $sdc -> limit]} {
     error "eco: no set_max_transition on the design in $sdc_file"
   }
-  set_max_transition [expr {0.9 * $limit}] [current_design]
+  set_max_transition [expr {$slew_target_fraction * $limit}] [current_design]
   set total 0
   for {set pass 1} {$pass <= 3} {incr pass} {
     sta::redirect_string_begin
@@ -83,8 +89,9 @@ proc upsize_slew_drivers {} {
           set clock 1
         }
       }
-      # A clock cell keeps its size, since the branches are balanced with it
-      if {$clock || [$master getType] ne "CORE" || ![regexp {^(.*)_([0-9]+)$} [$master getName] -> base size]} {
+      # A clock cell keeps its size, since the branches are balanced with it, and a dont_touch cell (a spare) as well
+      if {$clock || [$inst isDoNotTouch] || [$master getType] ne "CORE" ||
+          ![regexp {^(.*)_([0-9]+)$} [$master getName] -> base size]} {
         puts "eco: slew driver $name ([$master getName]) not resized"
         continue
       }
@@ -97,7 +104,7 @@ proc upsize_slew_drivers {} {
         }
       }
     }
-    puts "eco: slew pass $pass, [dict size $drivers] drivers over [expr {0.9 * $limit}] ns, $count upsized"
+    puts "eco: slew pass $pass, [dict size $drivers] drivers over [expr {$slew_target_fraction * $limit}] ns, $count upsized"
     incr total $count
     if {!$count} {
       break

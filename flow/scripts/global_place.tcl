@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 # Time the placement at the slow corner alone
-open_stage 4_pdn [list $slow_corner]
+open_stage 4_spares [list $slow_corner]
 
 # Leave the control nets unbuffered
 # The repair stage gives them fanout trees, which the placer's own timing repair would otherwise preempt

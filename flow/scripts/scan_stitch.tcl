@@ -9,11 +9,16 @@ set core_west [microns [$core xMin]]
 set core_east [microns [$core xMax]]
 set middle_y [expr {([microns [$core yMin]] + [microns [$core yMax]]) / 2.0}]
 
-# Find the placed scan flops
+# Find the placed scan flops, leaving the spare flops off the chains
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master findMTerm SCD] eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
     continue
   }
   set box [$inst getBBox]
@@ -22,7 +27,7 @@ foreach inst [$block getInsts] {
 }
 set flops [lsort -real -index 1 $flops]
 set chain_count [llength $scan_chain_ports]
-puts "scan flops: [llength $flops] in $chain_count chains"
+puts "scan flops: [llength $flops] in $chain_count chains, $spare_flops spare flops left out"
 
 # Return a pin's x in microns
 proc port_x {name} {

@@ -16,8 +16,8 @@ args = parser.parse_args()
 with open(args.netlist) as handle:
     text = handle.read()
 
-# Pick the scan flop in the middle of the file
-flops = list(SCAN_FLOP.finditer(text))
+# Pick the scan flop in the middle of the file, leaving out the spare flops, which are on no chain
+flops = [flop for flop in SCAN_FLOP.finditer(text) if not flop.group(2).startswith("spare_")]
 if not flops:
     sys.exit(f"no scan flops in {args.netlist}")
 flop = flops[len(flops) // 2]

@@ -20,6 +20,7 @@ PLL_MODEL = "views/csm_pll/csm_pll_model.v"
 
 PHYSICAL_CELL = re.compile(r"^sky130_(fd|ef)_sc_hd__(fill|tapvpwrvgnd|decap|diode|fakediode)")
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__(sdf|sedf)")
+SPARE = re.compile(r"^spare_\d+_")
 BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf|bufbuf|probe_p|probec_p)\w*_\d+$")
 
 SCAN_PERIOD_NS = 40
@@ -114,7 +115,10 @@ class Tracer:
                     self.loads.setdefault(bit, []).append((instance, pin))
         for left, right in module.assigns:
             self.assign_loads.setdefault(right, []).append(left)
-        self.scan_flops = [instance for instance in module.instances if SCAN_FLOP.match(instance.cell)]
+        # Spare flops have their inputs on tie cells and belong to no chain
+        flops = [instance for instance in module.instances if SCAN_FLOP.match(instance.cell)]
+        self.scan_flops = [instance for instance in flops if not SPARE.match(instance.name)]
+        self.spare_flops = [instance for instance in flops if SPARE.match(instance.name)]
 
     def successors(self, net):
         found = []
@@ -190,7 +194,13 @@ def trace_level(level, module, ports, macro_lengths):
             say(f"  chain {chain}: {scan_in} to {scan_out}: {length} flops ({flops} own{note})")
         chains.append({"length": None if problem else length, "path": path})
     missed = [instance.name for instance in tracer.scan_flops if instance.name not in on_chain]
-    say(f"  {module.name}: {len(tracer.scan_flops)} scan flops, {len(on_chain)} on the chains")
+    say(f"  {module.name}: {len(tracer.scan_flops)} scan flops, {len(on_chain)} on the chains, "
+        f"{len(tracer.spare_flops)} spare flops left out")
+    chained_spares = [instance.name for instance in tracer.spare_flops if instance.name in on_chain]
+    if chained_spares:
+        problem = f"{len(chained_spares)} spare flops of {module.name} on a chain, e.g. {', '.join(chained_spares[:3])}"
+        say(f"  {problem}")
+        problems.append(problem)
     if missed:
         problem = f"{len(missed)} scan flops of {module.name} on no chain, e.g. {', '.join(missed[:3])}"
         say(f"  {problem}")
