@@ -62,14 +62,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=formation,rehit +seed=2",
-      "+test=settings +seed=3",
+      "+test=formation,rehit,retire +seed=2",
+      "+test=settings,mask +seed=3",
       "+test=overrun +seed=4",
       "+test=readystall,stall +seed=5",
       "+test=queue +seed=6",
       "+test=axi +seed=7",
-      "+test=corereset +seed=8",
-      "+test=pll +seed=9",
+      "+test=corereset,maskreset +seed=8",
+      "+test=pll,phase +seed=9",
       "+test=minreset +seed=10",
       "+test=relock +seed=11 +pll_moved=20",
       "+test=relock +seed=12 +pll_moved=58"

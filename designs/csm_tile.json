@@ -52,10 +52,10 @@
     "plusargs": [
       "+period_ns=50 +test=workload +seed=1",
       "+period_ns=50 +test=formation +seed=2",
-      "+period_ns=50 +test=settings +seed=3",
+      "+period_ns=50 +test=settings,mask +seed=3",
       "+period_ns=50 +test=readystall +seed=5",
       "+period_ns=50 +test=queue +seed=6",
-      "+period_ns=50 +test=corereset +seed=8",
+      "+period_ns=50 +test=corereset,maskreset +seed=8",
       "+period_ns=50 +test=minreset +seed=10"
     ]
   },

@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before any design work, against the specification alone. Concrete cases were worked through it
 step by step, in ordinary traffic, at limits, in errors and mode changes, and against the area, pin, timing, clock and
 power budgets. Only faults that a case could show were reported. Findings R1 to R11 come from the first review, S1 to
-S3 from a second review of the corrected plan, and S4 to S6 from a later review of the PLL relock, event formation and
-the readout, worked through the reference model and the bench. Every fix below is now part of the specification, and
+S3 from a second review of the corrected plan, S4 to S6 from a later review of the PLL relock, event formation and
+the readout, worked through the reference model and the bench, and C1 from the Murphi model of the counter pipeline.
+M1 to M5 come from the review of the pixel mask of release 1.1, worked through the interface specification before the
+change was made. Every fix below is now part of the specification, and
 the last column names the bench run, script or simulation that shows it. Case S6 was run as a directed bench section
 against the RTL and showed no fault, so its row gives the result in place of a fix.
 
@@ -164,7 +166,7 @@ against the RTL and showed no fault, so its row gives the result in place of a f
        of the first), takes that slot and streams only its own counts. Slot numbers are not visible at the ports, so
        ring order is seen only through these results. Interface, "Readout stream" and "Frame control".
      - bench run stall
-   * - M1
+   * - C1
      - high
      - Found by the model of the counter pipeline. A frame that closed at the strobe was handed to the readout at
        once, so its slot could be drained while an event of a window that closed in the strobe cycle was still on its
@@ -172,6 +174,40 @@ against the RTL and showed no fault, so its row gives the result in place of a f
      - The close reaches the readout engine in the cycle in which the queues take the next frame's tag, five cycles
        after the strobe, and each close is delayed on its own.
      - ``model/counter_pipeline.m``, ``model/frame_ring.m``, bench run settings
+   * - M1
+     - high
+     - An open pixel is masked at a strobe in cycle s (window 4, pixel 21 open with peak 250, neighbor 25 hit in cycles
+       s+2 and s+5). If masking only dropped its later hits, 21 would still close, beat 25 and give an event at a
+       masked pixel in the new frame.
+     - An open pixel whose bit the strobe puts in use is idle from cycle s+1, with no decision and no event, and counts
+       for no neighbor from then on. Interface, "Masked pixels".
+     - bench run settings,mask (pixel 21 in tile 1, the same case shifted into tile 0 and mirrored onto tile 3's west edge); fault case ``mask_open_ungated``
+   * - M2
+     - high
+     - A held pixel is masked at a strobe (21 held with peak 250, its open neighbor 25 at 100 already in 21's event).
+       If the mask dropped the held peak, 25 could win and its charge would be counted twice.
+     - A held pixel stays held, and its peak counts as before, until its hold set is empty. Only its hits are dropped.
+     - bench run settings,mask; fault case ``mask_hit_ungated``
+   * - M3
+     - medium
+     - The mask registers on one reset. On the AXI reset alone the mask in use would unmask a pixel in mid-frame. On
+       the core reset alone the pending mask would be lost while the window and thresholds stay pending.
+     - The shadow and pending mask are cleared by the AXI reset, the mask in use by the core reset, as the window and
+       thresholds are.
+     - bench run corereset,maskreset (each reset alone, quiet and in mid-traffic); fault cases ``mask_active_keeps_core_reset`` and ``mask_shadow_keeps_axi_reset``
+   * - M4
+     - high
+     - A hit gated after the register that drives the edge outputs leaves a masked edge pixel hit for the neighbor
+       tile, whose pixels then never close.
+     - The mask gates the hit ahead of that register, so the neighbor tile sees the masked pixel as never hit and
+       needs no mask bits.
+     - bench run settings,mask (hot pixels 15 and 29 on east edges and 16 on a west edge, counts equal to a run without them); fault case ``mask_hit_ungated``
+   * - M5
+     - low
+     - At the strip, spare cells within 150 um of every placement row point cannot reach the port-buffer rows above the
+       tiles (the nearest strip row below the tiles is 163 to 171 um away) or the plain channels between tiles.
+     - Those rows are outside the rule and hold no spare group.
+     - stage ``4_spares`` and the project check ``make check-spares``
 
 Two points were recorded that are not faults. The SRAM model drives ``dout1`` unknown just after the rising edge, which
 timing analysis cannot see, so the capture registers must never be clocked later than ``clk1``. The budgets for the

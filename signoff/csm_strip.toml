@@ -127,3 +127,32 @@ lib = { ss_100C_1v60 = "build/csm_tile/abstract/csm_tile_ss_100C_1v60.lib", tt_0
 [[rebuilt]]
 committed = "doc/pins_*.csv"
 built = "build/handoff/pins/pins_*.csv"
+
+# Pixel mask: one-bit bugs that the bench must catch
+[[fault]]
+patch = "tests/cases/mask_hit_ungated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/mask_open_ungated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/mask_pending_not_loaded.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/mask_active_keeps_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/mask_shadow_keeps_axi_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/mask_active0_high_word.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/mask_byte_strobe.patch"
+fails = "bench"

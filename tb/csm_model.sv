@@ -153,6 +153,9 @@ package csm_model_pkg;
     bit pending_valid;
     int pending_window;
     int pending_threshold [4];
+    bit [63:0] mask_shadow;
+    bit [63:0] pending_mask;
+    bit [63:0] mask_in_use;
     int pll_cfg;
     bit status_overrun;
     bit status_queue_drop;
@@ -243,6 +246,8 @@ package csm_model_pkg;
       pending_valid = 0;
       pending_window = 4;
       for (int k = 0; k < 4; k++) pending_threshold[k] = default_threshold(k);
+      mask_shadow = 0;
+      pending_mask = 0;
       status_overrun = 0;
       status_queue_drop = 0;
     endfunction
@@ -260,6 +265,7 @@ package csm_model_pkg;
       end
       window_in_use = 4;
       for (int k = 0; k < 4; k++) threshold_in_use[k] = default_threshold(k);
+      mask_in_use = 0;
       frames.delete();
       first = new(0);
       first.give_slot();
@@ -328,6 +334,8 @@ package csm_model_pkg;
           k = (address - 8'h40) / 4;
           if (k < thresholds_count) threshold_shadow[k] = merged[9:0];
         end
+        8'h60: mask_shadow[31:0] = merged;
+        8'h64: mask_shadow[63:32] = merged;
         default: ;
       endcase
     endfunction
@@ -336,6 +344,7 @@ package csm_model_pkg;
       pending_valid = 1;
       pending_window = window_shadow;
       for (int k = 0; k < 4; k++) pending_threshold[k] = threshold_shadow[k];
+      pending_mask = mask_shadow;
     endfunction
 
     function int closed_unstreamed();
@@ -347,7 +356,7 @@ package csm_model_pkg;
       value = 0;
       address[1:0] = 2'b00;
       case (address)
-        8'h00: value = {16'hC5A1, 8'h01, 8'(thresholds_count)};
+        8'h00: value = {16'hC5A1, 8'h02, 8'(thresholds_count)};
         8'h04: value = window_shadow;
         8'h08: value = pending_valid;
         8'h0C: value = {29'd0, clearing(last_cycle + 1), status_queue_drop, status_overrun};
@@ -363,6 +372,10 @@ package csm_model_pkg;
         8'h50, 8'h54, 8'h58, 8'h5C: begin
           if ((address - 8'h50) / 4 < thresholds_count) value = threshold_in_use[(address - 8'h50) / 4];
         end
+        8'h60: value = mask_shadow[31:0];
+        8'h64: value = mask_shadow[63:32];
+        8'h68: value = mask_in_use[31:0];
+        8'h6C: value = mask_in_use[63:32];
         default: value = 0;
       endcase
       return value;
@@ -386,6 +399,8 @@ package csm_model_pkg;
       bit [63:0] open_next;
       int winner [TILES][4];
 
+      // Drop the hits of masked pixels, for themselves and for every neighbor
+      hit = hit & ~mask_in_use;
       for (int p = 0; p < PIXELS; p++) begin
         neighbor_hit[p] = |(hit & neighbor_mask[p]);
         open_now[p] = state[p] == OPEN;
@@ -570,7 +585,21 @@ package csm_model_pkg;
       if (pending_valid) begin
         window_in_use = pending_window;
         for (int k = 0; k < 4; k++) threshold_in_use[k] = pending_threshold[k];
+        mask_in_use = pending_mask;
         pending_valid = 0;
+      end
+      apply_mask();
+    endfunction
+
+    // Idle every masked pixel that cycle s leaves open
+    // Held pixels stay held, so their peaks still count for the neighbors in their hold sets until the sets empty.
+    function void apply_mask();
+      for (int p = 0; p < PIXELS; p++) begin
+        if (mask_in_use[p] && state[p] == OPEN) begin
+          state[p] = IDLE;
+          count[p] = 0;
+          hold[p] = 0;
+        end
       end
     endfunction
 

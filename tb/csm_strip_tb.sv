@@ -820,6 +820,8 @@ module csm_strip_tb;
       check_register(8'h08, "COMMIT");
       check_register(8'h30, "PLL_CFG");
       for (int k = 0; k < 4; k++) check_register(8'h40 + 4 * k, "THRESHOLD");
+      check_register(8'h60, "MASK0");
+      check_register(8'h64, "MASK1");
     endtask
 
     // Registers that the core changes, read while it is quiet
@@ -832,6 +834,8 @@ module csm_strip_tb;
       if (with_queue_drops)
         for (int t = 0; t < TILES; t++) check_register(8'h20 + 4 * t, "DROP_QUEUE");
       for (int k = 0; k < 4; k++) check_register(8'h50 + 4 * k, "ACTIVE_THRESHOLD");
+      check_register(8'h68, "ACTIVE_MASK0");
+      check_register(8'h6C, "ACTIVE_MASK1");
     endtask
 
     // Settings through the shadow registers and COMMIT
@@ -1654,6 +1658,119 @@ module csm_strip_tb;
     endtask
 
     //--------------------------------------------------------------------------
+    // Retirement of an open pixel at every position, edges included
+    // Pixel B (50) is retired when its held neighbor A (200) is hit again at 30, as in the rehit cases. Where B has
+    // a neighbor C that is not next to A, a zero-height hit at C keeps B open past A's close. The four matrix corners
+    // have no such C, so there A (50) first retires through its own held neighbor D (200), with B's hit (40) keeping
+    // A open past D's close, and A then retires B.
+    // A and C lie in B's row on rows 0 and 3 and in tile edge columns, where A is across the edge, else in B's column.
+    function void add_retire_case(int pixel);
+      int column;
+      int row;
+      int side;
+      column = pixel / 4;
+      row = pixel % 4;
+      side = column % 2 == 0 ? -1 : 1;
+      if (column >= 1 && column <= COLUMNS - 2 && (row == 0 || row == 3 || column % 4 == 0 || column % 4 == 3)) begin
+        add_hit(0, column + side, row, 200);
+        add_hit(0, column, row, 50);
+        add_hit(3, column - side, row, 0);
+        add_hit(6, column + side, row, 30);
+      end else if (row == 1 || row == 2) begin
+        add_hit(0, column, row + side, 200);
+        add_hit(0, column, row, 50);
+        add_hit(3, column, row - side, 0);
+        add_hit(6, column, row + side, 30);
+      end else begin
+        side = column == 0 ? 1 : -1;
+        add_hit(0, column + 2 * side, row, 200);
+        add_hit(0, column + side, row, 50);
+        add_hit(3, column, row, 40);
+        add_hit(5, column + 2 * side, row, 0);
+        add_hit(6, column + side, row, 30);
+      end
+    endfunction
+
+    // Run the case alone in a scratch model with the set in use, and add its events to the expected counters
+    // A pixel that leaves OPEN without a hit of its own in a cycle with a hit next to it can only have retired.
+    function bit retire_in_model(int pixel, int window, ref int expected []);
+      csm_model scratch;
+      bit retired;
+      scratch = new(T);
+      scratch.logging = 1;
+      scratch.core_release(-1000);
+      scratch.window_in_use = window;
+      for (int k = 0; k < 4; k++) scratch.threshold_in_use[k] = model.threshold_in_use[k];
+      retired = 0;
+      for (int c = 0; c <= held_case_length(window); c++) begin
+        bit [63:0] hit;
+        bit [511:0] height;
+        bit was_open;
+        hit = 0;
+        height = 0;
+        foreach (case_hits[i]) begin
+          if (case_hits[i].offset == c) begin
+            hit[case_hits[i].pixel] = 1'b1;
+            height[8 * case_hits[i].pixel +: 8] = 8'(case_hits[i].height);
+          end
+        end
+        was_open = scratch.state[pixel] == OPEN;
+        scratch.step(c, hit, height, 1'b0);
+        if (was_open && !hit[pixel] && (hit & model.neighbor_mask[pixel]) != 0 && scratch.state[pixel] != OPEN) retired = 1;
+      end
+      foreach (scratch.log[i])
+        for (int k = 0; k < T; k++)
+          if (scratch.log[i].mask[k]) expected[4 * scratch.log[i].pixel + k]++;
+      return retired;
+    endfunction
+
+    task test_retire();
+      int expected [];
+      int frame;
+      int retired;
+      int missing;
+      string detail;
+      note("retire: an open pixel retired at each of the 64 positions");
+      use_set(4, 0, 50, 100, 251);
+      frame = model.current;
+      expected = new[4 * PIXELS];
+      foreach (expected[i]) expected[i] = 0;
+      retired = 0;
+      for (int p = 0; p < PIXELS; p++) begin
+        longint base;
+        add_retire_case(p);
+        if (retire_in_model(p, 4, expected)) retired++;
+        else error($sformatf("retire: the model does not retire pixel %0d in its case", p));
+        base = cycle + 3;
+        foreach (case_hits[i]) plan_hit_at(base + case_hits[i].offset, case_hits[i].pixel, case_hits[i].height);
+        case_hits.delete();
+        settle();
+      end
+      note($sformatf("retire: the model retires %0d of 64 pixels", retired));
+
+      // Stream the frame and compare every counter with the events of the cases
+      strobe_now();
+      wait_stream_idle();
+      if (!model.frames[frame].freed) begin
+        error($sformatf("retire: frame %0d was not streamed", model.frames[frame].index));
+        return;
+      end
+      missing = 0;
+      detail = "";
+      for (int p = 0; p < PIXELS; p++) begin
+        for (int k = 0; k < T; k++) begin
+          if (model.frames[frame].seen[4 * p + k] != expected[4 * p + k]) begin
+            missing++;
+            detail = {detail, $sformatf(" p%0d counter %0d: %0d, cases %0d;", p, k, model.frames[frame].seen[4 * p + k], expected[4 * p + k])};
+          end
+        end
+      end
+      if (missing != 0) error($sformatf("retire: streamed counters differ from the cases' events:%s", detail));
+      else note("retire: streamed counters match the cases' events");
+      check_core_registers();
+    endtask
+
+    //--------------------------------------------------------------------------
     // Settings: unsorted thresholds, COMMIT, strobe boundary
     task test_settings();
       longint strobe_cycle;
@@ -2464,9 +2581,9 @@ module csm_strip_tb;
       bit [31:0] data;
       bit done;
       bit [7:0] unmapped [10];
-      bit [7:0] read_only [12];
-      unmapped = '{8'h34, 8'h38, 8'h3C, 8'h60, 8'h64, 8'h70, 8'h80, 8'hA0, 8'hC4, 8'hFC};
-      read_only = '{8'h00, 8'h10, 8'h14, 8'h18, 8'h1C, 8'h20, 8'h24, 8'h28, 8'h2C, 8'h50, 8'h54, 8'h5C};
+      bit [7:0] read_only [14];
+      unmapped = '{8'h34, 8'h38, 8'h3C, 8'h70, 8'h74, 8'h78, 8'h80, 8'hA0, 8'hC4, 8'hFC};
+      read_only = '{8'h00, 8'h10, 8'h14, 8'h18, 8'h1C, 8'h20, 8'h24, 8'h28, 8'h2C, 8'h50, 8'h54, 8'h5C, 8'h68, 8'h6C};
 
       // Reset values
       note("axi: reset values");
@@ -3075,6 +3192,99 @@ module csm_strip_tb;
       finish_frames();
     endtask
 
+    //--------------------------------------------------------------------------
+    // Phase of the forwarded clocks against the PLL output
+    // The specification gives ref_clk and the PLL output no fixed phase, but the PLL model starts every burst with a
+    // high phase at a ref_clk rising edge, so in the bench (without +pll_moved) the PLL output rises only at quarter
+    // periods of ref_clk.
+    // The bench reaches no internal net, so the forwarded clocks are held to those instants instead, which they meet
+    // only while core_clk passes the PLL output uninverted.
+    realtime reference_rise;
+    bit phase_armed;
+    longint phase_edges [5];
+    longint phase_misses [5];
+
+    task watch_reference();
+      forever begin
+        @(posedge ref_clk);
+        reference_rise = $realtime;
+      end
+    endtask
+
+    task watch_phase(int c);
+      real quarter;
+      real offset;
+      forever begin
+        @(posedge watched[c]);
+        if (!phase_armed) continue;
+        quarter = ref_period / 4.0;
+        offset = $realtime - reference_rise;
+        offset = offset - quarter * $floor(offset / quarter);
+        phase_edges[c]++;
+        if (offset > JITTER_NS && offset < quarter - JITTER_NS) begin
+          phase_misses[c]++;
+          if (phase_misses[c] == 1)
+            error($sformatf("phase: %s rose %0.3f ns after a quarter period of ref_clk", clock_name(c), offset));
+        end
+      end
+    endtask
+
+    // Count the judged edges over a number of core cycles, so that a stopped clock cannot pass
+    task check_phase(string label, int cycles);
+      longint start_edges [5];
+      longint start_misses [5];
+      start_edges = phase_edges;
+      start_misses = phase_misses;
+      wait_cycles(cycles);
+      for (int c = 0; c < 5; c++) begin
+        longint judged;
+        longint nominal;
+        judged = phase_edges[c] - start_edges[c];
+        nominal = c == 4 ? cycles / 2 : cycles;
+        if (judged < nominal - 1 || judged > nominal + 1)
+          error($sformatf("phase %s: %0d rising edges of %s judged in %0d core cycles", label, judged, clock_name(c), cycles));
+        if (phase_misses[c] != start_misses[c])
+          error($sformatf("phase %s: %0d of %0d rising edges of %s off the quarter periods", label,
+                          phase_misses[c] - start_misses[c], judged, clock_name(c)));
+      end
+      note($sformatf("phase %s: %0d rising edges of fe_clk[0] and %0d of s_axi_aclk judged", label,
+                     phase_edges[0] - start_edges[0], phase_edges[4] - start_edges[4]));
+    endtask
+
+    task test_phase();
+      note("phase: forwarded clocks against the PLL output");
+      reference_rise = 0.0;
+      foreach (phase_edges[c]) begin
+        phase_edges[c] = 0;
+        phase_misses[c] = 0;
+      end
+      fork
+        watch_reference();
+      join_none
+      for (int c = 0; c < 5; c++) begin
+        automatic int index = c;
+        fork
+          watch_phase(index);
+        join_none
+      end
+      @(posedge ref_clk);
+      phase_armed = 1;
+      traffic_tiles = 4'hF;
+      sparse_rate = 250;
+      traffic_mode = 1;
+      check_phase("with 0x34", 400);
+
+      // Relock to another setting and back, to judge each restart
+      relock_write('h24, "phase: PLL_CFG 0x24");
+      traffic_mode = 1;
+      check_phase("with 0x24", 400);
+      relock_write('h34, "phase: PLL_CFG 0x34");
+      traffic_mode = 1;
+      check_phase("after the relock", 400);
+      phase_armed = 0;
+      finish_frames();
+    endtask
+
     // Relocks with the PLL model's moved output: writes, rst_n and cancelled writes
     task test_relock();
       int moved;
@@ -3224,6 +3434,686 @@ module csm_strip_tb;
       finish_frames();
     endtask
 
+    //--------------------------------------------------------------------------
+    // Pixel mask: registers, masked pixels in event formation, commits and resets
+    function bit [63:0] pixel_bit(int pixel);
+      bit [63:0] value;
+      value = 0;
+      value[pixel] = 1'b1;
+      return value;
+    endfunction
+
+    function bit [63:0] random_mask(int percent);
+      bit [63:0] value;
+      value = 0;
+      for (int p = 0; p < PIXELS; p++) value[p] = random.below(100) < percent;
+      return value;
+    endfunction
+
+    task write_mask(bit [63:0] mask);
+      write_register(8'h60, mask[31:0]);
+      write_register(8'h64, mask[63:32]);
+    endtask
+
+    // Read one register against an explicit value, and hold the model to the same value
+    task check_value(bit [7:0] address, bit [31:0] expected, string label);
+      bit [31:0] data;
+      bit done;
+      axi_read(address, data, done);
+      if (!done) error($sformatf("%s: read of %h did not complete", label, address));
+      else if (data != expected) error($sformatf("%s: register %h reads %h, expected %h", label, address, data, expected));
+      if (model.register_read(address) != expected)
+        error($sformatf("%s: model gives %h at %h, expected %h", label, model.register_read(address), address, expected));
+    endtask
+
+    task check_masks(bit [63:0] shadow, bit [63:0] active, string label);
+      check_value(8'h60, shadow[31:0], {label, ", MASK0"});
+      check_value(8'h64, shadow[63:32], {label, ", MASK1"});
+      check_value(8'h68, active[31:0], {label, ", ACTIVE_MASK0"});
+      check_value(8'h6C, active[63:32], {label, ", ACTIVE_MASK1"});
+    endtask
+
+    // Hits on the given pixels in every cycle of a span
+    function void plan_hot(bit [63:0] hot, longint first, longint last);
+      for (longint c = first; c <= last; c++)
+        for (int p = 0; p < PIXELS; p++)
+          if (hot[p]) plan_hit_at(c, p, random.below(256));
+    endfunction
+
+    // AXI reset alone, with the master idle, until the register file takes transfers again
+    task axi_reset_alone();
+      axi_acquire(0);
+      #4;
+      aresetn_drive = 0;
+      -> pins_event;
+      repeat (2) axi_edge();
+      #4;
+      aresetn_drive = 1;
+      -> pins_event;
+      repeat (4) axi_edge();
+      axi_release();
+    endtask
+
+    // Registers: ID, byte strobes, read-only and empty addresses, shadow against pending against in use
+    task mask_registers();
+      bit [63:0] shadow;
+      bit [63:0] first;
+      bit [63:0] second;
+      bit done;
+      note("mask: registers");
+      check_value(8'h00, {16'hC5A1, 8'h02, 8'(T)}, "ID");
+      check_masks(0, 0, "mask: reset values");
+      shadow = 0;
+      for (int i = 0; i < 16; i++) begin
+        bit [7:0] address;
+        bit [3:0] strobe;
+        bit [31:0] value;
+        int half;
+        half = random.below(2);
+        address = half == 0 ? 8'h60 : 8'h64;
+        if (i >= 12) address = address | 8'(random.range(1, 3));
+        strobe = 4'(random.below(16));
+        value = random.next();
+        axi_write(address, value, strobe, done, random.below(3), random.below(4));
+        if (!done) error("mask: write did not complete");
+        for (int b = 0; b < 4; b++) if (strobe[b]) shadow[32 * half + 8 * b +: 8] = value[8 * b +: 8];
+        check_value(address & 8'hFC, half == 0 ? shadow[31:0] : shadow[63:32], $sformatf("mask: write %h with strobes %b", value, strobe));
+      end
+      write_register(8'h68, 32'hFFFF_FFFF);
+      write_register(8'h6C, 32'hFFFF_FFFF);
+      check_masks(shadow, 0, "mask: shadow writes and read-only writes");
+
+      // Addresses that hold no register
+      for (int a = 'h34; a <= 'hFC; a += 4) begin
+        if (a >= 'h40 && a < 'h70 && !(a >= 'h40 + 4 * T && a < 'h50) && !(a >= 'h50 + 4 * T && a < 'h60)) continue;
+        if (a >= 'h80 && random.below(3) != 0) continue;
+        write_register(8'(a), 32'hFFFF_FFFF);
+        check_value(8'(a), 0, "mask: address without a register");
+      end
+      check_masks(shadow, 0, "mask: after writes to empty addresses");
+
+      // A commit takes the mask with the set; later writes wait for the next commit
+      first = random_mask(40);
+      second = ~first;
+      write_mask(first);
+      write_register(8'h08, 1);
+      write_mask(second);
+      strobe_now();
+      wait_cycles(3);
+      check_masks(second, first, "mask: first commit applied, later writes held back");
+      check_value(8'h08, 0, "mask: COMMIT after its strobe");
+      strobe_now();
+      wait_cycles(3);
+      check_masks(second, first, "mask: strobe with no commit");
+      write_register(8'h08, 1);
+      check_value(8'h08, 1, "mask: COMMIT waiting");
+      strobe_now();
+      wait_cycles(3);
+      check_masks(second, second, "mask: second commit");
+      write_mask(0);
+      write_register(8'h08, 1);
+      strobe_now();
+      wait_cycles(3);
+      check_masks(0, 0, "mask: cleared");
+    endtask
+
+    // Column of a case pixel in each copy: tile 1 as written, shifted into tile 0, and mirrored onto tiles 2 and 3
+    function int copy_column(int copy, int column);
+      return copy == 0 ? column : (copy == 1 ? column - 4 : 17 - column);
+    endfunction
+
+    function void add_copies_hit(int offset, int column, int row, int height);
+      for (int c = 0; c < 3; c++) add_hit(offset, copy_column(c, column), row, height);
+    endfunction
+
+    function void add_copies_event(int column, int row, int energy);
+      for (int c = 0; c < 3; c++) add_event(copy_column(c, column), row, energy);
+    endfunction
+
+    // Build the mask with OR: in Verilator an indexed write whose index calls a class method is lost
+    function bit [63:0] copies_bit(int column, int row);
+      bit [63:0] value;
+      value = 0;
+      for (int c = 0; c < 3; c++) value |= pixel_bit(pixel_of(copy_column(c, column), row));
+      return value;
+    endfunction
+
+    // Run the case alone in a scratch model, with the strobe that changes the mask, against the hand count
+    function void check_mask_model(string name, int window, int strobe_offset, bit [63:0] mask_before, bit [63:0] mask_after);
+      csm_model scratch;
+      bit matched [];
+      int missing;
+      string model_text;
+      string hand_text;
+      scratch = new(T);
+      scratch.logging = 1;
+      scratch.core_release(-1000);
+      scratch.window_in_use = window;
+      scratch.mask_in_use = mask_before;
+      scratch.pending_valid = 1;
+      scratch.pending_window = window;
+      scratch.pending_mask = mask_after;
+      for (int k = 0; k < 4; k++) begin
+        scratch.threshold_in_use[k] = 0;
+        scratch.pending_threshold[k] = 0;
+      end
+      for (int c = 0; c <= held_case_length(window); c++) begin
+        bit [63:0] hit;
+        bit [511:0] height;
+        hit = 0;
+        height = 0;
+        foreach (case_hits[i]) begin
+          if (case_hits[i].offset == c) begin
+            hit[case_hits[i].pixel] = 1'b1;
+            height[8 * case_hits[i].pixel +: 8] = 8'(case_hits[i].height);
+          end
+        end
+        scratch.step(c, hit, height, c == strobe_offset);
+      end
+      model_text = "";
+      hand_text = "";
+      foreach (scratch.log[i]) model_text = {model_text, $sformatf(" p%0d:%0d", scratch.log[i].pixel, scratch.log[i].energy)};
+      foreach (case_events[i]) hand_text = {hand_text, $sformatf(" p%0d:%0d", case_events[i].pixel, case_events[i].energy)};
+      note($sformatf("case %s: model events%s, hand count%s", name, model_text, hand_text));
+      matched = new[scratch.log.size()];
+      foreach (matched[i]) matched[i] = 0;
+      missing = 0;
+      foreach (case_events[j]) begin
+        int found;
+        found = -1;
+        foreach (scratch.log[i])
+          if (found < 0 && !matched[i] && scratch.log[i].pixel == case_events[j].pixel && scratch.log[i].energy == case_events[j].energy)
+            found = i;
+        if (found < 0) missing++;
+        else matched[found] = 1;
+      end
+      foreach (matched[i]) if (!matched[i]) missing++;
+      if (missing != 0) error($sformatf("case %s: the model's events differ from the hand count", name));
+    endfunction
+
+    // Run the case once per threshold pair, with mask_before in use and mask_after committed for the strobe at
+    // strobe_offset, and compare the counters of both frames with the hand count
+    task run_mask_case(string name, int window, int strobe_offset, bit [63:0] mask_before, bit [63:0] mask_after);
+      int levels [$];
+      int missing;
+      string detail;
+      check_mask_model(name, window, strobe_offset, mask_before, mask_after);
+      levels.push_back(0);
+      foreach (case_events[i]) begin
+        levels.push_back(case_events[i].energy);
+        levels.push_back(case_events[i].energy + 1);
+      end
+      levels = levels.unique();
+      levels.sort();
+      if (levels.size() % 2 == 1) levels.push_back(1023);
+      missing = 0;
+      detail = "";
+      for (int pair = 0; pair < levels.size(); pair += 2) begin
+        int level [4];
+        int frame;
+        longint base;
+        level[0] = levels[pair];
+        level[1] = levels[pair + 1];
+        level[2] = 0;
+        level[3] = 0;
+        write_mask(mask_before);
+        use_set(window, level[0], level[1], level[2], level[3]);
+        write_mask(mask_after);
+        write_register(8'h08, 1);
+        frame = model.current;
+        base = cycle + 3;
+        foreach (case_hits[i]) plan_hit_at(base + case_hits[i].offset, case_hits[i].pixel, case_hits[i].height);
+        void'(plan_strobe_at(base + strobe_offset));
+        settle();
+        strobe_now();
+        wait_stream_idle();
+        check_masks(mask_after, mask_after, $sformatf("case %s", name));
+        if (!model.frames[frame].freed || !model.frames[frame + 1].freed) begin
+          error($sformatf("case %s: frames %0d and %0d were not streamed", name, model.frames[frame].index, model.frames[frame].index + 1));
+          continue;
+        end
+        for (int p = 0; p < PIXELS; p++) begin
+          for (int k = 0; k < T; k++) begin
+            int expected;
+            int streamed;
+            expected = 0;
+            foreach (case_events[i]) if (case_events[i].pixel == p && case_events[i].energy >= level[k]) expected++;
+            streamed = model.frames[frame].seen[4 * p + k] + model.frames[frame + 1].seen[4 * p + k];
+            if (streamed != expected) begin
+              missing++;
+              detail = {detail, $sformatf(" p%0d at %0d: %0d, hand %0d;", p, level[k], streamed, expected)};
+            end
+          end
+        end
+      end
+      if (missing != 0) error($sformatf("case %s: streamed counters differ from the hand count:%s", name, detail));
+      else note($sformatf("case %s: streamed counters match the hand count", name));
+      case_hits.delete();
+      case_events.delete();
+    endtask
+
+    // Masks that come into use or go out while pixels are open or held
+    // Each case runs three times at once: around pixels 21 and 25 in tile 1, shifted into tile 0, and mirrored
+    // across the edge of tiles 2 and 3, where the masked pixel is tile 3's west column.
+    task mask_cases();
+      note("mask: masks changed at a strobe while pixels are open or held");
+
+      // M1: 21 open with 250 when its mask comes into use; 25 opens later and wins alone
+      add_copies_hit(1, 5, 1, 250);
+      add_copies_hit(5, 6, 1, 120);
+      add_copies_hit(8, 6, 1, 90);
+      add_copies_event(6, 1, 120);
+      run_mask_case("M1 masked while open", 4, 3, 0, copies_bit(5, 1));
+
+      // 21 hit in the strobe cycle: the hit still extends 25, so 29 finds 25 open and wins with both
+      add_copies_hit(1, 6, 1, 100);
+      add_copies_hit(3, 5, 1, 250);
+      add_copies_hit(6, 7, 1, 150);
+      add_copies_event(7, 1, 250);
+      run_mask_case("masked when hit in the strobe cycle", 4, 3, 0, copies_bit(5, 1));
+
+      // M2: 21 held with 250 and 25 in its event; 25 stays beaten and a later hit on 21 is dropped
+      // Were that hit taken, 25 would retire, and its own hit one cycle later would open it afresh to win with 60.
+      add_copies_hit(0, 5, 1, 250);
+      add_copies_hit(0, 6, 1, 100);
+      add_copies_hit(3, 7, 1, 0);
+      add_copies_hit(6, 5, 1, 30);
+      add_copies_hit(7, 6, 1, 60);
+      add_copies_event(5, 1, 350);
+      run_mask_case("M2 masked while held", 4, 5, 0, copies_bit(5, 1));
+
+      // Mask taken out while 25 is open: the hit on 21 in the strobe cycle is dropped, the next one counts
+      add_copies_hit(0, 5, 1, 255);
+      add_copies_hit(1, 5, 1, 255);
+      add_copies_hit(2, 6, 1, 100);
+      add_copies_hit(3, 5, 1, 200);
+      add_copies_hit(4, 5, 1, 150);
+      add_copies_event(5, 1, 250);
+      run_mask_case("mask taken out while a neighbor is open", 4, 3, copies_bit(5, 1), 0);
+    endtask
+
+    // Hot pixels that hit in every cycle, masked: the rest of the matrix counts as with the same traffic alone
+    // Pixels 15 and 29 are east-edge pixels of tiles 0 and 1, 16 the west-edge pixel of tile 1, 54 inside tile 3.
+    task mask_hot_pixels();
+      bit [63:0] hot;
+      bit [63:0] near;
+      bit [63:0] around;
+      int window;
+      int level [4];
+      int length;
+      int frames [2];
+      int total;
+      int neighbor_events;
+      int differences;
+      case_hit_t plan [$];
+      note("mask: hot pixels against the same traffic without them");
+      hot = pixel_bit(pixel_of(3, 3)) | pixel_bit(pixel_of(4, 0)) | pixel_bit(pixel_of(7, 1)) | pixel_bit(pixel_of(13, 2));
+      near = 0;
+      around = 0;
+      for (int p = 0; p < PIXELS; p++) begin
+        if (hot[p]) continue;
+        for (int h = 0; h < PIXELS; h++) begin
+          if (!hot[h]) continue;
+          if (p / 4 - h / 4 <= 2 && h / 4 - p / 4 <= 2) near[p] = 1'b1;
+          if (model.neighbor_mask[h][p]) around[p] = 1'b1;
+        end
+      end
+      window = random.range(2, 4);
+      level[0] = 0;
+      for (int k = 1; k < 4; k++) level[k] = random.range(60, 400);
+      length = 800;
+      for (int c = 0; c < length; c++)
+        for (int p = 0; p < PIXELS; p++)
+          if (near[p] && random.below(1000) < 25) begin
+            case_hit_t entry;
+            entry.offset = c;
+            entry.pixel = p;
+            entry.height = random.below(256);
+            plan.push_back(entry);
+          end
+      ready_mode = 1;
+
+      // Pass 0 is the traffic alone; pass 1 adds the hot pixels, whose mask the strobe before the traffic applies
+      for (int pass = 0; pass < 2; pass++) begin
+        longint base;
+        wait_stream_idle();
+        write_mask(0);
+        use_set(window, level[0], level[1], level[2], level[3]);
+        if (pass == 1) begin
+          longint start;
+          longint mask_strobe;
+          write_mask(hot);
+          write_register(8'h08, 1);
+          start = cycle + 3;
+          plan_hot(hot, start, start + length + 60);
+          mask_strobe = plan_strobe_at(start + 30);
+          wait_until(mask_strobe);
+          check_streamed_zero(model.current - 1, "hot pixels before the mask");
+        end
+        frames[pass] = model.current;
+        base = cycle + 3;
+        foreach (plan[i]) plan_hit_at(base + plan[i].offset, plan[i].pixel, plan[i].height);
+        void'(plan_strobe_at(base + length / 2));
+        settle();
+        strobe_now();
+      end
+      wait_stream_idle();
+      check_masks(hot, hot, "mask: hot pixels");
+
+      // Compare both frames of each pass, pixel by pixel
+      total = 0;
+      neighbor_events = 0;
+      differences = 0;
+      for (int f = 0; f < 2; f++) begin
+        if (!model.frames[frames[0] + f].freed || !model.frames[frames[1] + f].freed) begin
+          error("mask: hot pixel frames were not streamed");
+          continue;
+        end
+        for (int p = 0; p < PIXELS; p++) begin
+          for (int k = 0; k < T; k++) begin
+            int alone;
+            int masked;
+            alone = model.frames[frames[0] + f].seen[4 * p + k];
+            masked = model.frames[frames[1] + f].seen[4 * p + k];
+            if (hot[p] ? masked != 0 : masked != alone) begin
+              differences++;
+              if (differences <= 8)
+                error($sformatf("mask: frame %0d of the pass, pixel %0d counter %0d: %0d with the hot pixels masked, %0d with the traffic alone",
+                                f, p, k, masked, alone));
+            end
+            if (k == 0) total += alone;
+            if (k == 0 && around[p]) neighbor_events += alone;
+          end
+        end
+      end
+      note($sformatf("mask: hot pixels, window %0d, %0d events of the traffic alone, %0d of them next to a hot pixel, %0d counters differ",
+                     window, total, neighbor_events, differences));
+      if (neighbor_events < 40) error($sformatf("mask: only %0d events next to the hot pixels", neighbor_events));
+
+      // Take the mask out again
+      write_mask(0);
+      write_register(8'h08, 1);
+      strobe_now();
+    endtask
+
+    function void check_streamed_zero(int frame, string label);
+      for (int p = 0; p < PIXELS; p++)
+        for (int k = 0; k < T; k++)
+          if (model.frames[frame].count(p, k) != 0)
+            error($sformatf("%s: frame %0d pixel %0d counter %0d holds %0d", label, model.frames[frame].index, p, k, model.frames[frame].count(p, k)));
+    endfunction
+
+    // Random masks with random sets, changed at strobes in mid-traffic, against the model
+    // A few pixels hit in every cycle, and each frame's mask takes each of them in or out at random.
+    task mask_random_traffic();
+      bit [63:0] hot;
+      note("mask: random masks in mid-traffic");
+      hot = 0;
+      for (int t = 0; t < TILES; t++) hot |= pixel_bit(16 * t + random.below(16));
+      traffic_tiles = 4'hF;
+      sparse_rate = 250;
+      traffic_mode = 1;
+      ready_mode = 2;
+      ready_percent = 70;
+      for (int frame = 0; frame < 8; frame++) begin
+        bit [63:0] mask;
+        longint strobe_cycle;
+        int length;
+        wait_ring(6);
+        mask = random_mask(frame == 7 ? 0 : 15) | (hot & random_mask(50));
+        write_mask(mask);
+        write_set(random.range(2, 8), random_threshold(), random_threshold(), random_threshold(), random_threshold());
+        length = random.range(120, 300);
+        strobe_cycle = plan_strobe_at(write_done_cycle + COMMIT_GAP + random.below(20));
+        plan_hot(hot, cycle + 2, strobe_cycle + length);
+        wait_until(strobe_cycle + 3);
+        check_masks(mask, mask, $sformatf("mask: random frame %0d", frame));
+        wait_until(strobe_cycle + length);
+      end
+      traffic_mode = 0;
+    endtask
+
+    task test_mask();
+      mask_registers();
+      mask_cases();
+      mask_hot_pixels();
+      mask_random_traffic();
+      finish_frames();
+      check_register_file();
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Mask commits against strobes, and the mask over each reset
+    // The COMMIT write starts at an AXI edge, and the strobe falls in each cycle from before W to after the
+    // response. Set A is pending in variant 1. Every strobe must leave either the old set in use with B pending, or B
+    // in use with nothing pending, never a mixture, and the strobes that apply B must all follow those that do not.
+    task mask_commit_at_strobe();
+      int window [3];
+      int threshold [3];
+      bit [63:0] mask [3];
+      traffic_mode = 0;
+      ready_mode = 1;
+      window = '{3, 5, 7};
+      threshold = '{111, 222, 333};
+      for (int s = 0; s < 3; s++) mask[s] = random_mask(30) | pixel_bit(s) | pixel_bit(40 + s);
+      for (int variant = 0; variant < 2; variant++) begin
+        int cut;
+        int accept_offset;
+        int response_offset;
+        note($sformatf("mask: commit against the strobe, %s pending", variant == 0 ? "nothing" : "set A"));
+        cut = -1;
+        accept_offset = -1;
+        response_offset = -1;
+        for (int offset = 2; offset <= 14; offset++) begin
+          longint start;
+          longint strobe_cycle;
+          longint accept_cycle;
+          int prior;
+          int outcome;
+          bit [31:0] seen [5];
+          bit done;
+          wait_ring(8);
+          write_mask(mask[0]);
+          write_register(8'h04, window[0]);
+          write_register(8'h40, threshold[0]);
+          write_register(8'h08, 1);
+          strobe_cycle = plan_strobe_at(write_done_cycle + COMMIT_GAP);
+          wait_until(strobe_cycle + 1);
+          prior = 0;
+          if (variant == 1) begin
+            write_mask(mask[1]);
+            write_register(8'h04, window[1]);
+            write_register(8'h40, threshold[1]);
+            write_register(8'h08, 1);
+            prior = 1;
+          end
+          write_mask(mask[2]);
+          write_register(8'h04, window[2]);
+          write_register(8'h40, threshold[2]);
+          wait_cycles(random.range(0, 3));
+          axi_edge();
+          start = cycle;
+          strobe_cycle = plan_strobe_at(start + offset);
+          axi_write(8'h08, 1, 4'hF, done, 0, 0, 1);
+          if (!done) error("mask: COMMIT write did not complete");
+          accept_cycle = cycle - longint'((core_edge_time - accept_time) / (ref_period / 4.0));
+          if (accept_offset < 0) begin
+            accept_offset = int'(accept_cycle - start);
+            response_offset = int'(write_done_cycle - start);
+          end else if (accept_cycle - start != accept_offset || write_done_cycle - start != response_offset) begin
+            error($sformatf("mask: COMMIT write accepted at %0d and answered at %0d cycles after its start, not %0d and %0d",
+                            accept_cycle - start, write_done_cycle - start, accept_offset, response_offset));
+          end
+          wait_until(strobe_cycle + 4);
+
+          // Classify the strobe by the whole set in use and by COMMIT
+          axi_read(8'h14, seen[0], done);
+          axi_read(8'h50, seen[1], done);
+          axi_read(8'h68, seen[2], done);
+          axi_read(8'h6C, seen[3], done);
+          axi_read(8'h08, seen[4], done);
+          if (seen[0] == window[prior] && seen[1] == threshold[prior] && seen[2] == mask[prior][31:0] &&
+              seen[3] == mask[prior][63:32] && seen[4] == 1) begin
+            outcome = 0;
+          end else if (seen[0] == window[2] && seen[1] == threshold[2] && seen[2] == mask[2][31:0] &&
+                       seen[3] == mask[2][63:32] && seen[4] == 0) begin
+            outcome = 1;
+          end else begin
+            outcome = -1;
+            error($sformatf("mask: strobe %0d cycles after the COMMIT write starts leaves window %0d, threshold %0d, mask %h%h, COMMIT %0d: neither the old set with B pending nor B",
+                            offset, seen[0], seen[1], seen[3], seen[2], seen[4]));
+          end
+          if (outcome == 1 && strobe_cycle <= accept_cycle) error($sformatf("mask: a strobe at offset %0d applies a commit accepted later", offset));
+          if (outcome == 0 && strobe_cycle > write_done_cycle) error($sformatf("mask: a strobe at offset %0d, after the response, leaves the commit pending", offset));
+          if (outcome == 0 && cut >= 0) error($sformatf("mask: the strobe at offset %0d leaves the commit pending, after one at %0d applied it", offset, cut));
+          if (outcome == 1 && cut < 0) cut = offset;
+
+          // The model takes the commit at the response, so a strobe that applied it earlier is replayed there
+          if (outcome == 1 && model.pending_valid) begin
+            model.window_in_use = model.pending_window;
+            for (int k = 0; k < 4; k++) model.threshold_in_use[k] = model.pending_threshold[k];
+            model.mask_in_use = model.pending_mask;
+            model.pending_valid = 0;
+          end
+          strobe_now();
+          wait_cycles(3);
+          check_value(8'h14, window[2], "mask: window after the next strobe");
+          check_value(8'h50, threshold[2], "mask: threshold after the next strobe");
+          check_masks(mask[2], mask[2], "mask: after the next strobe");
+          check_value(8'h08, 0, "mask: COMMIT after the next strobe");
+        end
+        note($sformatf("mask: W at offset %0d, response at %0d; strobes from offset %0d apply the commit", accept_offset, response_offset, cut));
+        if (cut < 0) error("mask: no strobe applied the commit");
+      end
+    endtask
+
+    // Reads of every mask register after each reset alone, quiet, then in mid-traffic and through a relock
+    task mask_resets(bit busy);
+      bit [63:0] in_use;
+      bit [63:0] committed;
+      bit [63:0] written;
+      bit [63:0] hot;
+      string label;
+      int first_frame;
+      label = busy ? "mask, in mid-traffic" : "mask, quiet";
+      note($sformatf("%s: AXI reset alone and core reset alone with a mask in use and another committed", label));
+      in_use = random_mask(25) | pixel_bit(5) | pixel_bit(37);
+      committed = random_mask(25) | pixel_bit(6) | pixel_bit(38);
+      written = random_mask(25) | pixel_bit(7) | pixel_bit(39);
+      hot = pixel_bit(5) | pixel_bit(37) | pixel_bit(6) | pixel_bit(38);
+      if (busy) begin
+        traffic_tiles = 4'hF;
+        sparse_rate = 250;
+        traffic_mode = 1;
+        ready_mode = 2;
+        ready_percent = 60;
+      end else begin
+        traffic_mode = 0;
+        ready_mode = 1;
+      end
+      write_mask(in_use);
+      use_set(4, 50, 100, 150, 200);
+      first_frame = model.current;
+      if (busy) plan_hot(hot, cycle + 2, cycle + 700);
+      wait_cycles(busy ? 200 : 10);
+      write_mask(committed);
+      write_register(8'h08, 1);
+      write_mask(written);
+      check_masks(written, in_use, {label, ": before the AXI reset"});
+
+      // AXI reset alone: shadow and pending mask lost, mask in use kept
+      axi_reset_alone();
+      check_masks(0, in_use, {label, ": after an AXI reset alone"});
+      check_value(8'h08, 0, {label, ": COMMIT after an AXI reset alone"});
+      strobe_now();
+      wait_cycles(3);
+      check_masks(0, in_use, {label, ": strobe after an AXI reset alone"});
+      wait_cycles(busy ? 300 : 10);
+      if (busy) begin
+        settle();
+        strobe_now();
+        wait_stream_idle();
+        for (int f = first_frame; f < model.current; f++)
+          for (int p = 0; p < PIXELS; p++)
+            if (in_use[p] && model.frames[f].seen[4 * p] != 0)
+              error($sformatf("%s: masked pixel %0d counted %0d events in frame %0d", label, p, model.frames[f].seen[4 * p], model.frames[f].index));
+        traffic_mode = 1;
+        plan_hot(hot, cycle + 2, cycle + 900);
+      end
+
+      // Core reset alone: mask in use cleared, shadow and pending mask kept, the first strobe applies the commit
+      write_mask(committed);
+      write_register(8'h08, 1);
+      write_mask(written);
+      #3;
+      rst_n_drive = 0;
+      -> pins_event;
+      wait_cycles(3);
+      check_masks(written, 0, {label, ": in a core reset alone"});
+      check_value(8'h08, 1, {label, ": COMMIT in a core reset alone"});
+      wait_cycles(10);
+      #3;
+      rst_n_drive = 1;
+      -> pins_event;
+      wait_core_ready();
+      check_masks(written, 0, {label, ": after a core reset alone"});
+      check_value(8'h08, 1, {label, ": COMMIT after a core reset alone"});
+      strobe_now();
+      wait_cycles(3);
+      first_frame = model.current;
+      check_masks(written, committed, {label, ": first strobe after a core reset alone"});
+      check_value(8'h08, 0, {label, ": COMMIT after the first strobe"});
+      wait_cycles(busy ? 400 : 10);
+      settle();
+      strobe_now();
+      wait_stream_idle();
+      for (int f = first_frame; f < model.current; f++)
+        for (int p = 0; p < PIXELS; p++)
+          if (committed[p] && model.frames[f].seen[4 * p] != 0)
+            error($sformatf("%s: masked pixel %0d counted %0d events in frame %0d", label, p, model.frames[f].seen[4 * p], model.frames[f].index));
+      check_core_registers();
+    endtask
+
+    // A relock resets the core, so the mask in use is cleared until a commit and its strobe apply it again
+    // The bench strobes in every cycle of the relock's restart, so no set is left pending across it here.
+    task mask_relock();
+      bit [63:0] in_use;
+      in_use = random_mask(30) | pixel_bit(9) | pixel_bit(50);
+      traffic_tiles = 4'hF;
+      sparse_rate = 250;
+      traffic_mode = 1;
+      ready_mode = 2;
+      ready_percent = 60;
+      write_mask(in_use);
+      use_set(5, 40, 120, 90, 300);
+      plan_hot(pixel_bit(9) | pixel_bit(50), cycle + 2, cycle + 150);
+      wait_cycles(150);
+      relock_write(model.pll_cfg == 'h24 ? 'h34 : 'h24, "mask: relock with a mask in use");
+      check_masks(in_use, 0, "mask: after the relock");
+      check_value(8'h08, 0, "mask: COMMIT after the relock");
+      traffic_mode = 1;
+      plan_hot(pixel_bit(9) | pixel_bit(50), cycle + 2, cycle + 600);
+      wait_cycles(200);
+      write_register(8'h08, 1);
+      strobe_now();
+      wait_cycles(3);
+      check_masks(in_use, in_use, "mask: commit and strobe after the relock");
+      wait_cycles(300);
+      write_mask(0);
+      write_register(8'h08, 1);
+      strobe_now();
+      wait_cycles(100);
+      finish_frames();
+    endtask
+
+    task test_maskreset();
+      mask_commit_at_strobe();
+      mask_resets(0);
+      mask_resets(1);
+      mask_relock();
+      check_register_file();
+    endtask
+
   endclass
 
   bench_steps steps;
@@ -3333,6 +4223,7 @@ module csm_strip_tb;
           "workload": steps.test_workload();
           "formation": steps.test_formation();
           "rehit": steps.test_rehit();
+          "retire": steps.test_retire();
           "settings": steps.test_settings();
           "overrun": steps.test_overrun();
           "readystall": steps.test_readystall();
@@ -3341,8 +4232,11 @@ module csm_strip_tb;
           "axi": steps.test_axi();
           "corereset": steps.test_corereset();
           "pll": steps.test_pll();
+          "phase": steps.test_phase();
           "relock": steps.test_relock();
           "minreset": steps.test_minreset();
+          "mask": steps.test_mask();
+          "maskreset": steps.test_maskreset();
           default: error($sformatf("unknown test %s", part));
         endcase
       end
