@@ -258,8 +258,10 @@ The window length, the thresholds and the pixel mask are used as one set. ``WIND
 ``MASK1`` are shadow registers: writing them changes nothing in use. A write of 1 to ``COMMIT`` copies all of them
 together into the pending set and sets
 ``COMMIT[0]``. At the next frame strobe the pending set becomes the set in use, for the frame that the strobe opens, and
-``COMMIT[0]`` clears. A commit that meets a strobe in the same cycle waits for the next strobe, and the strobe applies the
-set committed before it, if any. A strobe with no committed set keeps the set in use. Writes to the shadow registers after a commit
+``COMMIT[0]`` clears. A ``COMMIT`` write that is accepted at ``core_clk`` edge W (the ``s_axi_aclk`` edge with both ready outputs high)
+commits in cycle W+2. A commit that meets a strobe in the same cycle waits for the next strobe, and the strobe applies
+the set committed before it, if any. So a strobe in cycle W+2 or earlier does not apply the write's set, and the first
+strobe in cycle W+3 or later does. A strobe with no committed set keeps the set in use. Writes to the shadow registers after a commit
 change the pending set only through another commit, which replaces it. The thresholds need not be in order.
 
 The frame strobe in cycle s divides the work as follows. A window that closes in cycle s or earlier is compared with the
