@@ -156,3 +156,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/mask_byte_strobe.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/mask_commit_early.patch"
+fails = "bench"

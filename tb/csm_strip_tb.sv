@@ -3884,9 +3884,9 @@ module csm_strip_tb;
 
     //--------------------------------------------------------------------------
     // Mask commits against strobes, and the mask over each reset
-    // The COMMIT write starts at an AXI edge, and the strobe falls in each cycle from before W to after the
-    // response. Set A is pending in variant 1. Every strobe must leave either the old set in use with B pending, or B
-    // in use with nothing pending, never a mixture, and the strobes that apply B must all follow those that do not.
+    // The COMMIT write of set B starts at an AXI edge and is accepted at edge W, and the strobe falls in each cycle
+    // from before W to W+4. Set A is pending in variant 1. A strobe up to W+2 must leave the old set in use with B
+    // pending, because B commits in cycle W+2 and a strobe in that cycle waits for it. A strobe from W+3 puts B in use.
     task mask_commit_at_strobe();
       int window [3];
       int threshold [3];
@@ -3900,16 +3900,21 @@ module csm_strip_tb;
         int cut;
         int accept_offset;
         int response_offset;
+        bit covered [6];
         note($sformatf("mask: commit against the strobe, %s pending", variant == 0 ? "nothing" : "set A"));
-        cut = -1;
+        cut = 100;
         accept_offset = -1;
         response_offset = -1;
-        for (int offset = 2; offset <= 14; offset++) begin
+        covered = '{default: 0};
+        for (int offset = 2; offset <= 20 && (accept_offset < 0 || offset <= accept_offset + 4); offset++) begin
           longint start;
           longint strobe_cycle;
           longint accept_cycle;
           int prior;
-          int outcome;
+          int relative;
+          int expected;
+          bit applies;
+          bit applied;
           bit [31:0] seen [5];
           bit done;
           wait_ring(8);
@@ -3946,30 +3951,31 @@ module csm_strip_tb;
           end
           wait_until(strobe_cycle + 4);
 
-          // Classify the strobe by the whole set in use and by COMMIT
+          // Read the whole set in use and COMMIT
           axi_read(8'h14, seen[0], done);
           axi_read(8'h50, seen[1], done);
           axi_read(8'h68, seen[2], done);
           axi_read(8'h6C, seen[3], done);
           axi_read(8'h08, seen[4], done);
-          if (seen[0] == window[prior] && seen[1] == threshold[prior] && seen[2] == mask[prior][31:0] &&
-              seen[3] == mask[prior][63:32] && seen[4] == 1) begin
-            outcome = 0;
-          end else if (seen[0] == window[2] && seen[1] == threshold[2] && seen[2] == mask[2][31:0] &&
-                       seen[3] == mask[2][63:32] && seen[4] == 0) begin
-            outcome = 1;
-          end else begin
-            outcome = -1;
-            error($sformatf("mask: strobe %0d cycles after the COMMIT write starts leaves window %0d, threshold %0d, mask %h%h, COMMIT %0d: neither the old set with B pending nor B",
-                            offset, seen[0], seen[1], seen[3], seen[2], seen[4]));
-          end
-          if (outcome == 1 && strobe_cycle <= accept_cycle) error($sformatf("mask: a strobe at offset %0d applies a commit accepted later", offset));
-          if (outcome == 0 && strobe_cycle > write_done_cycle) error($sformatf("mask: a strobe at offset %0d, after the response, leaves the commit pending", offset));
-          if (outcome == 0 && cut >= 0) error($sformatf("mask: the strobe at offset %0d leaves the commit pending, after one at %0d applied it", offset, cut));
-          if (outcome == 1 && cut < 0) cut = offset;
+          if (!done) error("mask: read after the strobe did not complete");
+          relative = int'(strobe_cycle - accept_cycle);
+          applied = seen[0] == window[2] && seen[1] == threshold[2] && seen[2] == mask[2][31:0] &&
+                    seen[3] == mask[2][63:32] && seen[4] == 0;
+          if (applied && relative < cut) cut = relative;
+
+          // Expect the old set with B pending up to W+2, and B in use from W+3
+          applies = relative >= 3;
+          expected = applies ? 2 : prior;
+          if (relative >= -1 && relative <= 4) covered[relative + 1] = 1;
+          if (seen[0] != window[expected] || seen[1] != threshold[expected] || seen[2] != mask[expected][31:0] ||
+              seen[3] != mask[expected][63:32] || seen[4] != (applies ? 0 : 1))
+            error($sformatf("mask: strobe at W%s%0d leaves window %0d, threshold %0d, mask %h%h, COMMIT %0d; expected window %0d, threshold %0d, mask %h%h, COMMIT %0d",
+                            relative < 0 ? "" : "+", relative, seen[0], seen[1], seen[3], seen[2], seen[4],
+                            window[expected], threshold[expected], mask[expected][63:32], mask[expected][31:0],
+                            applies ? 0 : 1));
 
           // The model takes the commit at the response, so a strobe that applied it earlier is replayed there
-          if (outcome == 1 && model.pending_valid) begin
+          if (applied && model.pending_valid) begin
             model.window_in_use = model.pending_window;
             for (int k = 0; k < 4; k++) model.threshold_in_use[k] = model.pending_threshold[k];
             model.mask_in_use = model.pending_mask;
@@ -3982,8 +3988,14 @@ module csm_strip_tb;
           check_masks(mask[2], mask[2], "mask: after the next strobe");
           check_value(8'h08, 0, "mask: COMMIT after the next strobe");
         end
-        note($sformatf("mask: W at offset %0d, response at %0d; strobes from offset %0d apply the commit", accept_offset, response_offset, cut));
-        if (cut < 0) error("mask: no strobe applied the commit");
+        if (cut < 100)
+          note($sformatf("mask: W at offset %0d, response at W+%0d; first strobe that applies the commit at W%s%0d",
+                         accept_offset, response_offset - accept_offset, cut < 0 ? "" : "+", cut));
+        else
+          note($sformatf("mask: W at offset %0d, response at W+%0d; no strobe applied the commit",
+                         accept_offset, response_offset - accept_offset));
+        for (int r = -1; r <= 4; r++)
+          if (!covered[r + 1]) error($sformatf("mask: no strobe at W%s%0d in the sweep", r < 0 ? "" : "+", r));
       end
     endtask
 
