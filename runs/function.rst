@@ -45,25 +45,102 @@ Coverage over all runs: 98.7% of lines and 95.5% of branches (strip).
 Mutants
 -------
 
+The strip's figures come from ``signoff run signoff/csm_strip.toml --only mutants -j 2`` on the sources named in each
+row. The tile's figures are from the run at 6e3514a.
+
 .. list-table::
    :header-rows: 1
 
-   * - Level
+   * - Level and sources
      - All modules
      - Control logic
-   * - ``csm_strip``, before the added tests
-     - 25 of 30 (fail)
-     - not reached
-   * - ``csm_strip``
-     - 29 of 30
+     - Survivors
+   * - ``csm_strip``, release 1.0 (c1caadf)
+     - 27 of 30
+     - 18 of 20
+     - ``tag3_overrun``, ``clk0`` of ``u_clock_mux``, ``u_bank1.read_pair[53]``, ``~retiring`` of ``u_tile0`` pixel 1,
+       ``c_drain``
+   * - ``csm_strip``, release 1.0 with the retire and phase runs
+     - 28 of 30
      - 19 of 20
+     - ``tag3_overrun``, ``u_bank1.read_pair[53]``, ``c_drain``
+   * - ``csm_strip``, commit 57512f0 (pixel-mask RTL with the mask, retire and phase runs)
+     - 28 of 30
+     - 19 of 20
+     - ``tag3_overrun``, ``u_bank1.read_pair[53]``, ``c_drain``
    * - ``csm_tile``
      - 30 of 30
      - 20 of 20
+     - none
 
-The one survivor at the strip, ``c_drain`` of ``csm_counter`` without reset, is overwritten from a reset register at
-the same edge at which its qualifier can first rise, so no input sequence shows it. The tool's proof stopped at its
-cycle limit, so it stays a survivor and is listed here.
+The retire and phase runs catch the two survivors of release 1.0 that a test can reach. The other three cannot be
+shown by any input sequence, but the tool's proofs leave them undecided, so they stay listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Answer
+   * - ``u_clock_gen.u_clock_mux.clk0`` inverted at the mux input
+     - caught by the phase run
+   * - ``~retiring`` stuck at 1 in the open logic of ``u_tile0`` pixel (column 0, row 1)
+     - caught by the retire run
+   * - ``u_bank1.read_pair[53]`` stuck at 0
+     - the bit is zero in every read that is used
+   * - ``c_drain`` of ``csm_counter`` without reset
+     - overwritten from a reset register at the same edge at which its qualifier can first rise
+   * - ``tag3_overrun`` of ``csm_frame_control`` without reset
+     - flushed by a reset register at the first clock edge of any reset of specified length
+
+Phase run
+^^^^^^^^^
+
+The specification gives ``ref_clk`` and the PLL output no fixed phase, so an inverted PLL clock still makes a valid
+core clock at the ports, and every run of the release 1.0 bench passes with it. The PLL model
+(``views/csm_pll/csm_pll_model.v``) starts each burst with its high phase at a ``ref_clk`` rising edge, so in
+simulation the PLL output rises only at quarter periods of ``ref_clk``. The phase run (``+test=phase``, after the pll
+run with seed 9) holds every rising edge of ``fe_clk[3:0]`` and ``s_axi_aclk`` to those instants within the PLL's
+0.1 ns period jitter. It judges 400 core cycles with 0x34, 400 after a relock to 0x24 and 400 after the relock back to
+0x34, and it counts the judged edges, so a stopped clock fails as well. With the mutant every edge lands half a core
+period (6.25 ns) off the quarter periods, and the run fails at the first edge.
+
+The check reads ports only, because the bench reaches no internal net, so it needs no net names of the synthesized or
+final netlist. It holds only as long as the model keeps its phase. If you replace the PLL model, or run the phase run
+with ``+pll_moved``, adjust the check to the new output. The gate-level runs have not been repeated with the retire and
+phase runs.
+
+Retire run
+^^^^^^^^^^
+
+The retire run (``+test=retire``, after the formation and rehit runs with seed 2) makes each of the 64 pixels retire in
+turn, one case at a time, in one frame with thresholds 0 and 50. Pixel B (height 50) is retired when its held
+neighbor A (200) is hit again at 30. A zero-height hit at a neighbor C of B that is not next to A keeps B open past A's
+close. Rows 0 and 3 and the six tile edge columns take A and C in B's row, with A across the edge in an edge column,
+so 24 pixels retire across a tile edge. The other pixels take A and C in B's column. The four matrix corners have no
+such C. There A (50) first retires through its own held neighbor D (200), with a hit on B (40) keeping A open past D's
+close, and A then retires B.
+
+For each case a scratch run of the model must show B leaving its window on a neighbor's hit, which only a retirement
+does. The streamed counters of the frame must then equal the events of the 64 cases, on top of the model's
+word-by-word comparison. If B stayed open, it would win with 80 (70 at a corner) where A wins with 30, so the event
+moves to B and counter 0 of both pixels changes.
+
+Counter 3 of bank 1
+^^^^^^^^^^^^^^^^^^^
+
+``u_bank1.read_pair[53]`` is bit 5 of counter 3 in bank 1. With ``CSM_NUM_THRESHOLDS`` at 2, ``csm_counter`` passes
+counters 2 and 3 through unchanged (``g_unused``). A clear or drain writes zero to them, and an event writes back bits
+63 to 32 of ``current_pair``. That pair is the registered read data or the data of a write still in flight to the same
+word. It is used only in the stage after a read, for the event write (``c_event``) or for ``drain_pair``
+(``drain_capture``). Reads are issued only once ``clearing`` has fallen, when the zero writes to all 256 words have been
+issued, and a read that meets one still in flight takes its data by forwarding. By induction every word of ``u_high``
+then holds zero in every used read, so a bit stuck at 0 there changes no write and no streamed word, although the
+readout streams counters 2 and 3. The tool's proof cuts the SRAM out and cannot follow this, so the mutant stays
+undecided.
+
+The argument needs the SRAM to return what was written. Only ``scan_en`` breaks that, because it deselects both ports,
+and the specification allows it high only in test mode. A clear or read cut short there leaves power-up or undefined
+data in the word, which the specification does not define and no check can predict.
 
 Models
 ------
@@ -91,6 +168,4 @@ one event a cycle and a liveness property, to stay under five minutes. ``tests/c
 counterexample as a bench scenario, and each line has a directed section in the corereset, settings, queue or overrun
 run, checked against the specification on top of the model's word-by-word comparison. Line 5 follows the
 specification, which counts a slot whose last word moves in the strobe cycle as free, where the model took it as busy.
-With these sections the bench still passes (14 of 14 items, 29 s) and the strip's mutants stay at 29 of 30 and 19 of 20;
-the second survivor, ``tag3_overrun`` of ``csm_frame_control`` without reset, is flushed by a reset register at the
-first clock edge of any reset of specified length.
+With these sections the bench still passes (14 of 14 items, 29 s).
