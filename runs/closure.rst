@@ -47,8 +47,8 @@ sign-off, the tile's sign-off and the own checks. The figures below are those of
        --release`` on the same build: PASS, 32 checks pass
      - +0.332 ns (func), +5.374 ns (shift)
      - func +0.033 ns (ff), +0.115 ns at tt, +0.233 ns at ss; shift +0.033 ns (ff), +0.233 ns at ss
-     - core_clk latency 6.09 ns at ss and skew 0.441 ns (sign-off's figures), clock-pin slew 109.8 ps at tt, port skew
-       0.207 ns
+     - clock latency 6.09 ns and skew 0.441 ns at ss (sign-off's figures, both of ``scan_clk`` in shift), clock-pin
+       slew 109.8 ps at tt, port skew 0.207 ns
      - 22,157 placed cells, 45.43% utilization, DRC 0, LVS clean, router markers 0; gate-level 24 of 24; IR drop
        0.62% (11.15 mV) and power 136.2 mW, both estimates (SRAM and PLL power from their views)
 
@@ -137,6 +137,87 @@ reports); its summary is in ``handoff-summary.txt``, and the strip's sign-off co
 the rebuilt ones (``rebuilt`` passes). ``signoff run --release`` ran on both levels on this build, each with its own
 output folder, beside the second invocation: SIGNOFF PASS at both (tile 29 checks, strip 32, ``record`` among them).
 This build is release 1.0.
+
+Latency figures of sign-off and of the clock-tree check
+-------------------------------------------------------
+
+Sign-off's clock latency of the strip (``clock_latency_ns``, 6.092 ns in closure run 3) and the insertion delay of
+the own clock-tree check (5.804 ns) measure different things on the same layout. Both read sign-off's parasitics at
+ss, the check taking them from the sign-off run's folder (``parasitics/ss_100C_1v60.spef``, with the tile's own).
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Sign-off, ``clock_latency_ns``
+     - Clock-tree check, insertion delay
+   * - Clock and mode
+     - the largest of sign-off's per-clock figures, which is ``scan_clk`` in shift; ``core_clk`` in func gives
+       5.334 ns
+     - ``core_clk`` in func
+   * - Measured from
+     - the clock's source: the ``scan_clk`` port (for ``core_clk``, the PLL's ``clk_out``)
+     - the PLL's ``clk_out``
+   * - Sinks
+     - the strip's own register clock pins: 2,716 on ``scan_clk`` in shift (2,603 on ``core_clk`` and 70 on
+       ``axi_clk`` in func). Macro pins are not counted, so the SRAM clock pins are left out, and the tiles'
+       registers are not seen, because each tile is timed by its Liberty view.
+     - 7,441: the strip's 2,673 registers, 4 x 1,187 tile registers through the tiles' netlists and parasitics,
+       16 SRAM clock pins and the 4 ``fe_clk`` ports
+   * - Each sink's figure
+     - midway between its early and its late arrival, so the 5% derates cancel
+     - the late arrival, with the 5% derate
+   * - Figure
+     - the mean over the sinks
+     - the latest sink
+
+The check's latest sink is a strip register, ``u_counter0/h1_data[0]$_DFF_P_/CLK``. Its late ``core_clk`` path in
+func, reported with ``report_checks -from`` that pin and ``-format full_clock_expanded`` (the flat session and a
+session set up as sign-off's give the same times):
+
+::
+
+   Fanout     Cap    Slew   Delay    Time   Description
+        1  0.0093  0.0000  0.0000  0.0000 ^ u_clock_gen/u_pll/clk_out (csm_pll)
+        1  0.0423  0.2255  0.4189  0.4189 ^ u_clock_gen/u_clock_mux/u_cell/X (sky130_fd_sc_hd__mux2_4)
+        1  0.1942  0.2235  0.2762  0.6951 v clock_root/Y (sky130_fd_sc_hd__clkinv_16)
+        2  0.3230  0.3208  0.3655  1.0605 ^ clock_spine3_1/Y (sky130_fd_sc_hd__clkinv_16)
+        2  0.3645  0.3992  0.5120  1.5725 v clock_spine2_1/Y (sky130_fd_sc_hd__clkinv_16)
+        3  0.3415  0.3571  0.4527  2.0252 ^ clock_spine1_1/Y (sky130_fd_sc_hd__clkinv_16)
+        2  0.0930  0.1681  0.5530  2.5782 ^ clock_tap0/X (sky130_fd_sc_hd__clkbuf_16)
+        8  0.2603  0.4047  0.5434  3.1216 ^ clock_split42_1/X (sky130_fd_sc_hd__clkbuf_16)
+        1  0.0092  0.0578  0.4199  3.5415 ^ clock_leaf0/X (sky130_fd_sc_hd__clkbuf_16)
+        2  0.1783  0.2899  0.4055  3.9470 ^ clkbuf_0_clock_leaf0_net/X (sky130_fd_sc_hd__clkbuf_16)
+        2  0.0689  0.1337  0.4155  4.3625 ^ clkbuf_1_0_0_clock_leaf0_net/X (sky130_fd_sc_hd__clkbuf_16)
+        2  0.0618  0.1230  0.3203  4.6827 ^ clkbuf_2_1__f_clock_leaf0_net/X (sky130_fd_sc_hd__clkbuf_16)
+       16  0.3010  0.4627  0.5618  5.2446 ^ clock_split6_1/X (sky130_fd_sc_hd__clkbuf_16)
+       20  0.0698  0.1378  0.5533  5.7979 ^ clkbuf_leaf_35_clock_leaf0_net/X (sky130_fd_sc_hd__clkbuf_16)
+                   0.1381  0.0057  5.8036 ^ u_counter0/h1_data[0]$_DFF_P_/CLK (sky130_fd_sc_hd__sdfxtp_1)
+
+Its early arrival is 5.248 ns, so sign-off counts this register at 5.526 ns, the latest of its ``core_clk`` sinks. In
+shift the same register is clocked from the ``scan_clk`` port, whose buffer and split reach the clock mux 0.79 ns
+after the PLL's output does in func; from the mux on, the path is the one above:
+
+::
+
+   Fanout     Cap    Slew   Delay    Time   Description
+        1  0.0056  0.0522  0.0284  0.0284 ^ scan_clk (in)
+        2  0.1162  0.3204  0.4102  0.4386 ^ port_buffer_scan_clk/X (sky130_fd_sc_hd__clkbuf_8)
+        1  0.0037  0.0484  0.3358  0.7744 ^ clock_split0_1/X (sky130_fd_sc_hd__clkbuf_16)
+        1  0.0423  0.2255  0.4378  1.2123 ^ u_clock_gen/u_clock_mux/u_cell/X (sky130_fd_sc_hd__mux2_4)
+       ...
+                   0.1381  0.0057  6.5970 ^ u_counter0/h1_data[0]$_DFF_P_/CLK (sky130_fd_sc_hd__sdfxtp_1)
+
+Every strip register thus reads about 0.76 ns more in shift than in func (6.282 ns against 5.526 ns here), and the
+mean over the 2,716 shift sinks is 6.092 ns where the mean over the ``core_clk`` sinks is 5.334 ns. The 6.0 ns
+insertion limit applies to the check's figure, the latest ``core_clk`` sink with its derate and with the tiles'
+registers. Sign-off's figure has no limit of its own (its ``clocks`` check judges clock-pin slew and the spread of
+the registers on port paths about their mean), and it cannot stand in for the check's figure: it leaves the tiles
+out, averages the sinks and cancels the derate.
+
+Note that the ECO balances the clock on the flow's own extraction (the platform's ``rcx_patterns.rules``, without
+via resistance), which reads the strip's ``core_clk`` sinks of closure run 3 0.14 to 0.38 ns earlier than sign-off's
+(0.28 ns at the median), the most at the west end of the spine.
 
 
 Closure run 2

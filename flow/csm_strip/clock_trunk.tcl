@@ -25,6 +25,9 @@ set gate_group_size 4
 set direct_gate_fanout 30
 
 # Balance tolerances, ns
+# The tolerance stays above half of one short stage. At 0.10 ns, the slow-corner ECO on release 1.0's routed strip
+# left leaves up to 0.17 ns past its target, where a clkbuf_2 stage overshot the window either way, and the flat
+# clock-tree check read 6.030 ns of insertion and 0.717 ns of skew at ss (5.804 and 0.665 ns at 0.15 ns).
 set balance_tolerance 0.15
 set long_delay_threshold 0.65
 

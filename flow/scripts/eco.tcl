@@ -50,8 +50,7 @@ report_worst_slack -max
 # The limit is lowered to 0.85 of the SDC's, because sign-off's extraction reads more slew than the flow's. On
 # the routed strip of release 1.0 (compare_slew.tcl), the 200 pins with the most slew at ss read 1.045 times the
 # flow's figure at the median and up to 1.134 times on signal pins (+0.057 ns), so a pin left at 0.425 ns reads
-# at most 0.482 ns in sign-off. At nine tenths, the pass did not list an SRAM address pin that sign-off gave
-# 0.5037 ns in closure run 3.
+# at most 0.482 ns in sign-off, where nine tenths would allow 0.510 ns.
 set slew_target_fraction 0.85
 proc upsize_slew_drivers {} {
   global sdc_file slew_target_fraction
@@ -69,9 +68,18 @@ proc upsize_slew_drivers {} {
     set report [sta::redirect_string_end]
     set drivers {}
     foreach {-> name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+      # Find the pin by its printed name, escaped for a register's brackets and bare for a macro's bus pin
+      # Only the escaped name was tried before, which finds no SRAM pin: the pass skipped u_bank3's addr1[3] at
+      # 0.479 ns at the start of the release 1.0 ECO, and sign-off gave it 0.5037 ns.
       set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
       if {$pin eq ""} {
-        continue
+        set pin [get_pins -quiet $name]
+      }
+      if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+      }
+      if {$pin eq ""} {
+        error "eco: no pin or port $name in the slew report"
       }
       foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
         if {[get_property $other direction] eq "output"} {
