@@ -218,7 +218,7 @@ ci-function-tile:
 	signoff run signoff/csm_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/ci/csm_tile_function
 
 ci-function-strip:
-	signoff run signoff/csm_strip.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/ci/csm_strip_function
+	signoff run signoff/csm_strip.toml --only lock,design,bench,coverage,mutants,faults -j $(SIGNOFF_CORES) --out build/ci/csm_strip_function
 
 ci-flow: tile-check-flow tile-check-flow-fails check-floorplan-tile check-floorplan-tile-fails strip-synth
 	signoff run signoff/csm_tile.toml --early build/csm_tile/8_detail_place.odb -j $(SIGNOFF_CORES) --out build/ci/csm_tile_early

@@ -319,6 +319,10 @@ SRAMs and the PLL at its own 200 x 200 um, and the PLL keep-out is not counted. 
        obstructs met1 to met4. ``ref_clk``, ``VDDA`` and ``VSSA`` are straight below it.
    * - Clock mux and root buffer
      - Beside the PLL's ``clk_out`` pin, on its west face
+   * - Spare cells
+     - Fixed groups in a grid, placed before global placement, so that every placement row point is within 150 um
+       (Manhattan) of a group. The port buffers' rows, the channels between tiles, the macro halos, the PLL keep-out
+       and the clock spine's channel hold no group, and the first two are outside the 150 um rule.
 
 ``ro_frame`` acts in its own cycle on the frame control and the settings, and the settings in use feed all four tiles.
 Placing both at the centre keeps these paths short. Tiles use met1 to met4, and the top uses met1 to met5.

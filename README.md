@@ -76,7 +76,7 @@ Open, and known weaknesses:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks, coverage and mutants of both levels, the tile's flow through placement with its flow and floorplan checks (each also run once on a bad input), and the early sign-off of both levels |
+| `make ci` | the test command: function checks, coverage and mutants of both levels, the strip's fault cases (mutants of the mask logic, each must fail the bench), the tile's flow through placement with its flow and floorplan checks (each also run once on a bad input), and the early sign-off of both levels |
 | `make signoff` | both levels from synthesis to GDS, `signoff run` on the tile and then the strip, and the project's own checks; `make -j2` runs the tile's sign-off beside the strip's flow (about three hours; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`) |
 | `make place`, `make tile-final`, `make strip-final` | the flow up to placement, or to the routed and filled database, netlist, SPEF and GDS of a level (the strip's hold stages at ss and ff in func and shift, and the ECO stages after routing of both levels, included) |
 | `make scan-shift-strip`, `make reset-sim`, `make checks-timing` | the project's own checks; each has a `-fails` target that runs it on a bad input |
