@@ -37,12 +37,20 @@ set origin [get_property $pll_pin arrival_max_rise]
 # left out of insertion and skew.
 set groups {}
 set reference_sinks {}
+set spare_sinks {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
   set name [get_full_name $pin]
   set clock_names [lsort -unique [lmap clock [get_property $pin clocks] {get_name $clock}]]
   if {$clock_names eq "ref_clk" && [string match u_clock_gen/u_sequencer/* $name]} {
     lappend reference_sinks $name
+    continue
+  }
+  if {[regexp {^(u_tile[0-9]/)?spare_[0-9]+_} $name]} {
+    if {$clock_names ne ""} {
+      error "spare flop $name is clocked by $clock_names"
+    }
+    lappend spare_sinks $name
     continue
   }
   if {[get_property $cell ref_name] eq "sky130_sram_1kbyte_1rw1r_32x256_8"} {
@@ -59,6 +67,7 @@ foreach port [get_ports fe_clk*] {
 }
 
 puts "[llength $reference_sinks] registers of the relock sequencer on ref_clk alone, not judged here"
+puts "[llength $spare_sinks] spare flops with their clock tied low, not judged here"
 
 # Measure the rising edge at every sink
 # The late arrival is taken, so the constraints' 5% derate is in the figures.

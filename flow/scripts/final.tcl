@@ -36,17 +36,29 @@ report_worst_slack -min
 report_tns -max
 
 # Record the mean clock arrival at the registers
-# The strip delays its own leaves to this figure. arrival_max_rise takes the slow corner.
+# The strip delays its own leaves to this figure. arrival_max_rise takes the slow corner. Spare flops have their
+# clock tied low and are left out; any other register without an arrival stops the stage.
 set total 0.0
-set pins [all_registers -clock_pins]
-foreach pin $pins {
-  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+set pins {}
+set spare_pins 0
+foreach pin [all_registers -clock_pins] {
+  if {[string match spare_* [get_name [get_cells -of_objects $pin]]]} {
+    incr spare_pins
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || $arrival < -1e20} {
+    error "final: no clock arrival at [get_full_name $pin]"
+  }
+  set total [expr {$total + $arrival}]
+  lappend pins $pin
 }
 set insertion [expr {$total / [llength $pins]}]
 set file [open [file join $report_dir clock_insertion.txt] w]
 puts $file [format "%s %.3f" $slow_corner $insertion]
 close $file
-puts [format "mean clock arrival at %d register pins: %.3f ns" [llength $pins] $insertion]
+puts [format "mean clock arrival at %d register pins: %.3f ns (%d spare flops left out)" [llength $pins] $insertion \
+  $spare_pins]
 
 check_antennas -verbose
 report_design_area
