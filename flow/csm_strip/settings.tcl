@@ -38,8 +38,10 @@ set sram_gap 60.26
 set pll_keep_out 25.0
 
 # Region of the axi_clk registers at the west end, beside the AXI pins
+# The box is 340 um wide since the mask registers came in. With 1,554 members (896 before) in the 200 um box of
+# release 1.0, the strip's global route kept overflowing through 100 extra iterations and stopped (GRT-0116).
 set region_script axi_region.tcl
-set axi_region_width 200.0
+set axi_region_width 340.0
 
 # Pins
 set vertical_pin_layer met2
