@@ -7,6 +7,7 @@ module csm_registers (
     input  wire                              axi_rst_n,
     input  wire                              config_rst_n,
     input  wire                              core_clk,
+    input  wire                              core_rst_n,
     input  wire                              axi_enable,
     input  wire                              s_axi_awvalid,
     output wire                              s_axi_awready,
@@ -27,7 +28,6 @@ module csm_registers (
     output wire [1:0]                        s_axi_rresp,
     output reg  [3:0]                        shadow_window,
     output reg  [10*`CSM_NUM_THRESHOLDS-1:0] shadow_threshold,
-    output reg  [63:0]                       shadow_mask,
     output reg                               commit_request,
     output reg  [7:0]                        pll_cfg,
     output reg                               pll_request,
@@ -35,6 +35,7 @@ module csm_registers (
     input  wire                              test_mode,
     input  wire                              rst_n,
     input  wire                              commit_pending,
+    input  wire                              settings_apply,
     input  wire                              overrun_event,
     input  wire                              queue_drop_event,
     input  wire                              clearing,
@@ -42,7 +43,7 @@ module csm_registers (
     input  wire [4:0]                        closed_count,
     input  wire [3:0]                        active_window,
     input  wire [10*`CSM_NUM_THRESHOLDS-1:0] active_threshold,
-    input  wire [63:0]                       active_mask,
+    output reg  [63:0]                       active_mask,
     input  wire [15:0]                       drop_zero,
     input  wire [15:0]                       drop_overrun,
     input  wire [63:0]                       drop_queue
@@ -64,6 +65,8 @@ module csm_registers (
     reg         status_overrun;
     reg         status_queue_drop;
     reg  [31:0] read_value;
+    reg  [63:0] shadow_mask;
+    reg  [63:0] pending_mask;
 
     wire        write_fire;
     wire        read_fire;
@@ -210,6 +213,22 @@ module csm_registers (
                 pll_request <= 1'b0;
             end
         end
+    end
+
+    // Pending and in-use mask on the core clock, loaded with the settings set
+    // They sit with the register file, which reads them back, so that only the mask in use runs to the tiles.
+    always @(posedge core_clk or negedge axi_rst_n) begin
+        if (!axi_rst_n)
+            pending_mask <= 64'd0;
+        else if (commit_request && axi_enable)
+            pending_mask <= shadow_mask;
+    end
+
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n)
+            active_mask <= 64'd0;
+        else if (settings_apply)
+            active_mask <= pending_mask;
     end
 
     // Sticky status on the core clock; a new event wins over a clear

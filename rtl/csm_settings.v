@@ -1,4 +1,4 @@
-// Window, threshold and mask settings
+// Window and threshold settings
 
 `include "csm_params.vh"
 
@@ -12,12 +12,11 @@ module csm_settings (
     input  wire                              commit_request,
     input  wire [3:0]                        shadow_window,
     input  wire [10*`CSM_NUM_THRESHOLDS-1:0] shadow_threshold,
-    input  wire [63:0]                       shadow_mask,
     output reg                               commit_pending,
     output reg  [3:0]                        active_window,
     output reg  [10*`CSM_NUM_THRESHOLDS-1:0] active_threshold,
     output reg  [10*`CSM_NUM_THRESHOLDS-1:0] tile_threshold,
-    output reg  [63:0]                       active_mask
+    output wire                              apply
 );
 
     localparam T = `CSM_NUM_THRESHOLDS;
@@ -26,13 +25,11 @@ module csm_settings (
 
     reg  [3:0]      pending_window;
     reg  [10*T-1:0] pending_threshold;
-    reg  [63:0]     pending_mask;
     reg  [10*T-1:0] stage1_threshold;
     reg  [10*T-1:0] stage2_threshold;
     reg  [2:0]      apply_delay;
 
     wire            commit_take;
-    wire            apply;
     wire            pending_clk;
     wire            active_clk;
     wire            stage1_clk;
@@ -67,11 +64,9 @@ module csm_settings (
         if (!axi_rst_n) begin
             pending_window <= 4'd4;
             pending_threshold <= DEFAULT_THRESHOLD;
-            pending_mask <= 64'd0;
         end else begin
             pending_window <= shadow_window;
             pending_threshold <= shadow_threshold;
-            pending_mask <= shadow_mask;
         end
     end
 
@@ -98,11 +93,9 @@ module csm_settings (
         if (!core_rst_n) begin
             active_window <= 4'd4;
             active_threshold <= DEFAULT_THRESHOLD;
-            active_mask <= 64'd0;
         end else begin
             active_window <= pending_window;
             active_threshold <= pending_threshold;
-            active_mask <= pending_mask;
         end
     end
 

@@ -65,7 +65,7 @@ module csm_strip (
     wire [3:0]     active_window;
     wire [10*T-1:0] active_threshold;
     wire [10*T-1:0] tile_threshold;
-    wire [63:0]    shadow_mask;
+    wire           settings_apply;
     wire [63:0]    active_mask;
 
     // Tile edges, three boundaries
@@ -537,12 +537,11 @@ module csm_strip (
         .commit_request   (commit_request),
         .shadow_window    (shadow_window),
         .shadow_threshold (shadow_threshold),
-        .shadow_mask      (shadow_mask),
         .commit_pending   (commit_pending),
         .active_window    (active_window),
         .active_threshold (active_threshold),
         .tile_threshold   (tile_threshold),
-        .active_mask      (active_mask)
+        .apply            (settings_apply)
     );
 
     csm_drop_counters u_drop_counters (
@@ -562,6 +561,7 @@ module csm_strip (
         .axi_rst_n        (axi_rst_n),
         .config_rst_n     (config_rst_n),
         .core_clk         (core_clk),
+        .core_rst_n       (core_rst_n),
         .axi_enable       (axi_enable),
         .s_axi_awvalid    (s_axi_awvalid),
         .s_axi_awready    (s_axi_awready),
@@ -582,7 +582,6 @@ module csm_strip (
         .s_axi_rresp      (s_axi_rresp),
         .shadow_window    (shadow_window),
         .shadow_threshold (shadow_threshold),
-        .shadow_mask      (shadow_mask),
         .commit_request   (commit_request),
         .pll_cfg          (pll_cfg),
         .pll_request      (pll_request),
@@ -590,6 +589,7 @@ module csm_strip (
         .test_mode        (test_mode),
         .rst_n            (rst_n),
         .commit_pending   (commit_pending),
+        .settings_apply   (settings_apply),
         .overrun_event    (overrun_event),
         .queue_drop_event (queue_drop_event),
         .clearing         (any_clearing),

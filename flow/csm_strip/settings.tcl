@@ -38,10 +38,10 @@ set sram_gap 60.26
 set pll_keep_out 25.0
 
 # Region of the axi_clk registers at the west end, beside the AXI pins
-# The box is 340 um wide since the mask registers came in. With 1,554 members (896 before) in the 200 um box of
-# release 1.0, the strip's global route kept overflowing through 100 extra iterations and stopped (GRT-0116).
+# The box is 400 um wide since the mask registers came in, which hold about twice release 1.0's 896 members, at
+# about the same density as its 200 um box.
 set region_script axi_region.tcl
-set axi_region_width 340.0
+set axi_region_width 400.0
 
 # Pins
 set vertical_pin_layer met2
