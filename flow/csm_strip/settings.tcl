@@ -38,10 +38,11 @@ set sram_gap 60.26
 set pll_keep_out 25.0
 
 # Region of the axi_clk registers at the west end, beside the AXI pins
-# The box is 400 um wide since the mask registers came in, which hold about twice release 1.0's 896 members, at
-# about the same density as its 200 um box.
+# A wider box fills the channel west of bank 0, which the register file's wires take north. With the mask registers
+# in the register file (1,994 members), detailed placement's global route left 4,661 tracks of overflow over bank 0
+# with a box 400 um wide, 2,797 at 260 x 260 um and 2 at 200 x 200 um.
 set region_script axi_region.tcl
-set axi_region_width 400.0
+set axi_region_width 200.0
 
 # Pins
 set vertical_pin_layer met2
