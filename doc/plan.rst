@@ -311,7 +311,7 @@ SRAMs and the PLL at its own 200 x 200 um, and the PLL keep-out is not counted. 
    * - Event queue and counter pipeline of bank t
      - In the channel above the bank, beside the capture registers at the ``dout1`` pins
    * - Register file, the mask's pending and in-use registers, and the ``axi_clk`` reset synchronizers
-     - West end, in a box 200 um wide and 200 um tall at the top of the AXI pins' span. The mask registers sit here,
+     - West end, in a box 200 um wide and 200 um tall whose top lies 50 um under tile 0, beside the north channel. The mask registers sit here,
        beside the shadow registers and the read path, so that only the 64 bits of the mask in use run east to the
        tiles.
    * - Readout engine, frame control, settings in use

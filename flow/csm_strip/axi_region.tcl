@@ -9,15 +9,6 @@
 # placer legalizes them there.
 set block [ord::get_db_block]
 set core [core_box]
-set pin_low 1e18
-set pin_high -1e18
-foreach bterm [$block getBTerms] {
-  if {[string match s_axi_* [$bterm getName]]} {
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set pin_low [expr {min($pin_low, [$box yMin])}]
-    set pin_high [expr {max($pin_high, [$box yMax])}]
-  }
-}
 set west [expr {[$core xMin] + [dbu 2.0]}]
 set east [expr {$west + [dbu $axi_region_width]}]
 
@@ -40,20 +31,23 @@ foreach inst [$block getInsts] {
 }
 
 # Map it into the box
-# x and y both go by rank, so that the members spread evenly over the box's width and the top of the pins' span,
-# region_height tall. Scaled in x as well, in a box 120 um wide, they piled up 20 to 60 um from the west edge,
+# x and y both go by rank, so that the members spread evenly over the box, region_height tall. Scaled in x as well, in a box 120 um wide, they piled up 20 to 60 um from the west edge,
 # and the router left one met1 spacing marker there after routing and 961 markers after the ECO's route
 # (clean-checkout run at b737f12). With y scaled, most members kept the placer's narrow band: in closure run 2
 # the register file sat at full density in y 460 to 520 um, where the strip's congestion check listed 13 router
 # entries and a nand2_1 drove 0.555 ns of slew at ss after the ECO. Spread by rank over the whole span of the
 # pins (337 um), the global route overflowed by 3,588 tracks (3,379 on met5), its 134 entries over bank 0's
 # SRAMs and gap; spread over the top 200 um, it routed with no overflow.
+# The box's top lies 50 um under tile 0, beside the north channel, so that the wires to the tiles and the centre leave
+# it straight east through the channel. With the mask registers in the register file (1,994 members), the box at the
+# top of the pins' span sent them over bank 0's SRAMs instead: detailed placement's global route needed 50 extra
+# iterations and left 2 tracks of overflow, against 22 iterations and none with the box under the tile.
 set region_height 200.0
 set ranked [lsort -integer -index 1 [lmap inst $members {list $inst [[$inst getBBox] xMin]}]]
 set span [expr {$east - $west - [dbu 10.0]}]
 set count [llength $ranked]
-set box_high [expr {$pin_high - [dbu 5.0]}]
-set box_low [expr {max($pin_low + [dbu 5.0], $box_high - [dbu $region_height])}]
+set box_high [expr {[[[$block findInst u_tile0] getBBox] yMin] - [dbu 50.0]}]
+set box_low [expr {$box_high - [dbu $region_height]}]
 set y_span [expr {$box_high - $box_low}]
 set rank 0
 foreach pair [lsort -integer -index 1 [lmap inst $members {list $inst [[$inst getBBox] yMin]}]] {

@@ -38,9 +38,9 @@ set sram_gap 60.26
 set pll_keep_out 25.0
 
 # Region of the axi_clk registers at the west end, beside the AXI pins
-# A wider box fills the channel west of bank 0, which the register file's wires take north. With the mask registers
-# in the register file (1,994 members), detailed placement's global route left 4,661 tracks of overflow over bank 0
-# with a box 400 um wide, 2,797 at 260 x 260 um and 2 at 200 x 200 um.
+# A wider box fills the channel west of bank 0. With the mask registers in the register file (1,994 members),
+# detailed placement's global route left 4,661 tracks of overflow over bank 0 with a box 400 um wide, 2,797 at
+# 260 x 260 um and 2 at 200 x 200 um.
 set region_script axi_region.tcl
 set axi_region_width 200.0
 
