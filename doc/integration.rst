@@ -7,8 +7,13 @@ and hit flag down to the north pins of their column and run on the ``fe_clk`` bi
 pins leave from the south edge, and the slow-control neighbor meets the AXI4-Lite port on the west edge.
 
 The strip and the tile are signed off. The figures in this guide come from closure run 3, whose build is release
-1.0: SIGNOFF PASS and ``signoff run --release`` PASS at both levels. A figure that rests on the SRAMs' typical-only
-Liberty or on the project's own PLL views is marked as an estimate.
+1.0 (commit 20270bb): SIGNOFF PASS and ``signoff run --release`` PASS at both levels. A figure that rests on the SRAMs'
+typical-only Liberty or on the project's own PLL views is marked as an estimate.
+
+The sources at the head of the repository carry release 1.1, which is not yet signed off at the strip. It adds the
+pixel mask (registers 0x60 to 0x6C, ``ID`` version 0x02) and spare cells, and keeps the strip's ports and the pin order
+of both long edges. Software that uses the mask must commit it again after every relock, since a relock clears the mask
+in use. Build the hand-off views from commit 20270bb until release 1.1 is made (``runs/eco-1.1.rst``).
 
 Placement under the matrix
 --------------------------
@@ -480,8 +485,8 @@ No item of sign-off is open on closure run 3, and ``signoff/pending`` holds no r
 
 - The SRAM figures rest on the kit's typical view, and every PLL figure on the project's own PLL views. They are
   estimates until the memory's slow and fast views and the analog team's PLL views replace them.
-- The antenna rule at the tile's inputs is not checked at the strip, because the tile's abstract has no antenna
-  values.
+- The antenna rule at the tile's inputs is not checked in release 1.0's strip, because that tile abstract has no
+  antenna values. The flow at the head writes them.
 - One driver on the strip (``u_bank3/wire16718``, bank 3's low SRAM read address) is sized by a listed fix after the
   ECO, which sign-off's extraction called for. Closure run 3's margins to the clock limits are 0.20 ns of insertion
   delay and 0.035 ns of skew at ss.

@@ -1,14 +1,15 @@
 Bench, mutants and models
 =========================
 
-Runs: ``signoff run signoff/csm_strip.toml --only lock,design,bench,mutants`` and the same for ``csm_tile`` (bench
-instance ``dut.u_tile0``), commit 6e3514a; ``make model`` (rumur, 4 threads), commit aedd0d1.
+Runs: ``signoff run signoff/csm_strip.toml --only lock,design,bench,coverage,mutants,faults`` at commit df4e710 (the
+pixel-mask RTL), and the same for ``csm_tile`` (bench instance ``dut.u_tile0``) in run 12's sign-off of the tile;
+``make model`` (rumur, 4 threads), commit aedd0d1.
 
 Bench
 -----
 
-Ten runs, written from the specification, pass at the strip (14 of 14 bench items) and at the tile. Their Verilator run
-times add up to about 3.8 s; the bench step with its build takes 21 s.
+Twelve runs, written from the specification, each a list of tests, pass at the strip (16 of 16 bench items) and at
+the tile (7 runs). Their Verilator run times add up to about 7 s.
 
 .. list-table::
    :header-rows: 1
@@ -39,14 +40,26 @@ times add up to about 3.8 s; the bench step with its build takes 21 s.
      - a ``PLL_CFG`` write in mid-traffic (R3), a setting that never locks and its exit by ``rst_n``
    * - minreset
      - resets at their minimum length, alone and together, in each cycle from a ``COMMIT`` write through its strobe
+   * - mask
+     - the mask registers and their byte strobes, review cases M1, M2 and M4 in tile 1, shifted into tile 0 and
+       mirrored onto tile 3's west edge, a mask taken out while a neighbor is open, hot pixels 15, 16, 29 and 54 hit in
+       every cycle with every other counter equal to a run without them, random masks over eight frames
+   * - maskreset
+     - each reset alone, quiet and in mid-traffic, with one mask in use and another committed (M3), and a ``COMMIT``
+       write against strobes from W-1 to W+4
+   * - retire
+     - each of the 64 pixels retires in turn, 24 of them across a tile edge
+   * - phase
+     - every rising edge of ``fe_clk`` and ``s_axi_aclk`` at a quarter period of ``ref_clk`` before and after relocks
 
-Coverage over all runs: 98.7% of lines and 95.5% of branches (strip).
+Coverage over all runs: 94.9% of lines and 92.4% of branches at the strip, 100% of both at the tile. The eight fault
+cases on the mask logic (``tests/cases/mask_*.patch``) each fail the bench (8 of 8).
 
 Mutants
 -------
 
 The strip's figures come from ``signoff run signoff/csm_strip.toml --only mutants -j 2`` on the sources named in each
-row. The tile's figures are from the run at 6e3514a.
+row. The tile's figures are from run 12's sign-off of the tile.
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +78,10 @@ row. The tile's figures are from the run at 6e3514a.
      - 19 of 20
      - ``tag3_overrun``, ``u_bank1.read_pair[53]``, ``c_drain``
    * - ``csm_strip``, commit 57512f0 (pixel-mask RTL with the mask, retire and phase runs)
+     - 28 of 30
+     - 19 of 20
+     - ``tag3_overrun``, ``u_bank1.read_pair[53]``, ``c_drain``
+   * - ``csm_strip``, commit df4e710 (mask registers in the register file)
      - 28 of 30
      - 19 of 20
      - ``tag3_overrun``, ``u_bank1.read_pair[53]``, ``c_drain``

@@ -224,12 +224,33 @@ Runs
      - 0
      - 243,821 um2 cells, 45.43%
      - ``closure.rst``
+   * - run 12, tile (release 1.1 sources)
+     - ``csm_tile``
+     - GDS with the ECO stage, full sign-off from a clean checkout (PASS), release run (PASS)
+     - +0.223 ns
+     - 0
+     - +0.064 ns (ff)
+     - 0
+     - 0
+     - 142,986 um2 cells with 15 spare groups, 51.37%
+     - ``eco-1.1.rst``
+   * - run 12, strip (release 1.1 sources)
+     - ``csm_strip``
+     - global route, stopped on overflow (GRT-0116)
+     - not read
+     - not read
+     - not read
+     - 7,339 tracks
+     - not run
+     - not read
+     - ``eco-1.1.rst``
 
 Release 1.0 is closure run 3: both levels SIGNOFF PASS and ``signoff run --release`` PASS on its build, with the design
 and flow of commit 20270bb. It stays buildable from that commit. A single ``make -k -j2 signoff NUM_CORES=6
 ROUTE_CORES=8 SIGNOFF_CORES=4`` from a clean checkout at c1caadf (the same design and flow, with the records of the run)
 repeated it in 2 h 56 min with exit status 0, both levels SIGNOFF PASS and every project check passing, and gave closure
-run 3's figures.
+run 3's figures. Release 1.1 (the pixel mask and spare cells) is not made: its tile passes sign-off and its release run
+in run 12, and its strip does not yet route (``eco-1.1.rst``).
 
 Slack figures of the placement runs are at placement, with ideal clocks and placement parasitics, and overflow is the
 global route that the detailed-placement stage runs for its congestion report. Figures of the routed runs are

@@ -16,19 +16,19 @@ csm_strip,setup_slack_ns,0.332378
 csm_strip,synth_cells,12481
 csm_strip,timed_endpoints,15782
 csm_strip,wire_length_um,2.32711e+06
-csm_tile,bench_cycles,2791
+csm_tile,bench_cycles,2807
 csm_tile,bench_mcounts_per_s,320
 csm_tile,bench_workload_end_ns,36575
 csm_tile,bench_workload_start_ns,14075
-csm_tile,cell_area_um2,140656
+csm_tile,cell_area_um2,142986
 csm_tile,core_area_um2,287976
 csm_tile,die_area_um2,310047
 csm_tile,excepted_endpoints,0
 csm_tile,exceptions,1
-csm_tile,hold_slack_ns,0.037785
+csm_tile,hold_slack_ns,0.063864
 csm_tile,period_ns,12.5
-csm_tile,power_mw,11.7209
-csm_tile,setup_slack_ns,0.099944
-csm_tile,synth_cells,19385
+csm_tile,power_mw,11.6541
+csm_tile,setup_slack_ns,0.222525
+csm_tile,synth_cells,19433
 csm_tile,timed_endpoints,5958
-csm_tile,wire_length_um,776305
+csm_tile,wire_length_um,776702

@@ -8,13 +8,22 @@ frames that a readout engine streams south. It is built in sky130 (sky130hd cell
 
 ![Routed strip](runs/csm_strip_routed_small.png)
 
-Both levels are signed off. Closure run 3 (`runs/closure.rst`), a build from a clean checkout at commit 8522bed
+Release 1.0 is signed off at both levels. Closure run 3 (`runs/closure.rst`), a build from a clean checkout at commit 8522bed
 that a second `make signoff` in the same folder finished at commit 20270bb (a fix stage after the strip's ECO),
 gives SIGNOFF PASS for the tile and the strip, and `signoff run --release` passes at both levels on the same build.
 Every project check passes on it too. This is release 1.0, at commit 20270bb. A single
 `make -k -j2 signoff NUM_CORES=6 ROUTE_CORES=8 SIGNOFF_CORES=4` from a clean checkout at c1caadf (empty `build/`, lock
 compared) ran in 2 h 56 min and ended with exit status 0: `csm_tile` SIGNOFF PASS (29 checks), `csm_strip` SIGNOFF
-PASS (32), every project check passing, with the figures of closure run 3.
+PASS (32), every project check passing, with the figures of closure run 3. Release 1.0 stays buildable from commit
+20270bb.
+
+Release 1.1 is in progress at the head of the repository. It adds a pixel mask (`MASK0`, `MASK1`, `ACTIVE_MASK0` and
+`ACTIVE_MASK1`, `ID` version 0x02; `doc/interface.rst`, "Masked pixels") and spare cells in both levels for later
+metal-only changes. The tile with the mask and its spare cells passes sign-off (28 checks) and its release run (29) in
+run 12, a build from a clean checkout at commit bf0d011. The strip does not yet route with the mask: its global route
+stopped on overflow around bank 0, and the fixes made since have not yet been through a whole strip build
+(`runs/eco-1.1.rst`). Release 1.1 is
+therefore not made, and the figures below are release 1.0's.
 
 ## Targets and results
 
@@ -60,17 +69,26 @@ row.
 
 Open, and known weaknesses:
 
-- The strip's last slew miss (one SRAM address pin at 0.5037 ns at ss) was fixed by a listed resize
-  (`flow/csm_strip/eco_fix.tcl`), not by the ECO's own slew pass, which works at nine tenths of the limit on
-  OpenROAD's extraction and reads under sign-off's there. A change upstream of the ECO renames cells, and the list
-  then has to be made again from that run's sign-off.
+- Release 1.1's strip does not route yet: with the mask, the global route of run 12 stopped with 7,339 tracks of
+  overflow around bank 0. The mask registers now sit in the register file, and its box beside the north channel (commit
+  bafdc4f), which in trials closed detailed placement's global route with no overflow; the global route after the
+  clock tree has not been shown to close with it (`runs/eco-1.1.rst`). The strip's sign-off, release run and views of
+  release 1.1 are not made.
+- Release 1.0's last slew miss (one SRAM address pin at 0.5037 ns at ss) was fixed by a listed resize at commit
+  20270bb. The flow at the head has no such list: the ECO's slew pass works at 0.85 of the limit, from a measurement
+  of sign-off's extraction against OpenROAD's (`flow/scripts/compare_slew.tcl`), and now finds SRAM pins, which it
+  had skipped. This is shown on release 1.0's routed strip only.
 - The ECO's route can stop on `DRT-1231` halfway through a pass. In a trial at 01ae7a1 the attempts after such a stop
   kept 310 (later 253) shorts and spacing markers to the end, and the retry of fcabf9f did not clear them. Closure run
   3's router did not stop.
-- Insertion delay and skew at ss pass with 0.20 ns and 0.035 ns to spare; OpenROAD's extraction, which the ECO
-  balances on, reads strip arrivals about 0.2 ns under sign-off's.
-- The antenna rule at the tile's inputs is not checked at the strip, because the tile's abstract has no antenna
-  values.
+- Insertion delay and skew at ss pass with 0.20 ns and 0.035 ns to spare in release 1.0. No balancing setting tried
+  on its routed strip reached 5.7 ns and 0.55 ns, since the latest branch is fixed by the tree built before routing
+  (`runs/eco-1.1.rst`, finding 3).
+- The tile's abstract now carries its pins' gate and diffusion areas, so the strip's antenna repair and check see the
+  nets into the tiles. OpenROAD's checker reads no partial metal area, so the tile's own wire on those nets is not
+  counted at the strip. Release 1.0 was built without these values.
+- Spare cells sit in the gaps between a bank's two SRAMs, which the floorplan keeps for wires, because no other place
+  reaches their middle rows within 150 um.
 
 ## Using it
 
