@@ -168,7 +168,8 @@ A wider box fills the channel west of bank 0, and a box at the top of the AXI pi
 wires east over bank 0's SRAMs and through the gap between them. The box under tile 0 lets them leave straight east
 through the north channel, and commit bafdc4f places it there. The trials went on through the clock tree, the hold
 stages and the global route of ``flow/scripts/global_route.tcl``: with the 200 x 200 um box at the top of the pins'
-span it stopped after 100 extra iterations with 6,808 tracks of overflow, and with the box under tile 0 it was still iterating at the 54th extra iteration when this record was written.
+span it stopped after 100 extra iterations with 6,808 tracks of overflow, and with the box under tile 0 it was still
+iterating at the 54th extra iteration when this record was written.
 
 Results
 -------
