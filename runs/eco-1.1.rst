@@ -130,7 +130,8 @@ and passed each time):
   the run was stopped.
 
 Trials of the placement stages on the third invocation's scan-stitched database put the register file's box back to
-its release 1.0 size, tried two larger ones, and moved it up beside the north channel. Detailed placement's global route gave:
+its release 1.0 size, tried two larger ones, and moved it up beside the north channel. Detailed placement's global
+route gave:
 
 .. list-table::
    :header-rows: 1
@@ -168,8 +169,10 @@ A wider box fills the channel west of bank 0, and a box at the top of the AXI pi
 wires east over bank 0's SRAMs and through the gap between them. The box under tile 0 lets them leave straight east
 through the north channel, and commit bafdc4f places it there. The trials went on through the clock tree, the hold
 stages and the global route of ``flow/scripts/global_route.tcl``: with the 200 x 200 um box at the top of the pins'
-span it stopped after 100 extra iterations with 6,808 tracks of overflow, and with the box under tile 0 it was still
-iterating at the 54th extra iteration when this record was written.
+span it stopped after 100 extra iterations with 6,808 tracks of overflow, and with the box under tile 0 it stopped after
+75 with 4,965 (4,100 on met5). The entries of the latter lie at x = 1,000 to 1,500 um and y = 400 to 900 um, over
+bank 0's east SRAM, in the north channel above it, where bank 0's queue and counter sit, and over tile 0. Their nets
+are mostly top-level nets and the register file's, on their way from the west end to the tiles and the centre.
 
 Results
 -------
@@ -212,7 +215,8 @@ Results
      - 100% of both, 100% of lines and branches
 
 The routed tile of run 12 is in ``csm_tile_routed_1.1.png``, and ``signoff.csv`` holds its recorded figures (the
-strip's rows there stay release 1.0's). The strip has no figures of release 1.1. Its function checks at commit df4e710 (``signoff run
+strip's rows there stay release 1.0's). The strip has no figures of release 1.1. Its function checks at commit df4e710
+(``signoff run
 signoff/csm_strip.toml --only lock,design,bench,coverage,mutants,faults``) pass: 16 of 16 bench items, 94.9% of lines
 and 92.4% of branches, mutants 28 of 30 and 19 of 20 in control logic (survivors ``tag3_overrun``,
 ``u_bank1.read_pair[53]`` and ``c_drain``, answered in ``function.rst``), and 8 of 8 fault cases.
@@ -280,7 +284,10 @@ Findings of the review of release 1.0
 What is open
 ------------
 
-- The strip's routing with the mask. The next step is a build of the strip from synthesis at commit bafdc4f,
+- The strip's routing with the mask. The wires from the west end to the tiles and the centre must pass between bank
+  0's east SRAM and tile 0, where met5 is the only horizontal layer over the macros and is shared with the clock nets
+  (met4 and met5). The next fixes to try are a read multiplexer for the core-side registers beside them at the centre,
+  which takes most of the register file's long read wires off that passage, and clock routing on met3 to met5, each
   judged at the global route after the clock tree before detailed routing starts.
 - Finding 3, the clock margins at ss.
 - The strip's sign-off, release run, hand-off views and pin-table comparison of release 1.1, and with them the

@@ -70,10 +70,10 @@ row.
 Open, and known weaknesses:
 
 - Release 1.1's strip does not route yet: with the mask, the global route of run 12 stopped with 7,339 tracks of
-  overflow around bank 0. The mask registers now sit in the register file, and its box beside the north channel (commit
-  bafdc4f), which in trials closed detailed placement's global route with no overflow; the global route after the
-  clock tree has not been shown to close with it (`runs/eco-1.1.rst`). The strip's sign-off, release run and views of
-  release 1.1 are not made.
+  overflow around bank 0. The mask registers now sit in the register file, and its box beside the north channel
+  (commit bafdc4f) closed detailed placement's global route with no overflow in a trial, but the global route after
+  the clock tree still stopped with 4,965 tracks of overflow, mostly on met5 between bank 0's east SRAM and tile 0
+  (`runs/eco-1.1.rst`). The strip's sign-off, release run and views of release 1.1 are not made.
 - Release 1.0's last slew miss (one SRAM address pin at 0.5037 ns at ss) was fixed by a listed resize at commit
   20270bb. The flow at the head has no such list: the ECO's slew pass works at 0.85 of the limit, from a measurement
   of sign-off's extraction against OpenROAD's (`flow/scripts/compare_slew.tcl`), and now finds SRAM pins, which it
