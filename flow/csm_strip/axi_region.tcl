@@ -13,6 +13,55 @@ set west [expr {[$core xMin] + [dbu 2.0]}]
 set east [expr {$west + [dbu $axi_region_width]}]
 
 set member_pattern {^u_registers/|^u_reset_gen/u_(axi|config)_reset_sync/}
+# The mask in use stays where the placer put it, between the register file and the tiles, with the logic that
+# feeds only it
+# Its registers drive every tile's cfg_mask, whose setup inside the tile is 2.85 ns at ss. From the box, tile 3's
+# bits took 6.3 ns of wire and missed by 0.46 ns after the clock tree (run 13's global placement, 260 x 240 um box);
+# the placer had put them at x = 1,570 to 1,770 um. Left there with only the cell that drives each D, the frame
+# strobe's way through the load logic ran into the box and back, and missed by 0.80 ns (0.88 ns with none).
+set kept_pattern {^u_registers/active_mask}
+array set kept {}
+foreach inst [$block getInsts] {
+  if {[regexp $kept_pattern [$inst getName]]} {
+    set kept([$inst getName]) 1
+  }
+}
+proc feeds_only_kept {inst} {
+  set sinks 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      if {![info exists ::kept([[$load getInst] getName])]} {
+        return 0
+      }
+      incr sinks
+    }
+    if {[llength [[$iterm getNet] getBTerms]]} {
+      return 0
+    }
+  }
+  expr {$sinks > 0}
+}
+set grown 1
+while {$grown} {
+  set grown 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists kept($name)] && [regexp $member_pattern $name] && [feeds_only_kept $inst]} {
+      set kept($name) 1
+      set grown 1
+    }
+  }
+}
+puts "axi_region: [array size kept] cells of the mask in use and its load logic left in place"
+proc region_member {name} {
+  expr {[regexp $::member_pattern $name] && ![info exists ::kept($name)]}
+}
 
 # Take off the placer's buffers on the members' nets
 # The timing-driven global placer buffered these nets where the members then stood, spread over 2.3 mm, and the
@@ -24,7 +73,7 @@ proc placer_buffer {inst} {
 }
 set queue {}
 foreach inst [$block getInsts] {
-  if {[regexp $member_pattern [$inst getName]] && ![placer_buffer $inst]} {
+  if {[region_member [$inst getName]] && ![placer_buffer $inst]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -77,7 +126,7 @@ set x_high -1e18
 set y_low 1e18
 set y_high -1e18
 foreach inst [$block getInsts] {
-  if {![regexp $member_pattern [$inst getName]]} {
+  if {![region_member [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]
@@ -89,36 +138,46 @@ foreach inst [$block getInsts] {
 }
 
 # Map it into the box
-# x and y both go by rank, so that the members spread evenly over the box, region_height tall. Scaled in x as well, in a box 120 um wide, they piled up 20 to 60 um from the west edge,
-# and the router left one met1 spacing marker there after routing and 961 markers after the ECO's route
-# (clean-checkout run at b737f12). With y scaled, most members kept the placer's narrow band: in closure run 2
-# the register file sat at full density in y 460 to 520 um, where the strip's congestion check listed 13 router
-# entries and a nand2_1 drove 0.555 ns of slew at ss after the ECO. Spread by rank over the whole span of the
-# pins (337 um), the global route overflowed by 3,588 tracks (3,379 on met5), its 134 entries over bank 0's
-# SRAMs and gap; spread over the top 200 um, it routed with no overflow.
+# The members go into bands of equal count by their placed y, and along each band by their placed x, each taking
+# its width's share of the band, so that cells and pins spread evenly over the box. Scaled in x, in a box 120 um
+# wide, they piled up 20 to 60 um from the west edge, and the router left one met1 spacing marker there after
+# routing and 961 markers after the ECO's route (clean-checkout run at b737f12). With y scaled, most members kept
+# the placer's narrow band: in closure run 2 the register file sat at full density in y 460 to 520 um, where the
+# strip's congestion check listed 13 router entries. With x and y each taken by rank (run 13, 200 x 200 um), the
+# two ranks kept the placer's diagonal: 50 um squares of the box held 19 to 79% cells and up to 0.23 signal pins per
+# um2, and the router took nets of 77 um round by about 750 um, 77 pins over the slew limit at ss.
 # The box's top lies 50 um under tile 0, beside the north channel, so that the wires to the tiles and the centre leave
 # it straight east through the channel. With the mask registers in the register file (1,994 members), the box at the
 # top of the pins' span sent them over bank 0's SRAMs instead: detailed placement's global route needed 50 extra
 # iterations and left 2 tracks of overflow, against 22 iterations and none with the box under the tile.
-set region_height 200.0
-set ranked [lsort -integer -index 1 [lmap inst $members {list $inst [[$inst getBBox] xMin]}]]
-set span [expr {$east - $west - [dbu 10.0]}]
-set count [llength $ranked]
 set box_high [expr {[[[$block findInst u_tile0] getBBox] yMin] - [dbu 50.0]}]
-set box_low [expr {$box_high - [dbu $region_height]}]
+set box_low [expr {$box_high - [dbu $axi_region_height]}]
+set span [expr {$east - $west - [dbu 10.0]}]
+set count [llength $members]
+set bands [expr {max(1, int(round(sqrt($count * double($box_high - $box_low) / $span))))}]
+set band_pitch [expr {double($box_high - $box_low) / $bands}]
+set by_y [lsort -integer -index 1 [lmap inst $members {list $inst [[$inst getBBox] yMin]}]]
+for {set band 0} {$band < $bands} {incr band} {
+  set first [expr {$band * $count / $bands}]
+  set last [expr {($band + 1) * $count / $bands - 1}]
+  set row [lsort -integer -index 1 [lmap pair [lrange $by_y $first $last] {
+    set inst [lindex $pair 0]
+    list $inst [[$inst getBBox] xMin]
+  }]]
+  set width 0
+  foreach pair $row {
+    incr width [[[lindex $pair 0] getMaster] getWidth]
+  }
+  set taken 0
+  set y [expr {int($box_low + ($band + 0.5) * $band_pitch)}]
+  foreach pair $row {
+    set inst [lindex $pair 0]
+    set cell_width [[$inst getMaster] getWidth]
+    $inst setLocation [expr {int($west + double($taken) * $span / max(1, $width))}] $y
+    incr taken $cell_width
+  }
+}
 set y_span [expr {$box_high - $box_low}]
-set rank 0
-foreach pair [lsort -integer -index 1 [lmap inst $members {list $inst [[$inst getBBox] yMin]}]] {
-  set y_rank([lindex $pair 0]) $rank
-  incr rank
-}
-set rank 0
-foreach pair $ranked {
-  set inst [lindex $pair 0]
-  $inst setLocation [expr {int($west + double($rank) * $span / max(1, $count - 1))}] \
-    [expr {int($box_low + double($y_rank($inst)) * $y_span / max(1, $count - 1))}]
-  incr rank
-}
 puts [format "axi_clk registers: %d cells moved from %.0f x %.0f um into %.0f x %.0f um at the west edge" \
   [llength $members] [microns [expr {$x_high - $x_low}]] [microns [expr {$y_high - $y_low}]] $axi_region_width \
   [microns $y_span]]

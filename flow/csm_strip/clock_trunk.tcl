@@ -19,8 +19,6 @@ set clock_slew_limit 0.35
 # A split's way to its far half is repeated at this spacing. At 1000 um the ref_clk port's clkbuf_8 drove 950 um
 # to its one split buffer, at 0.51 ns of slew at ss on the routed strip.
 set clock_repeat_spacing 600.0
-# Loads spread further than this in y lie on both sides of the SRAM or tile row, and are split north from south
-set clock_split_row_span 150.0
 set gate_group_size 4
 set direct_gate_fanout 30
 
@@ -588,7 +586,25 @@ proc slow_clock_nets {limit} {
   return $nets
 }
 
-# Split the loads of a clock net in two by x, each half behind a buffer at its centre
+# A group's box (half perimeter) and the way from the driver to the group's centre (Manhattan)
+proc part_wire {part dx dy} {
+  set cx 0
+  set cy 0
+  set xs {}
+  set ys {}
+  foreach load $part {
+    incr cx [lindex $load 0]
+    incr cy [lindex $load 1]
+    lappend xs [lindex $load 0]
+    lappend ys [lindex $load 1]
+  }
+  set cx [expr {$cx / [llength $part]}]
+  set cy [expr {$cy / [llength $part]}]
+  list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
+    [tcl::mathfunc::min {*}$ys]}] [expr {abs($cx - $dx) + abs($cy - $dy)}]
+}
+
+# Split the loads of a clock net in two, each half behind a buffer at its centre
 proc split_clock_net {net} {
   global trunk_buffer
   # Each load at its pin, not at its cell's centre
@@ -602,20 +618,41 @@ proc split_clock_net {net} {
       lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
     }
   }
-  # Halve along the loads' longer extent, and north from south wherever the loads span a row of macros
-  # Halved by x alone, a net of the tree builder with loads north and south of an SRAM gave a half on both
-  # sides: its buffer north of the SRAM drove three leaf buffers south of it, 530 um away.
-  set xs {}
-  set ys {}
-  foreach load $loads {
-    lappend xs [lindex $load 0]
-    lappend ys [lindex $load 1]
+  if {[llength $loads] < 2} {
+    puts "clock trunk:   [$net getName] has one load, left as it is"
+    return
   }
-  set y_extent [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set x_extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set axis [expr {$y_extent > $x_extent || $y_extent > [dbu $::clock_split_row_span] ? 1 : 0}]
-  set loads [lsort -integer -index $axis $loads]
-  set half [expr {([llength $loads] + 1) / 2}]
+  # Halve along either axis where the larger half's box is smallest, and of equal ones where the boxes and the
+  # ways from the driver to the halves' centres are least in sum
+  # Halved at the median load, a net with two loads 1,000 um west of its driver and three beside each other in the
+  # east put one of the three in the western half: in run 13 that clock gate (u_queue0's first entry) was reached
+  # through a buffer 650 um west of it and came 0.73 ns later than its neighbours, which set the balancing target
+  # of the strip. In trials on run 13's placement, halved north from south wherever the loads spanned more than a
+  # row in y, the same gate's tap net put a western load and the gates' feed, 940 um apart, in one half, whose
+  # buffer between them was split again; judged by the farthest load from its half's centre, by the longest way
+  # through a half or by the wire in sum, the split took off one load and left the rest to be split again, a stage
+  # deeper each time (column 0's leaves three times, 5.96 ns against 5.29 ns for column 1). With the larger half's
+  # box, every slow net was split once and the target came to 5.274 ns. A half with loads north and south of an
+  # SRAM has a box at least the SRAM's height, so such a cut wins only where every other cut is as wide (halved by
+  # x alone, such a half had its buffer north of the SRAM drive three leaf buffers south of it, 530 um away).
+  set driver_box [[[$net getFirstOutput] getInst] getBBox]
+  set dx [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+  set dy [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+  set best ""
+  foreach axis {0 1} {
+    set sorted [lsort -integer -index $axis $loads]
+    for {set cut 1} {$cut < [llength $sorted]} {incr cut} {
+      set low [part_wire [lrange $sorted 0 [expr {$cut - 1}]] $dx $dy]
+      set high [part_wire [lrange $sorted $cut end] $dx $dy]
+      set larger [expr {max([lindex $low 0], [lindex $high 0])}]
+      set sum [expr {[lindex $low 0] + [lindex $low 1] + [lindex $high 0] + [lindex $high 1]}]
+      if {$best eq "" || $larger < [lindex $best 0] || ($larger == [lindex $best 0] && $sum < [lindex $best 1])} {
+        set best [list $larger $sum $axis $cut]
+      }
+    }
+  }
+  set loads [lsort -integer -index [lindex $best 2] $loads]
+  set half [lindex $best 3]
   foreach part [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
     if {![llength $part]} {
       continue

@@ -38,11 +38,15 @@ set sram_gap 60.26
 set pll_keep_out 25.0
 
 # Region of the axi_clk registers at the west end, beside the AXI pins
-# A wider box fills the channel west of bank 0. With the mask registers in the register file (1,994 members),
-# detailed placement's global route left 4,661 tracks of overflow over bank 0 with a box 400 um wide, 2,797 at
-# 260 x 260 um and 2 at 200 x 200 um.
+# With the mask registers in the register file (1,994 members), detailed placement's global route left 4,661
+# tracks of overflow over bank 0 with a box 400 um wide, 2,797 at 260 x 260 um and 2 at 200 x 200 um, all with the
+# box at the top of the AXI pins' span and moved after the scan stitch, which left the placer's buffers and the
+# chains' links where the members had been. Under tile 0, ahead of the stitch and with those buffers removed, the
+# 200 x 200 um box routed globally with no overflow, but at 50% cells and 0.14 signal pins per um2 its detailed
+# routing took long detours (run 13).
 set region_script axi_region.tcl
-set axi_region_width 200.0
+set axi_region_width 260.0
+set axi_region_height 240.0
 
 # Pins
 set vertical_pin_layer met2
