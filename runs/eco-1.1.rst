@@ -305,8 +305,11 @@ spare cells passed, each with its check on bad input failing as it must. Three f
   it. Every other branch got delay stages to match, 2.9 ns of them on tile 3's clock pin.
 - Flat timing: setup -0.578 ns in func at ss, from the mask in use (bit 51) to a pixel's hit register in tile 3, and
   hold in shift -0.113 ns (ss), -0.099 ns (tt), -0.078 ns (ff) on the same AXI write-data paths as sign-off's.
-- Congestion: the global route of the final database left no overflow, but its report lists 72 entries, and the
-  check takes any entry as a miss.
+- Congestion: the check's sum over the gcell grid read no overflow, but the router's congestion report lists 72
+  entries, and the check takes any entry as a miss. In the second invocation's report all 22 entries lie in the
+  register box (x = 34 to 145 um, y = 531 to 628 um), each one or two tracks over (``capacity:2 usage:3
+  overflow:1``), nearly all on the register file's nets. So the entries are the box's congestion, which the gcell grid's
+  capacities that the check sums do not show; the check's overflow figure is the weaker of its two measures.
 
 Run 13, second invocation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -328,13 +331,97 @@ strip's sign-off failed again, on two checks:
 (ff), utilization 46.18%, 28,690 placed cells, routed length 2.58 m, no DRC violation. The project's own checks
 after it: flat hold now passes in both modes at ss, tt and ff (worst +0.046 ns at ff); the clock-tree check still
 fails (insertion delay 7.203 ns, skew 0.717 ns), flat setup misses by 0.515 ns into tile 3's pixels, and the
-congestion check counts 22 entries with no overflow. The make ended with exit status 2. The routed strip of this
+congestion check counts 22 entries (in the register box, see above). The make ended with exit status 2. The routed strip of this
 invocation is in ``csm_strip_routed_1.1.png``. The flow files at the head differ from commit 1391a32 only in a
 comment of ``flow/scripts/scan_stitch.tcl``, which makes ``make`` run the stages from the scan stitch again in a
 build of that commit.
 
 In run 13's clock-tree database the register box (200 x 200 um) held 1,742 cells, 20,134 um2 of cell area (50% of
 it) with 5,644 signal pins; the nets with the worst slew join cells a few tens of microns apart inside it.
+
+After run 13
+~~~~~~~~~~~~
+
+Commit 4f82a16 changes three things of the strip's flow, each tried on run 13's databases at 4 threads.
+
+The clock split. ``split_clock_net`` in ``flow/csm_strip/clock_trunk.tcl`` cut a slow clock net's loads at the
+median along their longer extent, and north from south wherever they spanned more than 150 um in y. It now tries
+every cut along both axes and takes the one whose larger half has the smallest box (half perimeter), and of equal
+ones the least wire. Trials of the measure from run 13's detailed placement, judged at the clock stage by the latest
+branch before balancing and the balancing target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure of a cut
+     - Nets split in passes 0, 1, 2
+     - Latest branch before balancing
+     - Target
+   * - median load along the longer extent (run 13)
+     - 22, 1, 0
+     - ``u_queue0`` entry 0, 6.343 ns
+     - 6.193 ns
+   * - farthest load from its half's centre
+     - 22, 1, 0
+     - ``u_queue0`` entry 2, 5.848 ns
+     - 5.698 ns
+   * - ways from the driver through each half's centre, summed
+     - 22, 1, 0
+     - column 1 leaves, 5.566 ns
+     - 5.416 ns
+   * - longest such way
+     - 22, 2, 0
+     - ``u_queue0`` entry 2, 5.769 ns
+     - 5.619 ns
+   * - least wire (feeds and boxes)
+     - 22, 1, 1
+     - column 0 leaves, 5.959 ns
+     - 5.809 ns
+   * - larger half's box (commit 4f82a16)
+     - 22, 0
+     - column 0 leaves, 5.424 ns
+     - 5.274 ns
+
+The first four kept a zigzag somewhere (a half's buffer between loads far apart, split again a stage deeper) or
+took off one far load at a time; with the larger half's box every slow net was split once.
+
+The register box. The box grows from 200 x 200 um to 260 x 240 um (x = 12 to 272 um, its top 50 um under tile 0,
+as before), and its members go into bands of equal count by their placed y and along each band by their placed x,
+each taking its width's share. With x and y ranked apart, the ranks kept the placer's diagonal: on run 13's
+detailed placement, 50 um squares inside the box held 19 to 79% cells and up to 0.23 signal pins per um2, while the
+rest of the strip west of bank 0 below y = 450 um held under 10%.
+
+The mask in use. Commit 4f82a16 also left its 64 registers and the load logic that feeds only them (183 cells)
+where the global placer put them, at x = 1,570 to 1,770 um, between the box and the tiles; the next commit takes
+that back, since those cells' wires across bank 0 overflowed the global route. Trials from run 13's global placement
+with the new split and box, timed in ``func`` at ss on the hold stage's database with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Worst ``core_clk`` setup after the clock tree
+     - Target
+   * - mask in use in the box
+     - -0.457 ns, ``u_tile3/cfg_mask[15]`` (6.3 ns of wire; the tile's own setup at that pin is 2.85 ns)
+     - 5.367 ns
+   * - the 64 registers left in place
+     - -0.882 ns, ``ro_frame`` to ``active_mask[13]`` through its load multiplexer, which stayed in the box
+     - 5.459 ns
+   * - with the cell that drives each D
+     - -0.798 ns, the same path through the load logic's first stage in the box
+     - 5.340 ns
+   * - with the load logic that feeds only them (commit 4f82a16)
+     - +0.728 ns, ``u_tile3/cfg_window[0]``; the global route then stopped with 1,561 tracks of overflow (444,258
+       demand, 3.64 m), over bank 0 and in the north channel above it
+     - 5.342 ns
+   * - tile 3's 16 registers with the load logic that feeds only them
+     - -0.537 ns, ``ro_frame`` to ``active_mask[56]``, through the load buffers in the box that serve all 64 bits
+     - 5.438 ns
+
+The mask in use stays in the box. The trial with the mask in the box went on through the global route (no overflow, 378,748 demand, 3.07 m) and the
+detailed route (no violation). OpenROAD's extraction of its routed database at ss shows no pin over 0.4 ns of slew,
+where run 13's routed database (before its ECO rounds) shows five, the worst 0.55 ns on ``u_registers/_1558_``.
 
 Results
 -------

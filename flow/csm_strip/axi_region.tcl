@@ -13,54 +13,15 @@ set west [expr {[$core xMin] + [dbu 2.0]}]
 set east [expr {$west + [dbu $axi_region_width]}]
 
 set member_pattern {^u_registers/|^u_reset_gen/u_(axi|config)_reset_sync/}
-# The mask in use stays where the placer put it, between the register file and the tiles, with the logic that
-# feeds only it
-# Its registers drive every tile's cfg_mask, whose setup inside the tile is 2.85 ns at ss. From the box, tile 3's
-# bits took 6.3 ns of wire and missed by 0.46 ns after the clock tree (run 13's global placement, 260 x 240 um box);
-# the placer had put them at x = 1,570 to 1,770 um. Left there with only the cell that drives each D, the frame
-# strobe's way through the load logic ran into the box and back, and missed by 0.80 ns (0.88 ns with none).
-set kept_pattern {^u_registers/active_mask}
-array set kept {}
-foreach inst [$block getInsts] {
-  if {[regexp $kept_pattern [$inst getName]]} {
-    set kept([$inst getName]) 1
-  }
-}
-proc feeds_only_kept {inst} {
-  set sinks 0
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      if {![$load isInputSignal]} {
-        continue
-      }
-      if {![info exists ::kept([[$load getInst] getName])]} {
-        return 0
-      }
-      incr sinks
-    }
-    if {[llength [[$iterm getNet] getBTerms]]} {
-      return 0
-    }
-  }
-  expr {$sinks > 0}
-}
-set grown 1
-while {$grown} {
-  set grown 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![info exists kept($name)] && [regexp $member_pattern $name] && [feeds_only_kept $inst]} {
-      set kept($name) 1
-      set grown 1
-    }
-  }
-}
-puts "axi_region: [array size kept] cells of the mask in use and its load logic left in place"
+# The mask in use stays in the box
+# From the box, tile 3's bits of the mask in use take 6.3 ns of wire to its cfg_mask pins, whose setup inside the
+# tile is 2.85 ns at ss: they missed by 0.46 ns after the clock tree in a trial from run 13's global placement, where
+# tile 2's bits had 1.50 ns to spare. Left where the placer had put them (x = 1,570 to 1,770 um) with the load logic
+# that feeds only them (183 cells), all 64 bits met setup after the tree (+0.73 ns), but their load and read-back
+# wires across bank 0 left 1,561 tracks of overflow in the global route; tile 3's 16 bits alone left there missed by
+# 0.54 ns on the frame strobe's way through the box's load buffers to them.
 proc region_member {name} {
-  expr {[regexp $::member_pattern $name] && ![info exists ::kept($name)]}
+  regexp $::member_pattern $name
 }
 
 # Take off the placer's buffers on the members' nets
