@@ -201,7 +201,12 @@ proc build_clock_trunk {} {
     set x [trunk_tap_x $tile]
     set y $spine_y
   }
-  set spine_net(0) $spine_net(1)
+  # Tile 0's tap hangs off the spine's last net behind one more inverter halfway
+  # Fed from the last spine inverter at tile 1, 1.9 mm away, with tile 1's tap on the same net, the tap's input
+  # reached 0.636 ns of slew at ss in run 13's sign-off (limit 0.5) and 0.96 ns in OpenROAD's extraction of a routed
+  # trial with the 260 x 240 um register box.
+  set spine_net(0) [repeat_clock_net clock_spine0 $spine_net(1) $x $y \
+    [expr {($x + [trunk_tap_x 0]) / 2.0}] $spine_y $::spine_inverter]
 
   foreach tile {0 1 2 3} {
     # Tap under the tile's clk pin
