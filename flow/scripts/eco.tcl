@@ -272,6 +272,7 @@ proc marker_nets {} {
 }
 
 proc reroute_nets {names} {
+  global report_dir
   set block [ord::get_db_block]
   global_route -start_incremental
   foreach name $names {
@@ -280,7 +281,10 @@ proc reroute_nets {names} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental -allow_congestion
+  # Without a report file named, the incremental route wrote its congestion report to a file named by a stray
+  # control character in the working folder (run 14).
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file [file join $report_dir $::env(ECO_OUTPUT)_reroute_congestion.rpt]
 }
 
 proc route_changes {label} {
