@@ -331,10 +331,7 @@ strip's sign-off failed again, on two checks:
 (ff), utilization 46.18%, 28,690 placed cells, routed length 2.58 m, no DRC violation. The project's own checks
 after it: flat hold now passes in both modes at ss, tt and ff (worst +0.046 ns at ff); the clock-tree check still
 fails (insertion delay 7.203 ns, skew 0.717 ns), flat setup misses by 0.515 ns into tile 3's pixels, and the
-congestion check counts 22 entries (in the register box, see above). The make ended with exit status 2. The routed strip of this
-invocation is in ``csm_strip_routed_1.1.png``. The flow files at the head differ from commit 1391a32 only in a
-comment of ``flow/scripts/scan_stitch.tcl``, which makes ``make`` run the stages from the scan stitch again in a
-build of that commit.
+congestion check counts 22 entries (in the register box, see above). The make ended with exit status 2.
 
 In run 13's clock-tree database the register box (200 x 200 um) held 1,742 cells, 20,134 um2 of cell area (50% of
 it) with 5,644 signal pins; the nets with the worst slew join cells a few tens of microns apart inside it.
@@ -419,9 +416,80 @@ with the new split and box, timed in ``func`` at ss on the hold stage's database
      - -0.537 ns, ``ro_frame`` to ``active_mask[56]``, through the load buffers in the box that serve all 64 bits
      - 5.438 ns
 
-The mask in use stays in the box. The trial with the mask in the box went on through the global route (no overflow, 378,748 demand, 3.07 m) and the
+The mask in use stays in the box. The trial with the mask in the box went on through the global route (no
+overflow, 378,748 demand, 3.07 m) and the
 detailed route (no violation). OpenROAD's extraction of its routed database at ss shows no pin over 0.4 ns of slew,
 where run 13's routed database (before its ECO rounds) shows five, the worst 0.55 ns on ``u_registers/_1558_``.
+
+Tile 0's tap. The spine ends at tile 1, so tile 0's tap hung on the last spine inverter's net beside tile 1's tap,
+1.9 mm away: its input had 0.636 ns of slew at ss in run 13's sign-off (limit 0.5), and 0.96 ns in OpenROAD's
+extraction of the routed trial with the new box. Commit 4268e5c gives tile 0's leg its own spine inverter halfway
+(``clock_spine0_1``). On that trial's detailed placement, the latest branch before balancing (column 0's leaves)
+came from 5.517 to 5.237 ns and the target from 5.367 to 5.087 ns; its global route had no overflow (378,924 demand)
+and its detailed route no violation. Timed in ``func`` at ss on OpenROAD's extraction of that routed trial (before
+any ECO round), tile 3's mask bits miss setup by 0.516 ns (``u_tile3/cfg_mask[15]``) and 24 pins are over 0.5 ns of
+slew, most on two clock nets of column 0 whose routes go round bank 0's west SRAM: ``clock_tap0_net`` (2.57 mm of
+wire for loads whose box is 1.30 mm in half perimeter) and ``clknet_2_2__leaf_clock_leaf0_net`` (2.62 mm, a tree
+builder's leaf net from a driver south of the SRAM row to one load north of it), both running north and south at
+x = 440 to 460 um instead of through the gap at x = 953 to 1,013 um.
+
+A later trial from run 14's global placement (not committed) left tile 3's 16 mask registers where the placer had
+put them together with the logic that feeds only them and the register file's 17 buffers on the apply pulse (62
+cells): after the clock tree the worst ``core_clk`` setup was +0.48 ns and tile 3's mask +0.77 ns (target 5.179 ns),
+the global route had no overflow (403,375 demand against 378,924) and the detailed route no violation. On OpenROAD's
+extraction of its routed database, tile 3's mask bits met setup (+0.017 ns at worst) but tile 2's missed by 0.248 ns
+(``u_tile2/cfg_mask[15]``, +0.611 ns in the trial with all bits in the box), and 33 pins were over 0.5 ns of slew,
+again on column 0's clock nets. The mask in use for tiles 2 and 3 both, with the apply pulse's buffers, outside the
+box is the next trial; the patch of this one is not in the repository.
+
+Run 14
+~~~~~~
+
+Run 14 is ``make -k -j2 signoff NUM_CORES=6 ROUTE_CORES=8 SIGNOFF_CORES=4 SIGNOFF_FLAGS=--record`` in a fresh clone at
+commit 4268e5c with an empty ``build/`` and the locked limits beside it. It ran 2 h 30 min and ended with exit status
+2. The tile gave SIGNOFF PASS (28 checks) with run 12's figures. The strip's stages gave: the register box moved (1,558
+cells into 260 x 240 um), every slow clock net split once, balancing target 5.087 ns; global route with no overflow;
+detailed route with no violation. The strip's sign-off is SIGNOFF FAIL, 30 checks passed and two failed:
+
+.. list-table:: ``csm_strip`` sign-off of run 14, failed items
+   :header-rows: 1
+
+   * - Check
+     - Item
+     - Cause
+   * - electrical
+     - slew at ss on 22 pins, worst ``u_queue0/_1097_/A2`` 3.641 ns (limit 0.5); capacitance at ss on 2 pins,
+       worst ``u_queue0/_1147_/Y`` 93.7 fF (limit 50.4)
+     - the ECO fix round's route stopped on ``DRT-1231`` (``u_counter0/clear_address[7]``'s ``RESET_B``), and its
+       retries left markers on 187 nets; the later rounds cleared the markers, but nets of ``u_queue0`` kept the
+       retries' detours: ``u_queue0/_0439_`` has 15 um of wire after the ECO round before and 296 um after this one,
+       ``u_queue0/_0488_`` 12 um and 411 um
+   * - clocks
+     - port skew in ``func`` at ss, ``core_clk``: 0.552 ns (limit 0.5), one of 140 port registers
+       (``u_counter0/w_address[3]`` at 5.166 ns against the mean of 5.719 ns)
+     - not traced in this run
+
+It passed the rest: ``slack`` (48 of 48; setup +0.184 ns at ss, hold +0.036 ns at ff, shift +5.506 and +0.036 ns),
+``drc`` (no violation), ``lvs``, ``antenna``, ``rebuilt`` (the pin tables of both long edges equal to release 1.0's),
+``bench`` (16 of 16), ``gatesim`` (24 of 24), ``coverage`` (94.9% of lines, 92.4% of branches), ``mutants`` (93.3%,
+95.0% in control logic), ``faults`` (8 of 8), ``ir`` (0.62%, 11.20 mV) and ``power`` (137.7 mW), the last two estimates.
+Figures: utilization 46.18%, 27,945 placed cells, routed length 2.64 m, clock-pin slew 138.4 ps at tt, ``core_clk``
+arrival 5.719 ns. Sign-off's period figure is again 50.0 ns.
+
+The project's own checks: scan shift (8 chains of 1,187 x 4, 730 x 3 and 728 flops, spare flops left out), reset
+simulation, PLL keep-out (25.40 um), utilization (46.18%), spare cells, and flat timing in both modes at ss, tt and ff
+pass (func setup +0.076 ns at ss, hold +0.036 ns at ff); each check's bad input fails as it must. Two fail:
+
+- Clock tree at ss: insertion delay 6.730 ns (limit 6.0) and skew 1.317 ns (limit 0.7), both set by
+  ``u_frame_control/g_slot[12]``'s registers (5.413 ns at the earliest sink). At tt (skew 0.657 ns) and ff (0.426 ns) it
+  passes. That slot's branch runs through a chain of ``clkbuf_2`` delay stages from balancing; why it arrives 1.3 ns
+  late at ss alone is not traced in this run.
+- Congestion: no overflow in the gcell sum, 7 router entries, all at x = 1,366 to 1,387 um and y = 662 to 676 um, among
+  the nets of ``u_queue0`` that the ECO fix round rerouted. The register box, where run 13 had its 22 entries, has none.
+
+Against run 13, the register box gives no slew miss and no congestion entry, and setup passes in sign-off and in flat
+timing; the remaining misses come from the ECO fix round's route and from the clock tree at ss. The routed strip of
+run 14 is in ``csm_strip_routed_1.1.png``.
 
 Results
 -------
@@ -431,7 +499,7 @@ Results
 
    * - Figure
      - Release 1.0 (closure run 3)
-     - Release 1.1 (run 12)
+     - Release 1.1 (runs 12 and 14)
    * - Verdict
      - SIGNOFF PASS, 28 checks; release PASS, 29
      - SIGNOFF PASS, 28 checks; release PASS, 29
@@ -464,7 +532,7 @@ Results
      - 100% of both, 100% of lines and branches
 
 The routed tile of run 12 is in ``csm_tile_routed_1.1.png``, and ``signoff.csv`` holds its recorded figures (the
-strip's rows there stay release 1.0's). The strip has no figures of release 1.1. Its function checks at commit df4e710
+strip's rows there stay release 1.0's). The strip has no signed-off figures of release 1.1; run 14's are under "Run 14". Its function checks at commit df4e710
 (``signoff run
 signoff/csm_strip.toml --only lock,design,bench,coverage,mutants,faults``) pass: 16 of 16 bench items, 94.9% of lines
 and 92.4% of branches, mutants 28 of 30 and 19 of 20 in control logic (survivors ``tag3_overrun``,
@@ -517,8 +585,9 @@ Findings of the review of release 1.0
 
    The latest branch sets the insertion delay, and the ECO can only delay the others. The latest leaves (columns 0 and
    1, behind the extra split stages on the tap nets) arrive at about 5.79 ns in sign-off's extraction and have no
-   stage to remove, so 5.7 ns needs a faster tree before routing. The tolerance stays at 0.15 ns. This finding is
-   open.
+   stage to remove, so 5.7 ns needs a faster tree before routing. The tolerance stays at 0.15 ns. The split and
+   spine changes after run 13 took the balancing target from 5.361 ns (release 1.0) to 5.087 ns, but run 14's
+   clock-tree check at ss read 6.730 ns and 1.317 ns at one gated slot's registers (above). This finding is open.
 4. Antenna values in the tile's abstract. ``flow/scripts/abstract.tcl`` writes ``ANTENNAGATEAREA`` on each tile input
    (288 pins in run 12, four inputs reach no gate) and ``ANTENNADIFFAREA`` on each output (133), summed from the cells
    on the pin's net in the routed tile. With this abstract under release 1.0's routed strip, ``check_antennas`` and
@@ -528,8 +597,10 @@ Findings of the review of release 1.0
    nets (up to 0.68 of the met3 side-area limit) is not counted at the strip. Run 13's strip, built with this
    abstract, passes sign-off's antenna check in both invocations.
 5. ``core_clk`` first. The strip's SDC creates ``core_clk`` before ``ref_clk`` in ``func``, so sign-off takes the
-   period and the record's slack tolerance from 12.5 ns. Not met: run 13's strip sign-off gives ``period_ns`` as
-   50.0 ns, the ``ref_clk`` period, so the order of creation does not decide sign-off's first clock.
+   period and the record's slack tolerance from 12.5 ns. Not met: the strip sign-offs of runs 13 and 14 give
+   ``period_ns`` as 50.0 ns, the ``ref_clk`` period, so the order of creation does not decide sign-off's first clock.
+   Its per-clock period figures name only ``ref_clk`` and ``scan_clk``, the clocks that enter at ports; ``core_clk``'s
+   source is the PLL's output pin.
 6. Mutant survivors. The phase run catches ``clk0`` inverted at the clock mux's input, and the retire run catches
    ``~retiring`` stuck at 1 in ``u_tile0``'s pixel (column 0, row 1). ``function.rst`` shows why no input sequence can
    show ``u_bank1.read_pair[53]`` stuck at 0 with two thresholds.
@@ -537,21 +608,21 @@ Findings of the review of release 1.0
 What is open
 ------------
 
-- The strip's clock tree. The trunk script's split of slow clock nets (``split_clock_net`` in
-  ``flow/csm_strip/clock_trunk.tcl``) sends ``u_queue0/g_entry[0]``'s gate 0.73 ns the long way round, and the
-  balancing brings every other branch to it: insertion delay 7.218 ns at ss against the limit of 6.0 and release
-  1.0's 5.80, skew 0.731 ns against 0.7 (run 13). A split that keeps each half on one side of its driver, or a
-  target that leaves out a branch which its own split made late, is the next change, judged at the clock stage by
-  the target (5.361 ns in release 1.0). A trial that only chose the cut's axis by the farthest load from its half's
-  centre (run 13's placement, clock stage) left the same topology: the gate's branch came out at 6.260 ns, against
-  5.531 ns for its neighbours, so the choice of axis does not decide it.
-- The register box's detailed routing: at 50% cell density and 0.14 signal pins per um2, short nets in it come out
-  with detours of several hundred microns, 77 pins over the slew limit at ss after routing and 149 after the last
-  ECO rounds. A larger box or cell padding inside it, judged by the slew after detailed routing.
-- Setup from the mask in use to tile 3 (-0.075 ns at ss after the last rounds; -0.578 ns in flat timing to the
-  pixels' hit registers in run 13's first invocation). A tree with an earlier register box helps it directly, since
-  the box's registers launch at about 7.0 ns and tile 3's pins capture at about 4.8 ns plus the tile's own tree.
-- The project's congestion check counts 72 entries in the final global route's report with no overflow.
-- Finding 3, the clock margins at ss, and finding 5 (sign-off's period figure is 50.0 ns in run 13).
-- The strip's sign-off, release run and hand-off views of release 1.1; the gate-level runs on the netlist of a
-  signed-off strip.
+- The ECO's route after a ``DRT-1231`` stop. In run 14 the fix round's retries left 187 nets with markers, and
+  ``u_queue0``'s short nets came out with routes of 300 to 400 um: 22 slew pins and 2 capacitance pins at ss in
+  sign-off, and the 7 congestion entries. A pass that finds nets whose routed length is many times their pins' box
+  after each route, and routes them again, is the next change; so is leaving the fix round out where its setup repair
+  has nothing to do (after run 14's first ECO round the round's own timing read +0.24 ns at ss).
+- Port skew of ``core_clk`` at ss, 0.552 ns against 0.5 for one register of ``u_counter0`` (run 14), not traced.
+- The clock tree at ss: insertion delay 6.730 ns and skew 1.317 ns at ``u_frame_control/g_slot[12]`` (run 14), not
+  traced; tt and ff pass.
+- Column 0's clock nets that cross bank 0's SRAM row run round the SRAM's west end instead of through the gap (2.6 mm
+  routes, up to 0.96 ns of slew in OpenROAD's extraction before the ECO rounds, in the trials above). Run 14's
+  sign-off found no slew miss on them after the ECO rounds, but the margin is small.
+- The mask in use for tile 3 stays in the box. Run 14's sign-off met setup (+0.184 ns worst at ss), but OpenROAD's
+  timing of the routed trial before the ECO rounds missed on tile 3's bits by 0.516 ns, so the ECO rounds carry it;
+  the trials above show that tile 2's bits come next when tile 3's alone leave the box.
+- Finding 3 (5.7 ns and 0.55 ns at ss) is not met; finding 5: sign-off takes its period figure from the clocks that
+  enter at ports (it lists ``period_ref_clk_ns`` and ``period_scan_clk_ns``), so ``core_clk``, whose source is the PLL's
+  output pin, does not give it, whatever the order of creation.
+- The strip's sign-off, release run and hand-off views of release 1.1.

@@ -274,13 +274,33 @@ Runs
      - 0
      - 46.18%
      - ``eco-1.1.rst``
+   * - run 14, tile (4268e5c)
+     - ``csm_tile``
+     - sign-off, SIGNOFF PASS (28)
+     - +0.223 ns
+     - 0
+     - +0.064 ns (ff)
+     - 0
+     - 0
+     - 142,986 um2 cells with 15 spare groups, 51.37%
+     - ``eco-1.1.rst``
+   * - run 14, strip (4268e5c)
+     - ``csm_strip``
+     - sign-off, SIGNOFF FAIL (clocks, electrical)
+     - +0.184 ns
+     - 0
+     - +0.036 ns (ff), func and shift
+     - 0
+     - 0
+     - 294,973 um2 cells, 46.18%
+     - ``eco-1.1.rst``
 
 Release 1.0 is closure run 3: both levels SIGNOFF PASS and ``signoff run --release`` PASS on its build, with the design
 and flow of commit 20270bb. It stays buildable from that commit. A single ``make -k -j2 signoff NUM_CORES=6
 ROUTE_CORES=8 SIGNOFF_CORES=4`` from a clean checkout at c1caadf (the same design and flow, with the records of the run)
 repeated it in 2 h 56 min with exit status 0, both levels SIGNOFF PASS and every project check passing, and gave closure
 run 3's figures. Release 1.1 (the pixel mask and spare cells) is not made: its tile passes sign-off and its release run
-in run 12, and again in run 13, whose strip routes but does not pass sign-off (``eco-1.1.rst``).
+in run 12, and again in runs 13 and 14, whose strips route but do not pass sign-off (``eco-1.1.rst``).
 
 Slack figures of the placement runs are at placement, with ideal clocks and placement parasitics, and overflow is the
 global route that the detailed-placement stage runs for its congestion report. Figures of the routed runs are

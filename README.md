@@ -19,12 +19,13 @@ PASS (32), every project check passing, with the figures of closure run 3. Relea
 
 Release 1.1 is in progress at the head of the repository. It adds a pixel mask (`MASK0`, `MASK1`, `ACTIVE_MASK0` and
 `ACTIVE_MASK1`, `ID` version 0x02; `doc/interface.rst`, "Masked pixels") and spare cells in both levels for later
-metal-only changes. The tile with the mask and its spare cells passes sign-off (28 checks) in runs 12 and 13 and its
-release run (29) in run 12. In run 13, a build from a clean checkout at commit 59bf8e0, the strip routes with the mask
-(no overflow, no router violation, pin tables equal to release 1.0's), but its sign-off fails on setup into tile 3
-and on slew in the register file's box, also after the ECO rounds of commit 1391a32, and the project's clock-tree
-check fails on insertion delay (7.218 ns, limit 6.0) (`runs/eco-1.1.rst`). Release 1.1 is therefore not made, and
-the figures below are release 1.0's.
+metal-only changes. The tile with the mask and its spare cells passes sign-off (28 checks) in runs 12, 13 and 14 and
+its release run (29) in run 12. In run 14, a build from a clean checkout at commit 4268e5c, the strip routes with the
+mask and passes 30 of 32 sign-off checks, setup and hold among them (+0.184 ns at ss, +0.036 ns at ff), with the pin
+tables equal to release 1.0's; it fails on slew and capacitance at 22 pins of `u_queue0` whose nets the ECO fix
+round's route took the long way round, and on `core_clk` port skew (0.552 ns, limit 0.5), and the project's
+clock-tree check fails at ss (insertion delay 6.730 ns, skew 1.317 ns) (`runs/eco-1.1.rst`). Release 1.1 is therefore
+not made, and the figures below are release 1.0's.
 
 ## Targets and results
 
@@ -70,19 +71,29 @@ row.
 
 Open, and known weaknesses:
 
-- Release 1.1's strip is not signed off (run 13, `runs/eco-1.1.rst`): setup from the mask in use to tile 3 misses by
-  0.075 ns at ss, 149 pins in the register box are over the slew limit after the last ECO rounds (short nets routed
-  with long detours), the clock tree's insertion delay is 7.218 ns at ss against 6.0 and its skew 0.731 ns against
-  0.7 (one clock gate's branch, sent the long way round by a split of the trunk script, sets the balancing target for
-  every branch), flat timing misses setup by 0.578 ns into tile 3's pixels, and the project's congestion check counts
-  72 entries in a global route with no overflow. The strip's release run and views of release 1.1 are not made.
+- Release 1.1's strip is not signed off (run 14, `runs/eco-1.1.rst`): after the ECO fix round's route stopped on
+  `DRT-1231`, its retries left nets of `u_queue0` with routes of 300 to 400 um for pins 20 um apart (22 slew pins and 2
+  capacitance pins at ss in sign-off, and 7 entries of the project's congestion check there); `core_clk` port skew is
+  0.552 ns at ss against 0.5 for one register of `u_counter0`; the project's clock-tree check at ss gives 6.730 ns of
+  insertion delay and 1.317 ns of skew at `u_frame_control/g_slot[12]`'s registers (tt and ff pass). The last two are
+  not traced yet. The strip's release run and views of release 1.1 are not made.
+- Sign-off's period figure for the strip is 50.0 ns: it takes the period from the clocks that enter at ports
+  (`ref_clk`, `scan_clk`), and `core_clk` comes from the PLL's output pin, so creating `core_clk` first does not change
+  it (release 1.0's review, finding 5).
+- Column 0's clock nets that cross bank 0's SRAM row are routed round the SRAM's west end instead of through the gap,
+  2.6 mm for loads 1.3 mm apart; run 14's sign-off found no slew miss on them, but OpenROAD's extraction of a routed
+  trial before the ECO rounds read up to 0.96 ns on them.
+- The project's congestion check sums overflow over the global router's gcell grid, and that sum reads zero where the
+  router's own report lists gcells one or two tracks over (runs 13 and 14). The check fails on the report's entries, so
+  it does not pass them, but its overflow figure is the weaker of its two measures.
 - Release 1.0's last slew miss (one SRAM address pin at 0.5037 ns at ss) was fixed by a listed resize at commit
   20270bb. The flow at the head has no such list: the ECO's slew pass works at 0.85 of the limit, from a measurement
   of sign-off's extraction against OpenROAD's (`flow/scripts/compare_slew.tcl`), and now finds SRAM pins, which it
-  had skipped. Upsizing cannot mend a net that the router took the long way round, which is what is left in run 13.
+  had skipped. Upsizing cannot mend a net that the router took the long way round, which is what is left in run 14.
 - The ECO's route can stop on `DRT-1231` halfway through a pass. In a trial at 01ae7a1 the attempts after such a stop
   kept 310 (later 253) shorts and spacing markers to the end, and the retry of fcabf9f did not clear them. Closure run
-  3's router did not stop.
+  3's router did not stop. In run 14 the later rounds cleared such markers (sign-off's DRC passes), but the retried nets
+  kept detours (above).
 - Insertion delay and skew at ss pass with 0.20 ns and 0.035 ns to spare in release 1.0. No balancing setting tried
   on its routed strip reached 5.7 ns and 0.55 ns, since the latest branch is fixed by the tree built before routing
   (`runs/eco-1.1.rst`, finding 3).
