@@ -447,7 +447,8 @@ Run 14
 
 Run 14 is ``make -k -j2 signoff NUM_CORES=6 ROUTE_CORES=8 SIGNOFF_CORES=4 SIGNOFF_FLAGS=--record`` in a fresh clone at
 commit 4268e5c with an empty ``build/`` and the locked limits beside it. It ran 2 h 30 min and ended with exit status
-2. The tile gave SIGNOFF PASS (28 checks) with run 12's figures. The strip's stages gave: the register box moved (1,558
+2. The tile gave SIGNOFF PASS (28 checks) with run 12's figures, and ``signoff run --release`` on the same build
+PASS (29). The strip's stages gave: the register box moved (1,558
 cells into 260 x 240 um), every slow clock net split once, balancing target 5.087 ns; global route with no overflow;
 detailed route with no violation. The strip's sign-off is SIGNOFF FAIL, 30 checks passed and two failed:
 

@@ -20,7 +20,7 @@ PASS (32), every project check passing, with the figures of closure run 3. Relea
 Release 1.1 is in progress at the head of the repository. It adds a pixel mask (`MASK0`, `MASK1`, `ACTIVE_MASK0` and
 `ACTIVE_MASK1`, `ID` version 0x02; `doc/interface.rst`, "Masked pixels") and spare cells in both levels for later
 metal-only changes. The tile with the mask and its spare cells passes sign-off (28 checks) in runs 12, 13 and 14 and
-its release run (29) in run 12. In run 14, a build from a clean checkout at commit 4268e5c, the strip routes with the
+its release run (29) in runs 12 and 14. In run 14, a build from a clean checkout at commit 4268e5c, the strip routes with the
 mask and passes 30 of 32 sign-off checks, setup and hold among them (+0.184 ns at ss, +0.036 ns at ff), with the pin
 tables equal to release 1.0's; it fails on slew and capacitance at 22 pins of `u_queue0` whose nets the ECO fix
 round's route took the long way round, and on `core_clk` port skew (0.552 ns, limit 0.5), and the project's
