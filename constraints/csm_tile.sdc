@@ -45,7 +45,8 @@ set_max_transition 0.75 [current_design]
 set edge_inputs [get_ports {west_hit_in west_peak_in west_state_in east_hit_in east_peak_in east_state_in}]
 set edge_outputs [get_ports {west_hit_out west_peak_out west_state_out east_hit_out east_peak_out east_state_out}]
 set pixel_inputs [get_ports {fe_height fe_hit}]
-set setting_inputs [get_ports {cfg_window cfg_threshold cfg_mask rst_n}]
+set setting_inputs [get_ports {cfg_window cfg_threshold cfg_mask}]
+set reset_inputs [get_ports rst_n]
 set event_outputs [get_ports {ev_valid ev_pixel ev_mask}]
 set outside [at_mean_arrival $clock]
 
@@ -73,9 +74,16 @@ if {$mode eq "func"} {
 # Settings, reset and events in func
 # The strip takes 6.0 ns of the settings and the reset (clock to output, repeated wire to the far tile, skew)
 # and 7.0 ns of the events (wire, skew, event queue entry). The tile keeps 6.125 and 5.125 ns.
+# For hold, a setting leaves a strip register on the same balanced tree and passes its clock to output and the
+# strip's wire before it reaches the tile, so the tile takes it as changing no earlier than its registers' mean
+# clock (0.0), and the strip's hold checks on the tile's arcs hold the strip to that. At -0.7 the tile put about
+# 0.8 ns of delay cells (fast corner) on every setting input, 2.7 ns at the slow corner on the paths from the
+# mask in use to tile 3; in run 15's flat timing at the fast corner the earliest setting reached a tile pin
+# 0.218 ns after the clock of the registers that it feeds. The reset keeps the whole skew on the early side.
 if {$mode eq "func"} {
-    set_input_delay {*}$outside -max 6.0 $setting_inputs
-    set_input_delay {*}$outside -min -0.7 $setting_inputs
+    set_input_delay {*}$outside -max 6.0 [concat $setting_inputs $reset_inputs]
+    set_input_delay {*}$outside -min 0.0 $setting_inputs
+    set_input_delay {*}$outside -min -0.7 $reset_inputs
     set_output_delay {*}$outside -max 7.0 $event_outputs
     set_output_delay {*}$outside -min -0.7 $event_outputs
 }
@@ -97,10 +105,11 @@ if {$mode eq "shift"} {
     set_output_delay {*}$outside -max 12.0 $edge_outputs
     set_output_delay {*}$outside -min -0.35 $edge_outputs
 
-    set inputs [get_ports {fe_height fe_hit cfg_window cfg_threshold cfg_mask rst_n scan_in}]
+    set inputs [get_ports {fe_height fe_hit rst_n scan_in}]
     set outputs [get_ports {ev_valid ev_pixel ev_mask scan_out}]
-    set_input_delay {*}$outside -max 12.0 $inputs
+    set_input_delay {*}$outside -max 12.0 [concat $inputs $setting_inputs]
     set_input_delay {*}$outside -min -0.7 $inputs
+    set_input_delay {*}$outside -min 0.0 $setting_inputs
     set_output_delay {*}$outside -max 12.0 $outputs
     set_output_delay {*}$outside -min -0.7 $outputs
 }

@@ -129,10 +129,11 @@ foreach inst [$block getInsts] {
 # Split leaf clock nets whose registers see too much slew
 # The clock-pin slew limit is 150 ps at tt. In the third invocation of run 15, sign-off read 153.2 ps at tt on 19 of
 # the 20 registers of clknet_leaf_16_clock_leaf0_net, which runs 513 um along the SRAM row's north edge from one
-# clkbuf_16 (149.3 ps in the first invocation). A leaf net whose registers see more than 0.22 ns at ss here is cut at
+# clkbuf_16 (149.3 ps in the first invocation). With 0.22 ns, the fourth invocation still read 147.1 ps at tt, so
+# the threshold is 0.20 ns. A leaf net whose registers see more than that at ss here is cut at
 # the median x of its registers, and the half farther from its buffer gets a clkbuf_16 of its own at that half's
 # centre, fed from the leaf buffer's input net, so that both halves keep the same depth.
-set leaf_limit 0.22
+set leaf_limit 0.20
 set split_count 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf_* [$inst getName]]} {
