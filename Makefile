@@ -112,7 +112,7 @@ tile-abstract: $(TILE_ABSTRACT_DEPENDS)
 	$(foreach view,lef ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95, \
 	  $(RUN) -name csm_tile-abstract-$(view) -stamp build/csm_tile/stamps/abstract_$(view) \
 	    -log build/csm_tile/logs/abstract_$(view).log \
-	    -inputs "$(STAGE_SCRIPTS) flow/scripts/abstract.tcl flow/csm_tile/settings.tcl $(TILE_SDC) $(CELL_LIBS) $(TILE_ABSTRACT_INPUTS)" \
+	    -inputs "$(STAGE_SCRIPTS) flow/scripts/abstract.tcl flow/scripts/model_derates.tcl flow/csm_tile/settings.tcl $(TILE_SDC) $(CELL_LIBS) $(TILE_ABSTRACT_INPUTS)" \
 	    -outputs "$(filter %.lef %$(view).lib,$(TILE_VIEWS))" -- \
 	    env LEVEL=csm_tile VIEW=$(view) ABSTRACT_STAGE=$(TILE_ABSTRACT_STAGE) SDC_FILE=$(CURDIR)/$(TILE_SDC) NUM_CORES=$(NUM_CORES) \
 	    $(OPENROAD) flow/scripts/abstract.tcl &&) true

@@ -114,10 +114,9 @@ if {$view eq "lef"} {
   puts "wrote $lef_file"
 } else {
   # Write the timing model of one corner
-  # The SDC's driving cell is left out, since write_timing_model counts it into every arc from an input (the clock
-  # port's too), and the top drives each pin with its own cells.
-  rename ::set_driving_cell ::abstract_set_driving_cell
-  proc ::set_driving_cell {args} {}
+  # The model leaves the SDC's driving cells out and carries the derates in its checks (model_derates.tcl).
+  source [file join [file dirname [info script]] model_derates.tcl]
+  model_without_driving_cells
   open_stage $stage [list $view]
   if {$stage eq "final"} {
     read_spef [file join $build_dir final.spef]
@@ -135,108 +134,8 @@ if {$view eq "lef"} {
   set_clock_latency -source 0 [all_clocks]
   report_clock_latency
 
-  # Measure what the derates add to each input's checks
-  # write_timing_model takes no timing derate, so its setup and hold arcs hold the nominal data and clock delays.
-  # At the top those arcs are checks, which the top's cell derates leave alone, while a flat run stretches the
-  # block's data path late and its clock path early. Each input's worst setup and hold slack is taken for a
-  # rising and a falling input with the SDC's derates and again without any; the difference, which is the
-  # derated arc's excess over the nominal one, is added to the arc below. The output arcs need none: they are
-  # cell delays, which the top derates itself.
-  set clock_sources {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_sources [get_full_name $source]
-    }
-  }
-  set data_inputs {}
-  foreach port [all_inputs] {
-    if {[get_full_name $port] ni $clock_sources} {
-      lappend data_inputs $port
-    }
-  }
-  proc input_slacks {ports} {
-    set slacks {}
-    foreach port $ports {
-      set name [get_full_name $port]
-      foreach {edge from} {rise -rise_from fall -fall_from} {
-        foreach {check delay} {setup max hold min} {
-          set worst {}
-          foreach end [find_timing_paths -path_delay $delay $from $port -group_path_count 1 -endpoint_path_count 1] {
-            set slack [get_property $end slack]
-            if {$worst eq "" || $slack < $worst} {
-              set worst $slack
-            }
-          }
-          if {$worst ne ""} {
-            dict set slacks $name $edge $check $worst
-          }
-        }
-      }
-    }
-    return $slacks
-  }
-  set derated [input_slacks $data_inputs]
-  unset_timing_derate
-  set nominal [input_slacks $data_inputs]
-  set excess {}
-  foreach name [dict keys $nominal] {
-    dict for {edge checks} [dict get $nominal $name] {
-      dict for {check slack} $checks {
-        if {![dict exists $derated $name $edge $check]} {
-          error "abstract: $name $edge $check has a path without derates and none with them"
-        }
-        dict set excess $name $edge $check [expr {$slack - [dict get $derated $name $edge $check]}]
-      }
-    }
-  }
-
+  set excess [model_derate_excess [model_data_inputs] core_clk]
   set lib_file [file join $abstract_dir ${design}_$view.lib]
-  set nominal_file [file join $abstract_dir ${design}_$view.nominal.lib]
-  write_timing_model -library_name ${design}_$view -cell_name $design $nominal_file
-
-  # Add the derates' excess to each setup and hold arc
-  # Every check arc must be a scalar of an input that was measured; anything else stops the view.
-  set channel [open $nominal_file]
-  set lines [split [read $channel] \n]
-  close $channel
-  file delete $nominal_file
-  set edited {}
-  set pin ""
-  set check ""
-  set edge ""
-  set changed 0
-  set largest {0.0 "" "" ""}
-  foreach line $lines {
-    if {[regexp {^\s+pin\("([^"]+)"\)} $line -> pin]} {
-      set check ""
-    } elseif {[regexp {timing_type : (\S+);} $line -> type]} {
-      if {[string match *_falling $type]} {
-        error "abstract: $pin has a $type arc, which this view does not adjust"
-      }
-      set check [expr {$type eq "setup_rising" ? "setup" : ($type eq "hold_rising" ? "hold" : "")}]
-      set edge ""
-    } elseif {$check ne "" && [regexp {^\s+(rise|fall)_constraint\((\S+)\)} $line -> edge template]} {
-      if {$template ne "scalar"} {
-        error "abstract: $pin $check $edge is a table ($template), which this view does not adjust"
-      }
-    } elseif {$check ne "" && $edge ne "" && [regexp {^(\s+values\(")([-0-9.e]+)("\);.*)$} $line -> head value tail]} {
-      if {![dict exists $excess $pin $edge $check]} {
-        error "abstract: $pin $check $edge has an arc but no measured path"
-      }
-      set add [dict get $excess $pin $edge $check]
-      if {abs($add) > abs([lindex $largest 0])} {
-        set largest [list $add $pin $edge $check]
-      }
-      set line [format "%s%.5f%s" $head [expr {$value + $add}] $tail]
-      set edge ""
-      incr changed
-    }
-    lappend edited $line
-  }
-  set channel [open $lib_file w]
-  puts -nonewline $channel [join $edited \n]
-  close $channel
-  puts [format "abstract: derates added to %d check arcs of %d inputs; largest %.4f ns on %s %s %s" \
-    $changed [llength $data_inputs] {*}$largest]
+  model_write ${design}_$view $design $lib_file $excess
   puts "wrote $lib_file"
 }

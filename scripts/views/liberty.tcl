@@ -6,6 +6,9 @@ set corner [setting VIEW_CORNER]
 set raw_dir [project_path [setting VIEWS_OUT build/handoff]]/lib/raw
 file mkdir $raw_dir
 puts "views: Liberty of csm_strip at $corner, func mode, one corner in this session"
+# The model leaves the SDC's driving cells out and carries the derates in its checks (model_derates.tcl).
+source [project_path flow/scripts/model_derates.tcl]
+model_without_driving_cells
 load_strip $corner func
 
 # Put every register on core_clk
@@ -25,12 +28,11 @@ create_clock -name core_clk -period 12.5 [concat [get_ports ref_clk] $pll_clock]
 set_propagated_clock [all_clocks]
 report_clock_properties
 
-# Take the input drive and source latency out of the arcs
-# write_timing_model counts an input's driving cell into every arc from it, and the chip adds its own.
-set_drive 0 [all_inputs]
+# Take the source latency out of the arcs
 set_clock_latency -source 0 [all_clocks]
 
 # Write the model
+set excess [model_derate_excess [model_data_inputs] core_clk]
 set lib_file [file join $raw_dir csm_strip_$corner.lib]
-write_timing_model -library_name csm_strip_$corner -cell_name csm_strip $lib_file
+model_write csm_strip_$corner csm_strip $lib_file $excess
 puts "views: wrote $lib_file"

@@ -57,7 +57,8 @@ def main():
         fail("usage: model_compare.py VIEWS_FOLDER")
     views = sys.argv[1]
     lines = ["Port slacks of csm_strip in func (ns): its timing model under the integration SDC, as a chip would time it,",
-             "beside sign-off's. The model carries no on-chip variation, so its slacks come out larger.", ""]
+             "beside sign-off's. The model's setup and hold arcs carry sign-off's 5% derates, measured for each input;",
+             "its clock-to-output arcs are nominal, and this session applies no derate to them.", ""]
     lines.append(f"{'corner':14s} {'ports':10s} {'setup model':>12s} {'sign-off':>9s} {'hold model':>11s} {'sign-off':>9s}")
     for corner in CORNERS:
         text = read(os.path.join(views, "check", f"model_{corner}.log"))
