@@ -425,10 +425,11 @@ a bad input. The sizes below are those of the views built from closure run 3.
      - ``lib/csm_strip_CORNER.lib``, ``lib/csm_tile_CORNER.lib``
      - 436 kB, 291 kB each
      - Timing models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each written in a session with that corner alone,
-       in func mode. The strip's model has 1,310 arcs, all from ``ref_clk``: setup and hold on the inputs,
-       clock-to-output on the outputs, and the rising edges of ``fe_clk[3:0]`` and ``s_axi_aclk``. It carries no
-       on-chip variation and no input drive. No model of the shift mode is written. The tile's models are those of
-       its own abstract build, written the same way.
+       in func mode. The strip's model has 1,363 arcs, all from ``ref_clk``: setup and hold on the inputs,
+       clock-to-output on the outputs, and the rising edges of ``fe_clk[3:0]`` and ``s_axi_aclk``. Its setup and hold
+       arcs carry sign-off's 5% derates; its clock-to-output arcs are nominal, for your own derates. No input drive
+       enters the arcs, and each input is taken with an ideal edge. No model of the shift mode is written. The tile's
+       models are those of its own abstract build, written the same way.
    * - Netlists
      - ``netlist/LEVEL.v``, ``netlist/LEVEL_power.v``
      - strip 3.5 MB and 10.0 MB, tile 4.6 MB and 6.5 MB

@@ -51,8 +51,15 @@ name = ["fe_height", "fe_hit"]
 modes = ["func"]
 input_ns = [-0.7, 6.6]
 
+# The settings change no earlier than the registers' mean clock: they leave strip registers on the same tree, and
+# the strip's hold checks on the tile's arcs hold it to that.
 [[timing.port]]
-name = ["cfg_window", "cfg_threshold", "cfg_mask", "rst_n", "scan_in"]
+name = ["cfg_window", "cfg_threshold", "cfg_mask"]
+modes = ["func"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["rst_n", "scan_in"]
 modes = ["func"]
 input_ns = [-0.7, 6.0]
 
@@ -66,6 +73,11 @@ name = ["west_*", "east_*"]
 modes = ["shift"]
 input_ns = [-0.35, 12.0]
 output_ns = [-0.35, 12.0]
+
+[[timing.port]]
+name = ["cfg_window", "cfg_threshold", "cfg_mask"]
+modes = ["shift"]
+input_ns = [0.0, 12.0]
 
 [[timing.port]]
 name = "*"

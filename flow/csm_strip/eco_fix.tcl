@@ -130,13 +130,15 @@ foreach inst [$block getInsts] {
 # The clock-pin slew limit is 150 ps at tt. In the third invocation of run 15, sign-off read 153.2 ps at tt on 19 of
 # the 20 registers of clknet_leaf_16_clock_leaf0_net, which runs 513 um along the SRAM row's north edge from one
 # clkbuf_16 (149.3 ps in the first invocation). With 0.22 ns, the fourth invocation still read 147.1 ps at tt, so
-# the threshold is 0.20 ns. A leaf net whose registers see more than that at ss here is cut at
-# the median x of its registers, and the half farther from its buffer gets a clkbuf_16 of its own at that half's
+# the threshold is 0.20 ns. Run 16 read 155.0 ps at tt on the core reset synchronizer, whose net is driven by one of
+# the tree's fanout buffers (clkbuf_3_0__f_clock_leaf2_net) and not by a clkbuf_leaf_* cell, so every clkbuf that
+# clocks four or more registers counts as a leaf. A leaf net whose registers see more than that at ss here is cut
+# at the median x of its loads, and the half farther from its buffer gets a clkbuf_16 of its own at that half's
 # centre, fed from the leaf buffer's input net, so that both halves keep the same depth.
 set leaf_limit 0.20
 set split_count 0
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]]} {
+  if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
     continue
   }
   set leaf_net [[$inst findITerm X] getNet]
@@ -145,10 +147,14 @@ foreach inst [$block getInsts] {
     continue
   }
   set sinks {}
+  set registers 0
   set worst 0.0
   foreach iterm [$leaf_net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
+    }
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match sky130_fd_sc_hd__*df* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
     }
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
@@ -158,7 +164,7 @@ foreach inst [$block getInsts] {
     set box [[$iterm getInst] getBBox]
     lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
   }
-  if {$worst <= $leaf_limit || [llength $sinks] < 4} {
+  if {$worst <= $leaf_limit || $registers < 4} {
     continue
   }
   set sinks [lsort -integer -index 0 $sinks]
