@@ -334,6 +334,26 @@ Runs
      - 0
      - 288,354 um2 cells, 46.08%
      - ``eco-1.1.rst``
+   * - run 16, tile (ffe3780)
+     - ``csm_tile``
+     - sign-off, SIGNOFF FAIL (sdc: the settings' port budget in the sign-off configuration)
+     - +0.219 ns
+     - 0
+     - +0.060 ns (ff)
+     - 0
+     - 0
+     - 141,926 um2 cells with 15 spare groups, 51.00%
+     - ``eco-1.1.rst``
+   * - run 16, strip (ffe3780)
+     - ``csm_strip``
+     - sign-off, SIGNOFF FAIL (clocks, electrical, levels); flat timing passes
+     - +0.372 ns
+     - 0
+     - +0.048 ns (ff)
+     - 0
+     - 0
+     - 289,239 um2 cells, 46.10%
+     - ``eco-1.1.rst``
 
 Release 1.0 is closure run 3: both levels SIGNOFF PASS and ``signoff run --release`` PASS on its build, with the design
 and flow of commit 20270bb. It stays buildable from that commit. A single ``make -k -j2 signoff NUM_CORES=6

@@ -133,8 +133,11 @@ foreach inst [$block getInsts] {
 # the threshold is 0.20 ns. Run 16 read 155.0 ps at tt on the core reset synchronizer, whose net is driven by one of
 # the tree's fanout buffers (clkbuf_3_0__f_clock_leaf2_net) and not by a clkbuf_leaf_* cell, so every clkbuf that
 # clocks four or more registers counts as a leaf. A leaf net whose registers see more than that at ss here is cut
-# at the median x of its loads, and the half farther from its buffer gets a clkbuf_16 of its own at that half's
-# centre, fed from the leaf buffer's input net, so that both halves keep the same depth.
+# at the median x of its loads, and the half farther from its buffer gets a clkbuf_16 of its own beside the leaf
+# buffer, fed from the leaf buffer's input net, so that both halves keep the same depth. Placed at that half's
+# centre instead, the new buffer hung 500 um of wire on its input net, and where the balancing had put a clkbuf_2
+# delay stage there, the core reset synchronizer's clock came 0.3 ns later (run 16, second invocation: setup
+# -0.023 ns at ss into u_tile0/rst_n).
 set leaf_limit 0.20
 set split_count 0
 foreach inst [$block getInsts] {
@@ -175,12 +178,6 @@ foreach inst [$block getInsts] {
   set west_x [lindex $west end 0]
   set east_x [lindex $east 0 0]
   set far [expr {abs($driver_x - $west_x) > abs($driver_x - $east_x) ? $west : $east}]
-  set x 0
-  set y 0
-  foreach sink $far {
-    incr x [lindex $sink 0]
-    incr y [lindex $sink 1]
-  }
   set count [llength $far]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] eco_leaf_split_$split_count]
   set half_net [odb::dbNet_create $block eco_leaf_split_${split_count}_net]
@@ -191,7 +188,7 @@ foreach inst [$block getInsts] {
     [lindex $sink 2] disconnect
     [lindex $sink 2] connect $half_net
   }
-  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $buffer setLocation {*}[$inst getLocation]
   $buffer setPlacementStatus PLACED
   puts [format "eco_fix: %s at %.3f ns of slew, %d of its %d registers moved to eco_leaf_split_%d" [$leaf_net getName] \
     $worst $count [llength $sinks] $split_count]
