@@ -6,16 +6,15 @@ You place it under the pixel matrix with its north edge toward the front ends. T
 and hit flag down to the north pins of their column and run on the ``fe_clk`` bit of their tile, the readout and test
 pins leave from the south edge, and the slow-control neighbor meets the AXI4-Lite port on the west edge.
 
-The strip and the tile are signed off. The figures in this guide come from closure run 3, whose build is release
-1.0 (commit 20270bb): SIGNOFF PASS and ``signoff run --release`` PASS at both levels. A figure that rests on the SRAMs'
-typical-only Liberty or on the project's own PLL views is marked as an estimate.
-
-The sources at the head of the repository carry release 1.1, a candidate at commit fa021f8: both levels pass
-sign-off there (run 15, ``runs/eco-1.1.rst``), but the project's flat timing check reads -0.214 ns of setup at ss on the
-paths from the mask in use into tile 3, so it is not released. It adds the pixel mask (registers 0x60 to 0x6C, ``ID``
-version 0x02) and spare cells, and keeps the strip's ports and the pin order of both long edges. Software that uses the
-mask must commit it again after every relock, since a relock clears the mask in use. The figures below stay release
-1.0's; build the hand-off views from commit 20270bb until release 1.1 is made.
+Release 1.0 of the strip and the tile is signed off, at commit 20270bb: SIGNOFF PASS and ``signoff run --release``
+PASS at both levels in closure run 3. The sources at the head of the repository carry release 1.1, a candidate at
+commit 0dd2f0a. It adds the pixel mask (registers 0x60 to 0x6C, ``ID`` version 0x02) and spare cells, and keeps the
+strip's ports and the pin order of both long edges. Both levels pass sign-off there (run 16, ``runs/eco-1.1.rst``) and
+so does every project check but the congestion check, which fails on two entries of the global router's report with
+no overflow. Software that uses the mask must commit it again after every relock, since a relock clears the mask in
+use. The figures in this guide come from run 16 and the views that ``make views`` built from it, except where a
+figure names closure run 3. A figure that rests on the SRAMs' typical-only Liberty or on the project's own PLL views
+is marked as an estimate.
 
 Placement under the matrix
 --------------------------
@@ -99,9 +98,9 @@ port. The strip forwards it to you on two kinds of output.
 
 ``fe_clk[t]`` is the clock of tile t's front ends. They launch the pixel data on its rising edge, and the strip
 captures it at its registers with ``core_clk`` one period later. The forwarded clocks and the strip's registers come
-from the same tree, so a rising edge of ``fe_clk`` at its pin and at the capture registers are close. In closure run 3
-the ``fe_clk`` ports are reached 5.375 to 5.516 ns after the PLL output at ss, and the strip's and tiles' registers
-5.138 to 5.804 ns after it (flat clock-tree check). The pixel data must arrive at the pins within the budget in `Port
+from the same tree, so a rising edge of ``fe_clk`` at its pin and at the capture registers are close. In run 16 the
+``fe_clk`` ports are reached 5.149 to 5.346 ns after the PLL output at ss, and the strip's and tiles' registers 5.016
+to 5.524 ns after it (flat clock-tree check). The pixel data must arrive at the pins within the budget in `Port
 budgets`_, counted from ``fe_clk`` at the pin, and any delay of your own clock distribution from the ``fe_clk`` pin to
 the front ends counts against it.
 
@@ -168,24 +167,24 @@ the strip. The strip's figures are estimates, with each SRAM taken at 5 mW and t
      - Run
    * - ``VPWR``, tile
      - 1%
-     - 0.0104% (0.187 mV)
-     - closure run 3
+     - 0.0122% (0.219 mV)
+     - run 16
    * - ``VGND``, tile
      - 1%
-     - 0.0120% (0.216 mV)
-     - closure run 3
+     - 0.0114% (0.205 mV)
+     - run 16
    * - ``VPWR``, strip
      - 2%
-     - 0.62% (11.10 mV)
-     - closure run 3
+     - 0.62% (11.2 mV)
+     - run 16
    * - ``VGND``, strip
      - 2%
-     - 0.47% (8.54 mV)
-     - closure run 3
+     - 0.47% (8.51 mV)
+     - run 16
    * - ``VDDA``, ``VSSA``
      - 2%
-     - 0.0064% (0.116 mV)
-     - closure run 3
+     - 0.0066% (0.118 mV)
+     - run 16
 
 Resets and PLL configuration
 ----------------------------
@@ -355,11 +354,10 @@ register arrivals were measured by ``make views`` on closure run 3's database.
      - 1.964 ns
      - 2.235 ns
 
-Closure run 3's sign-off meets these budgets. Its worst setup slack is +0.332 ns at ss, on the path from the frame
-control to the readout's output register (``u_readout/ro_data[20]``), and its worst hold slack +0.033 ns at ff. The
-flat timing of both levels gives the same figures in func, and +5.374 ns and +0.033 ns in shift. The worst slack of
-each port group at each corner is in ``reports/timing/model_against_signoff.txt``. Slacks on paths into or out of the
-SRAMs are estimates.
+Run 16's sign-off meets these budgets. Its worst setup slack is +0.370 ns at ss, on the path from the core reset
+synchronizer to tile 0's ``rst_n``, and its worst hold slack +0.054 ns at ff. The flat timing of both levels gives
++0.340 ns and +0.054 ns in func, and +4.406 ns and +0.054 ns in shift. The worst slack of each port group at each
+corner is in ``reports/timing/model_against_signoff.txt``. Slacks on paths into or out of the SRAMs are estimates.
 
 Test mode and scan
 ------------------
@@ -386,13 +384,13 @@ budgets above apply.
    * - 4 to 7
      - ``scan_in[4]`` to ``scan_in[7]``
      - ``scan_out[4]`` to ``scan_out[7]``
-     - 679 each
+     - 730, 730, 730 and 728
      - the strip's own registers
 
 The chains are stitched by placement, so each chain's ports sit on the south edge under the part of the strip that it
 covers (chain t and chain t+4 under tile t). A pattern of 1,187 shift cycles loads every chain. The lengths are those of
-closure run 3, where the project's scan shift simulation of the routed strip passed on all eight chains with the PLL
-unlocked.
+run 16, where the project's scan shift simulation of the routed strip passed on all eight chains with the PLL
+unlocked. The spare flops (15 in each tile, 244 in the strip) are on no chain.
 
 Hand-off views
 --------------
@@ -484,12 +482,11 @@ enter the IR analysis. The note in ``pll/README.rst`` says where each figure is 
 Open items
 ----------
 
-No item of sign-off is open on closure run 3, and ``signoff/pending`` holds no row. These limits of the views remain.
+No item of sign-off is open in run 16, and ``signoff/pending`` holds no row. These limits of the views remain.
 
 - The SRAM figures rest on the kit's typical view, and every PLL figure on the project's own PLL views. They are
   estimates until the memory's slow and fast views and the analog team's PLL views replace them.
-- The antenna rule at the tile's inputs is not checked in release 1.0's strip, because that tile abstract has no
-  antenna values. The flow at the head writes them.
-- One driver on the strip (``u_bank3/wire16718``, bank 3's low SRAM read address) is sized by a listed fix after the
-  ECO, which sign-off's extraction called for. Closure run 3's margins to the clock limits are 0.20 ns of insertion
-  delay and 0.035 ns of skew at ss.
+- The timing models take each input with an ideal edge. Where your driver gives a slow edge at a pin, the first cells
+  behind it are slower than the model says (about 0.09 ns at a tile input with a 0.216 ns edge at ss).
+- The project's congestion check fails on release 1.1's strip on two entries of the global router's report in the
+  queue logic above bank 0, with no overflow; the routed strip has no router violation and passes DRC.

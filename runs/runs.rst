@@ -354,16 +354,46 @@ Runs
      - 0
      - 289,239 um2 cells, 46.10%
      - ``eco-1.1.rst``
+   * - run 16 at 46f5a05, strip
+     - ``csm_strip``
+     - sign-off, SIGNOFF FAIL (slack: -0.023 ns into ``u_tile0/rst_n``); tile SIGNOFF PASS (28)
+     - -0.023 ns
+     - -0.023 ns
+     - +0.054 ns (ff)
+     - 0
+     - 0
+     - 2.8925e+05 um2 cells (the log's figure)
+     - ``eco-1.1.rst``
+   * - run 16 at 0dd2f0a, tile
+     - ``csm_tile``
+     - sign-off, SIGNOFF PASS (28); stages up to date
+     - +0.219 ns
+     - 0
+     - +0.060 ns (ff)
+     - 0
+     - 0
+     - 141,926 um2 cells with 15 spare groups, 51.00%
+     - ``eco-1.1.rst``
+   * - run 16 at 0dd2f0a, strip
+     - ``csm_strip``
+     - sign-off, SIGNOFF PASS (32); congestion check fails (2 report entries, no overflow)
+     - +0.370 ns
+     - 0
+     - +0.054 ns (ff) in func and in shift
+     - 0
+     - 0
+     - 289,232 um2 cells, 46.09%
+     - ``eco-1.1.rst``
 
 Release 1.0 is closure run 3: both levels SIGNOFF PASS and ``signoff run --release`` PASS on its build, with the design
 and flow of commit 20270bb. It stays buildable from that commit. A single ``make -k -j2 signoff NUM_CORES=6
 ROUTE_CORES=8 SIGNOFF_CORES=4`` from a clean checkout at c1caadf (the same design and flow, with the records of the run)
 repeated it in 2 h 56 min with exit status 0, both levels SIGNOFF PASS and every project check passing, and gave closure
-run 3's figures. Release 1.1 (the pixel mask and spare cells) is a candidate at commit fa021f8, not a release: run 15, a
-clean checkout at 28fa133 brought to fa021f8 by three more invocations in the same folder, gives SIGNOFF PASS for the
-tile (28 checks) and the strip (32 checks), but the project's flat timing check fails at ss in func on the paths from
-the mask in use into tile 3 (-0.214 ns) (``eco-1.1.rst``).
-``signoff run --release`` on that build passes at both levels (tile 29 checks, strip 33).
+run 3's figures. Release 1.1 (the pixel mask and spare cells) is a candidate at commit 0dd2f0a, not a release: run 16, a clean
+checkout at ffe3780 brought to 0dd2f0a by two more invocations in the same folder, gives SIGNOFF PASS for the tile (28
+checks) and the strip (32 checks), and flat timing passes, but the project's congestion check fails on two entries of
+the router's report in the strip's queue logic, with no overflow (``eco-1.1.rst``). Run 15 at fa021f8 had failed the
+flat timing check at ss on the paths from the mask in use into tile 3 (-0.214 ns).
 
 Slack figures of the placement runs are at placement, with ideal clocks and placement parasitics, and overflow is the
 global route that the detailed-placement stage runs for its congestion report. Figures of the routed runs are

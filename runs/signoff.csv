@@ -3,32 +3,32 @@ csm_strip,bench_cycles,2807
 csm_strip,bench_mcounts_per_s,320
 csm_strip,bench_workload_end_ns,36575
 csm_strip,bench_workload_start_ns,14075
-csm_strip,cell_area_um2,288354
+csm_strip,cell_area_um2,289232
 csm_strip,core_area_um2,6.86132e+06
 csm_strip,die_area_um2,7.04762e+06
-csm_strip,excepted_endpoints,98
+csm_strip,excepted_endpoints,96
 csm_strip,exceptions,12
-csm_strip,hold_slack_ns,0.028861
+csm_strip,hold_slack_ns,0.053727
 csm_strip,max_delays_ns,10
 csm_strip,period_ns,50
-csm_strip,power_mw,135.81
-csm_strip,setup_slack_ns,0.200432
+csm_strip,power_mw,135.747
+csm_strip,setup_slack_ns,0.369623
 csm_strip,synth_cells,13356
-csm_strip,timed_endpoints,17132
-csm_strip,wire_length_um,2.61484e+06
+csm_strip,timed_endpoints,17131
+csm_strip,wire_length_um,2.63296e+06
 csm_tile,bench_cycles,2807
 csm_tile,bench_mcounts_per_s,320
 csm_tile,bench_workload_end_ns,36575
 csm_tile,bench_workload_start_ns,14075
-csm_tile,cell_area_um2,142996
+csm_tile,cell_area_um2,141926
 csm_tile,core_area_um2,287976
 csm_tile,die_area_um2,310047
 csm_tile,excepted_endpoints,0
 csm_tile,exceptions,1
-csm_tile,hold_slack_ns,0.06374
+csm_tile,hold_slack_ns,0.060439
 csm_tile,period_ns,12.5
-csm_tile,power_mw,11.6518
-csm_tile,setup_slack_ns,0.2162
+csm_tile,power_mw,11.6448
+csm_tile,setup_slack_ns,0.219323
 csm_tile,synth_cells,19433
 csm_tile,timed_endpoints,5958
-csm_tile,wire_length_um,776564
+csm_tile,wire_length_um,775451
