@@ -12,8 +12,7 @@ commit 0dd2f0a. It adds the pixel mask (registers 0x60 to 0x6C, ``ID`` version 0
 strip's ports and the pin order of both long edges. Both levels pass sign-off there (run 16, ``runs/eco-1.1.rst``) and
 so does every project check but the congestion check, which fails on two entries of the global router's report with
 no overflow. Software that uses the mask must commit it again after every relock, since a relock clears the mask in
-use. The figures in this guide come from run 16 and the views that ``make views`` built from it, except where a
-figure names closure run 3. A figure that rests on the SRAMs' typical-only Liberty or on the project's own PLL views
+use. The figures in this guide come from run 16 and the views that ``make views`` built from it. A figure that rests on the SRAMs' typical-only Liberty or on the project's own PLL views
 is marked as an estimate.
 
 Placement under the matrix
@@ -113,10 +112,10 @@ stops low after a full pulse and restarts with a full pulse, never with a short 
 the ``s_axi_aclk`` pin counts against the AXI budgets.
 
 In the strip's timing model every arc counts from the rising edge of ``ref_clk``, with the PLL output taken as aligned
-with it. Timed with the integration SDC's 20 fF of load, ``fe_clk`` rises 5.24 to 5.38 ns after ``ref_clk`` at ss and
-``s_axi_aclk`` 5.43 ns after it, without on-chip variation (2.81 to 2.93 ns and 3.01 ns at tt, 1.86 to 1.94 ns and
-2.00 ns at ff). These figures rest on the PLL's own views and are estimates until the analog team gives the PLL's
-phase offset.
+with it. Timed with the integration SDC's 20 fF of load, ``fe_clk`` rises 5.02 to 5.21 ns after ``ref_clk`` at ss and
+``s_axi_aclk`` 5.16 ns after it, without on-chip variation (2.72 to 2.86 ns and 2.92 ns at tt, 1.79 to 1.90 ns and
+1.94 ns at ff; run 16's views). These figures rest on the PLL's own views and are estimates until the analog team gives
+the PLL's phase offset.
 
 Power
 -----
@@ -336,7 +335,7 @@ the SDC adds as the source latency of ``core_clk`` (func) or folds into the dela
      - 0, 12.0 ns
 
 ``rst_n`` and ``s_axi_aresetn`` are asynchronous in func, and ``s_axi_aresetn`` is masked in test mode. The mean
-register arrivals were measured by ``make views`` on closure run 3's database.
+register arrivals were measured by ``make views`` on run 16's database.
 
 .. list-table::
    :header-rows: 1
@@ -345,14 +344,14 @@ register arrivals were measured by ``make views`` on closure run 3's database.
      - ``core_clk`` (func)
      - ``scan_clk`` (shift)
    * - ss_100C_1v60
-     - 5.334 ns
-     - 6.092 ns
+     - 5.042 ns
+     - 5.807 ns
    * - tt_025C_1v80
-     - 2.947 ns
-     - 3.366 ns
+     - 2.832 ns
+     - 3.256 ns
    * - ff_n40C_1v95
-     - 1.964 ns
-     - 2.235 ns
+     - 1.891 ns
+     - 2.166 ns
 
 Run 16's sign-off meets these budgets. Its worst setup slack is +0.370 ns at ss, on the path from the core reset
 synchronizer to tile 0's ``rst_n``, and its worst hold slack +0.054 ns at ff. The flat timing of both levels gives
@@ -396,9 +395,9 @@ Hand-off views
 --------------
 
 ``make views`` builds the views into ``build/handoff/`` after ``make signoff``, from the routed databases, sign-off's
-extracted parasitics and the run's reports. It takes about three and a half minutes on 4 threads, starts from an empty
+extracted parasitics and the run's reports. It took about six minutes on run 16's build, starts from an empty
 folder, and stops with the name of the first missing input. ``make views-fails`` then runs each of its checks once on
-a bad input. The sizes below are those of the views built from closure run 3.
+a bad input. The sizes below are those of the views built from run 16.
 
 .. list-table::
    :header-rows: 1
@@ -409,19 +408,19 @@ a bad input. The sizes below are those of the views built from closure run 3.
      - Content
    * - GDS
      - ``gds/csm_strip.gds``, ``gds/csm_tile.gds``
-     - 115 MB, 26 MB
+     - 119 MB, 26 MB
      - The strip with the four tiles and the eight SRAMs merged in (the SRAMs from the PDK's
        ``sky130_sram_macros`` layout, not by reference). The ``csm_pll`` cell is empty, and you replace it with the analog
        team's layout. The build checks that the tile and SRAM cells hold shapes and that the PLL cell is empty.
    * - LEF
      - ``lef/csm_strip.lef``, ``lef/csm_tile.lef``
-     - 120 kB, 70 kB
+     - 120 kB, 86 kB
      - The strip's outline, 736 signal pins (580 north and 56 south on met2, 100 west on met3), ``VPWR`` and ``VGND`` on
        their met5 straps, ``VDDA`` and ``VSSA`` at their south pins, and obstructions on li1 and met1 to met5 over the
        whole outline. The tile's abstract is the one the strip was built with.
    * - Liberty
      - ``lib/csm_strip_CORNER.lib``, ``lib/csm_tile_CORNER.lib``
-     - 436 kB, 291 kB each
+     - 452 kB, 300 kB each
      - Timing models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each written in a session with that corner alone,
        in func mode. The strip's model has 1,363 arcs, all from ``ref_clk``: setup and hold on the inputs,
        clock-to-output on the outputs, and the rising edges of ``fe_clk[3:0]`` and ``s_axi_aclk``. Its setup and hold
@@ -430,13 +429,13 @@ a bad input. The sizes below are those of the views built from closure run 3.
        models are those of its own abstract build, written the same way.
    * - Netlists
      - ``netlist/LEVEL.v``, ``netlist/LEVEL_power.v``
-     - strip 3.5 MB and 10.0 MB, tile 4.6 MB and 6.5 MB
+     - strip 4.0 MB and 10.8 MB, tile 4.7 MB and 6.6 MB
      - Verilog of both levels, without and with supply pins. The first leaves out fill, taps and antenna diodes, so that
        it simulates with the kit's models. The second keeps taps and diodes, and ties the SRAMs' ``vccd1`` and
        ``vssd1`` to ``VPWR`` and ``VGND`` and the PLL to ``VDDA`` and ``VSSA``.
    * - SPEF
      - ``spef/LEVEL_CORNER.spef``
-     - strip 36 to 37 MB, tile 24 to 25 MB
+     - strip 40 to 41 MB, tile 24 to 25 MB
      - Sign-off's extraction of both levels at each corner
    * - SDC
      - ``sdc/csm_strip_func.sdc``, ``sdc/csm_strip_shift.sdc``
@@ -445,7 +444,7 @@ a bad input. The sizes below are those of the views built from closure run 3.
        a file, since the mean register arrival differs by corner (ss_100C_1v60 otherwise).
    * - PLL views
      - ``pll/``
-     - 15 kB
+     - 17 kB
      - The PLL's LEF, its Liberty at the three corners and its behavioral model, as the strip used them, with a note
        of the data sheet figures that they rest on
    * - Pin tables
@@ -468,10 +467,11 @@ output pin's capacitance in the model is the strip's own load on that net (2 fF 
 tables count as part of the total load.
 
 ``make views`` also times the model as a chip would, in a wrapper with the strip's ports under the func SDC, and
-writes its worst slack by port group beside sign-off's (``reports/timing/model_against_signoff.txt``). On closure run 3
-the model's setup slacks lie 0.02 ns below to 0.83 ns above sign-off's and its hold slacks 0.07 to 0.56 ns above, the
-largest at the south inputs at ss. The model carries none of sign-off's 5% on-chip variation, so you must apply your
-own derates to it.
+writes its worst slack by port group beside sign-off's (``reports/timing/model_against_signoff.txt``). On run 16 the
+model's setup slacks lie 0.05 ns below to 0.35 ns above sign-off's, the largest at the scan and south inputs at ss,
+and its hold slacks 0.13 ns below to 0.33 ns above. The model's setup and hold arcs carry sign-off's 5% on-chip
+variation, measured for each input with and without the derates. Its clock-to-output arcs are nominal, so you apply
+your own derates to them.
 
 The PLL's views rest on these figures of the PLL's data sheet: 200 x 200 um, a 20 MHz reference from the south edge,
 80 MHz out (four times the reference) with 100 ps of period jitter, an asynchronous lock output, eight static

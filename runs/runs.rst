@@ -392,7 +392,8 @@ repeated it in 2 h 56 min with exit status 0, both levels SIGNOFF PASS and every
 run 3's figures. Release 1.1 (the pixel mask and spare cells) is a candidate at commit 0dd2f0a, not a release: run 16, a clean
 checkout at ffe3780 brought to 0dd2f0a by two more invocations in the same folder, gives SIGNOFF PASS for the tile (28
 checks) and the strip (32 checks), and flat timing passes, but the project's congestion check fails on two entries of
-the router's report in the strip's queue logic, with no overflow (``eco-1.1.rst``). Run 15 at fa021f8 had failed the
+the router's report in the strip's queue logic, with no overflow (``eco-1.1.rst``). ``signoff run --release`` on that
+build passes at both levels (tile 29 checks, strip 33). Run 15 at fa021f8 had failed the
 flat timing check at ss on the paths from the mask in use into tile 3 (-0.214 ns).
 
 Slack figures of the placement runs are at placement, with ideal clocks and placement parasitics, and overflow is the

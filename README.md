@@ -24,7 +24,9 @@ the same folder brought to commit 0dd2f0a; each rebuilt only the strip's ECO rou
 0dd2f0a both levels pass sign-off: the tile SIGNOFF PASS (28 checks), the strip SIGNOFF PASS (32 checks; setup +0.370
 ns at ss, hold +0.054 ns at ff in func and in shift, the pin tables equal to release 1.0's). Flat timing passes in both
 modes at every corner (func +0.340 ns at ss, +0.054 ns at ff), and the clock tree meets 5.524 ns of insertion and
-0.519 ns of skew at ss. Every project check passes but one: the congestion check fails on two entries of the global
+0.519 ns of skew at ss. `signoff run --release` on the same build passes at both levels (tile 29 checks, strip 33,
+the record compared), and `make views` on it ended with exit status 0 (`runs/handoff-summary-1.1.txt`). Every
+project check passes but one: the congestion check fails on two entries of the global
 router's report in the strip's queue logic, with no overflow on any layer. Release 1.1 is therefore a candidate at
 0dd2f0a, not a release; the table below gives its figures beside release 1.0's.
 
