@@ -384,6 +384,26 @@ Runs
      - 0
      - 289,232 um2 cells, 46.09%
      - ``eco-1.1.rst``
+   * - run 17, tile (0dd2f0a)
+     - ``csm_tile``
+     - sign-off, SIGNOFF PASS (28)
+     - +0.219 ns
+     - 0
+     - +0.060 ns (ff)
+     - 0
+     - 0
+     - 141,926 um2 cells with 15 spare groups, 51.00%
+     - ``eco-1.1.rst``
+   * - run 17, strip (0dd2f0a)
+     - ``csm_strip``
+     - sign-off, SIGNOFF PASS (32); congestion check fails (2 report entries, no overflow)
+     - +0.370 ns
+     - 0
+     - +0.054 ns (ff) in func and in shift
+     - 0
+     - 0
+     - 289,232 um2 cells, 46.09%
+     - ``eco-1.1.rst``
 
 Release 1.0 is closure run 3: both levels SIGNOFF PASS and ``signoff run --release`` PASS on its build, with the design
 and flow of commit 20270bb. It stays buildable from that commit. A single ``make -k -j2 signoff NUM_CORES=6
@@ -393,7 +413,8 @@ run 3's figures. Release 1.1 (the pixel mask and spare cells) is a candidate at 
 checkout at ffe3780 brought to 0dd2f0a by two more invocations in the same folder, gives SIGNOFF PASS for the tile (28
 checks) and the strip (32 checks), and flat timing passes, but the project's congestion check fails on two entries of
 the router's report in the strip's queue logic, with no overflow (``eco-1.1.rst``). ``signoff run --release`` on that
-build passes at both levels (tile 29 checks, strip 33). Run 15 at fa021f8 had failed the
+build passes at both levels (tile 29 checks, strip 33). Run 17, a single ``make -k -j2 signoff`` from a clean checkout at
+0dd2f0a, repeated run 16's figures and verdicts in 2 h 8 min. Run 15 at fa021f8 had failed the
 flat timing check at ss on the paths from the mask in use into tile 3 (-0.214 ns).
 
 Slack figures of the placement runs are at placement, with ideal clocks and placement parasitics, and overflow is the

@@ -27,8 +27,10 @@ modes at every corner (func +0.340 ns at ss, +0.054 ns at ff), and the clock tre
 0.519 ns of skew at ss. `signoff run --release` on the same build passes at both levels (tile 29 checks, strip 33,
 the record compared), and `make views` on it ended with exit status 0 (`runs/handoff-summary-1.1.txt`). Every
 project check passes but one: the congestion check fails on two entries of the global
-router's report in the strip's queue logic, with no overflow on any layer. Release 1.1 is therefore a candidate at
-0dd2f0a, not a release; the table below gives its figures beside release 1.0's.
+router's report in the strip's queue logic, with no overflow on any layer. Run 17, a single
+`make -k -j2 signoff NUM_CORES=6 ROUTE_CORES=8 SIGNOFF_CORES=4` from a clean checkout at 0dd2f0a (empty `build/`, lock
+compared), repeated these figures and verdicts in 2 h 8 min and ended with exit status 2 on the same check. Release
+1.1 is therefore a candidate at 0dd2f0a, not a release; the table below gives its figures beside release 1.0's.
 
 ## Targets and results
 
