@@ -48,10 +48,10 @@ def main():
             lines.append(f"{level} {net}: worst drop {float(worst.group(1)) * 1000:.3f} mV ({share.group(1)}%)")
 
     # List the feed points that the IR analysis took
-    config = tomllib.loads(read("signoff/csm_strip.toml"))
+    config = tomllib.loads(read("signoff/csm_strip_common.toml"))
     sources = config.get("power", {}).get("sources", {})
     if set(sources) != {"VPWR", "VGND"}:
-        fail(f"signoff/csm_strip.toml: feed points for {sorted(sources)}, not VPWR and VGND")
+        fail(f"signoff/csm_strip_common.toml: feed points for {sorted(sources)}, not VPWR and VGND")
     table = ["net,layer,x_um,y_um,edge"]
     for net in ("VPWR", "VGND"):
         for layer, x, y in sources[net]:
