@@ -6,6 +6,11 @@ VIEW_THREADS := 4
 VIEW_OPENROAD := openroad -no_init -threads $(VIEW_THREADS) -exit
 VIEW_STA := sta -no_init -no_splash -threads $(VIEW_THREADS) -exit
 
+# The strip's views come from release 1.2, the core-reset ECO's strip
+VIEW_STRIP_BUILD ?= build/csm_strip_eco
+VIEW_STRIP_SIGNOFF ?= build/signoff/csm_strip_eco
+export VIEW_STRIP_BUILD VIEW_STRIP_SIGNOFF
+
 .PHONY: views views-build views-gds views-lef views-lib views-netlist views-sdc views-copy views-pins views-reports \
         views-model views-manifest
 
@@ -20,7 +25,7 @@ views-build: views-gds views-lef views-lib views-netlist views-sdc views-copy vi
 
 # GDS of the strip, tiles and SRAMs merged, PLL empty, and of the tile
 views-gds:
-	klayout -b -r scripts/views/gds.py -rd strip=build/csm_strip/final.gds -rd tile=build/csm_tile/final.gds \
+	klayout -b -r scripts/views/gds.py -rd strip=$(VIEW_STRIP_BUILD)/final.gds -rd tile=build/csm_tile/final.gds \
 	  -rd out=$(VIEWS_OUT)/gds
 
 views-lef:
@@ -58,7 +63,7 @@ views-sdc: views-netlist views-copy
 views-copy:
 	sh scripts/views/collect.sh $(VIEWS_OUT)
 
-views-pins: strip-final
+views-pins: strip-eco-core-reset
 	env VIEWS_OUT=$(VIEWS_OUT) $(VIEW_OPENROAD) scripts/views/pins.tcl
 
 views-reports: views-copy views-lef

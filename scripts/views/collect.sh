@@ -4,6 +4,7 @@
 set -eu
 out=${1:?usage: collect.sh OUT_FOLDER}
 corners="ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95"
+strip_signoff=${VIEW_STRIP_SIGNOFF:-build/signoff/csm_strip}
 modes="func shift"
 
 # Copy one file, or stop when it is missing
@@ -24,10 +25,9 @@ for corner in $corners; do
 done
 
 # Parasitics of both levels, as sign-off extracted them
-for level in csm_strip csm_tile; do
-  for corner in $corners; do
-    copy build/signoff/$level/parasitics/$corner.spef "$out/spef/${level}_$corner.spef"
-  done
+for corner in $corners; do
+  copy $strip_signoff/parasitics/$corner.spef "$out/spef/csm_strip_$corner.spef"
+  copy build/signoff/csm_tile/parasitics/$corner.spef "$out/spef/csm_tile_$corner.spef"
 done
 
 # PLL views
@@ -43,7 +43,7 @@ for mode in $modes; do
   for corner in $corners; do
     copy build/checks_timing/logs/flat_timing_${mode}_$corner.log "$out/reports/timing/flat_${mode}_$corner.log"
     for check in setup hold; do
-      copy build/signoff/csm_strip/timing/$mode/$corner/$check.rpt \
+      copy $strip_signoff/timing/$mode/$corner/$check.rpt \
         "$out/reports/timing/csm_strip_${mode}_${corner}_$check.rpt"
     done
   done
@@ -54,8 +54,8 @@ done
 
 # Static IR drop of both levels, with the strip's voltage maps compressed
 for net in VPWR VGND VDDA VSSA; do
-  copy build/signoff/csm_strip/ir/$net.log "$out/reports/ir/csm_strip_$net.log"
-  copy build/signoff/csm_strip/ir/$net.voltage.csv "$out/reports/ir/csm_strip_$net.voltage.csv"
+  copy $strip_signoff/ir/$net.log "$out/reports/ir/csm_strip_$net.log"
+  copy $strip_signoff/ir/$net.voltage.csv "$out/reports/ir/csm_strip_$net.voltage.csv"
   gzip -n -f "$out/reports/ir/csm_strip_$net.voltage.csv"
 done
 for net in VPWR VGND; do

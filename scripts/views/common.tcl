@@ -42,8 +42,8 @@ proc load_strip {corner mode} {
     [project_path build/csm_tile/abstract/csm_tile_$corner.lib] \
     [project_path build/views/sram/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib] \
     [project_path views/csm_pll/csm_pll_$corner.lib]]
-  set database [project_path build/csm_strip/final.odb]
-  set spef [project_path build/signoff/csm_strip/parasitics/$corner.spef]
+  set database [project_path [setting VIEW_STRIP_BUILD build/csm_strip]/final.odb]
+  set spef [project_path [setting VIEW_STRIP_SIGNOFF build/signoff/csm_strip]/parasitics/$corner.spef]
   set sdc_file [project_path constraints/csm_strip.sdc]
   require_files [concat $libraries [list $database $spef $sdc_file]]
 

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-set database [project_path build/csm_strip/final.odb]
+set database [project_path [setting VIEW_STRIP_BUILD build/csm_strip]/final.odb]
 set raw_dir [project_path [setting VIEWS_OUT build/handoff]]/lef/raw
 file mkdir $raw_dir
 require_files [list $database]

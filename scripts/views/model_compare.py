@@ -7,6 +7,7 @@ import re
 import sys
 
 CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
+STRIP_SIGNOFF = os.environ.get("VIEW_STRIP_SIGNOFF", "build/signoff/csm_strip")
 GROUPS = ["north in", "south in", "south out", "west in", "west out", "scan in", "scan out"]
 
 
@@ -64,7 +65,7 @@ def main():
         text = read(os.path.join(views, "check", f"model_{corner}.log"))
         model = {match.group(1).strip(): (float(match.group(2)), float(match.group(3)))
                  for match in re.finditer(r"views: (.{10}) setup +(\S+)  hold +(\S+)", text)}
-        signoff = signoff_slacks(f"build/signoff/csm_strip/timing/func/{corner}/sta.tsv")
+        signoff = signoff_slacks(f"{STRIP_SIGNOFF}/timing/func/{corner}/sta.tsv")
         for group in GROUPS:
             if group not in model:
                 fail(f"model_{corner}.log: no slack for {group}")

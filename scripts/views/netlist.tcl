@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] common.tcl]
 
 set level [setting VIEW_LEVEL]
 set database [project_path build/$level/final.odb]
+if {$level eq "csm_strip"} {
+  set database [project_path [setting VIEW_STRIP_BUILD build/csm_strip]/final.odb]
+}
 set out_dir [project_path [setting VIEWS_OUT build/handoff]]/netlist
 file mkdir $out_dir
 require_files [list $database]
