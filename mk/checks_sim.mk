@@ -2,6 +2,8 @@
 
 TILE_NETLIST ?= build/csm_tile/final.v
 STRIP_NETLIST_FINAL ?= build/csm_strip/final.v
+SPARES_USED ?=
+RESET_SIM_RTL ?= rtl
 CHECKS_SIM_DIR := build/checks_sim
 
 .PHONY: scan-shift-tile scan-shift-strip scan-shift-fails reset-sim reset-sim-fails
@@ -12,7 +14,7 @@ scan-shift-tile:
 
 scan-shift-strip:
 	python3 tests/scan_shift/scan_shift.py --netlist $(STRIP_NETLIST_FINAL) --tile-netlist $(TILE_NETLIST) \
-	  --work $(CHECKS_SIM_DIR)/scan_shift/csm_strip
+	  $(if $(SPARES_USED),--spares-used $(SPARES_USED)) --work $(CHECKS_SIM_DIR)/scan_shift/csm_strip
 
 # The scan check must fail on a tile with a cut link and on one with a flop that does not shift
 scan-shift-fails:
@@ -20,7 +22,7 @@ scan-shift-fails:
 
 # Four-state RTL run from reset, and its test on RTL with one reset removed
 reset-sim:
-	python3 tests/reset_sim/reset_sim.py --work $(CHECKS_SIM_DIR)/reset_sim
+	python3 tests/reset_sim/reset_sim.py --rtl $(RESET_SIM_RTL) --work $(CHECKS_SIM_DIR)/reset_sim
 
 reset-sim-fails:
 	sh tests/reset_sim/reset_sim_fails.sh

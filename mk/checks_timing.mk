@@ -5,6 +5,7 @@ FLAT_STRIP_OUT ?= build/signoff/csm_strip
 FLAT_TILE_OUT ?= build/signoff/csm_tile
 CHECK_TILE_DB ?= build/csm_tile/final.odb
 CHECK_STRIP_DB ?= build/csm_strip/final.odb
+SPARES_USED ?=
 UTILIZATION_BAND ?= 5.0
 ALLOW_UNROUTED ?= 0
 CHECK_TIMEOUT ?= 3600
@@ -43,10 +44,10 @@ endef
 
 # Insertion delay and skew from the PLL output, judged at ss and reported at tt and ff
 check-clock-tree:
-	$(call flat_sessions,check_clock_tree.tcl,clock_tree,$(FLAT_CORNERS),CORNER=$$1 STRIP_OUT=$(FLAT_STRIP_OUT) TILE_OUT=$(FLAT_TILE_OUT))
+	$(call flat_sessions,check_clock_tree.tcl,clock_tree,$(FLAT_CORNERS),CORNER=$$1 STRIP_OUT=$(FLAT_STRIP_OUT) TILE_OUT=$(FLAT_TILE_OUT) SPARES_USED=$(SPARES_USED))
 
 check-clock-tree-fails:
-	env STRIP_OUT=$(FLAT_STRIP_OUT) TILE_OUT=$(FLAT_TILE_OUT) STA="$(CHECK_STA)" sh tests/check_clock_tree_fails.sh
+	env STRIP_OUT=$(FLAT_STRIP_OUT) TILE_OUT=$(FLAT_TILE_OUT) SPARES_USED=$(SPARES_USED) STA="$(CHECK_STA)" sh tests/check_clock_tree_fails.sh
 
 # Setup and hold across both levels in every mode and corner
 check-flat-timing:
@@ -86,10 +87,11 @@ check-congestion-fails:
 	env CHECK_DB=$(CHECK_STRIP_DB) OPENROAD="$(CHECK_OPENROAD)" sh tests/check_congestion_fails.sh
 
 # Spare cell groups of both levels: contents, places, ties and reach
+# The list of spare cells in use applies to the strip, since a metal-only change of the strip leaves the tile as it is.
 check-spares:
 	status=0; \
-	env LEVEL=csm_tile CHECK_DB=$(CHECK_TILE_DB) $(CHECK_OPENROAD) flow/scripts/check_spares.tcl || status=1; \
-	env LEVEL=csm_strip CHECK_DB=$(CHECK_STRIP_DB) $(CHECK_OPENROAD) flow/scripts/check_spares.tcl || status=1; \
+	env LEVEL=csm_tile CHECK_DB=$(CHECK_TILE_DB) SPARES_USED= $(CHECK_OPENROAD) flow/scripts/check_spares.tcl || status=1; \
+	env LEVEL=csm_strip CHECK_DB=$(CHECK_STRIP_DB) SPARES_USED=$(SPARES_USED) $(CHECK_OPENROAD) flow/scripts/check_spares.tcl || status=1; \
 	exit $$status
 
 check-spares-fails:

@@ -31,13 +31,49 @@ result "core_clk starts at the PLL" [expr {$sources eq [get_full_name $pll_pin]}
   "core_clk on $sources, PLL output [get_full_name $pll_pin]"
 set origin [get_property $pll_pin arrival_max_rise]
 
+# Read the names of the spare cells in use
+# A listed spare flop is a strip register like any other. Its line gives the instance, group, master and origin,
+# which the spare cell check judges.
+set spares_used {}
+set list_file [setting SPARES_USED ""]
+if {$list_file ne ""} {
+  if {![file readable $list_file]} {
+    result "list of spares in use" 0 "$list_file is missing"
+    finish "clock tree $corner"
+  }
+  set channel [open $list_file]
+  set unparsed {}
+  set line_number 0
+  while {[gets $channel line] >= 0} {
+    incr line_number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 5} {
+      lappend unparsed $line_number
+      continue
+    }
+    lappend spares_used [lindex $fields 0]
+  }
+  close $channel
+  result "list of spares in use" [expr {$unparsed eq ""}] \
+    "[llength $spares_used] cells read from $list_file, lines unparsed: [expr {$unparsed eq "" ? "none" : $unparsed}]"
+  if {$unparsed ne ""} {
+    finish "clock tree $corner"
+  }
+}
+
 # Collect the sinks of both levels
 # The SRAMs count among the registers, so their clock pins are sorted out of the flop pins.
 # The relock sequencer runs on ref_clk by design, not on the PLL's output: its registers are counted apart and
-# left out of insertion and skew.
+# left out of insertion and skew. An unused spare flop has its clock tied low and is counted apart, and one with a
+# clock stops the check unless the list names it.
 set groups {}
 set reference_sinks {}
 set spare_sinks {}
+set used_sinks {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
   set name [get_full_name $pin]
@@ -47,11 +83,15 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     continue
   }
   if {[regexp {^(u_tile[0-9]/)?spare_[0-9]+_} $name]} {
-    if {$clock_names ne ""} {
-      error "spare flop $name is clocked by $clock_names"
+    if {[get_full_name $cell] in $spares_used} {
+      lappend used_sinks $name
+    } else {
+      if {$clock_names ne ""} {
+        error "spare flop $name is clocked by $clock_names and not on the list of spares in use"
+      }
+      lappend spare_sinks $name
+      continue
     }
-    lappend spare_sinks $name
-    continue
   }
   if {[get_property $cell ref_name] eq "sky130_sram_1kbyte_1rw1r_32x256_8"} {
     set group "SRAM clocks"
@@ -68,6 +108,9 @@ foreach port [get_ports fe_clk*] {
 
 puts "[llength $reference_sinks] registers of the relock sequencer on ref_clk alone, not judged here"
 puts "[llength $spare_sinks] spare flops with their clock tied low, not judged here"
+if {$list_file ne ""} {
+  puts "spare flops in use, judged as registers: [llength $used_sinks] [lrange $used_sinks 0 3]"
+}
 
 # Measure the rising edge at every sink
 # The late arrival is taken, so the constraints' 5% derate is in the figures.

@@ -96,7 +96,7 @@ def simulation_copy(text, module, path):
 
 # Chain tracing
 class Tracer:
-    def __init__(self, module, macro_lengths, scan_out_bits):
+    def __init__(self, module, macro_lengths, scan_out_bits, spares_used=frozenset()):
         self.macro_lengths = macro_lengths
         self.loads = {}
         self.assign_loads = {}
@@ -115,10 +115,13 @@ class Tracer:
                     self.loads.setdefault(bit, []).append((instance, pin))
         for left, right in module.assigns:
             self.assign_loads.setdefault(right, []).append(left)
-        # Spare flops have their inputs on tie cells and belong to no chain
+        # Unused spare flops have their inputs on tie cells and belong to no chain, and listed ones are scan flops
         flops = [instance for instance in module.instances if SCAN_FLOP.match(instance.cell)]
-        self.scan_flops = [instance for instance in flops if not SPARE.match(instance.name)]
-        self.spare_flops = [instance for instance in flops if SPARE.match(instance.name)]
+        self.spare_flops = [instance for instance in flops
+                            if SPARE.match(instance.name) and instance.name not in spares_used]
+        self.scan_flops = [instance for instance in flops
+                           if not SPARE.match(instance.name) or instance.name in spares_used]
+        self.used_spare_flops = [instance for instance in flops if instance.name in spares_used]
 
     def successors(self, net):
         found = []
@@ -171,8 +174,8 @@ class Tracer:
             net = following[0]
 
 
-def trace_level(level, module, ports, macro_lengths):
-    tracer = Tracer(module, macro_lengths, [scan_out for _, scan_out in ports])
+def trace_level(level, module, ports, macro_lengths, spares_used=frozenset()):
+    tracer = Tracer(module, macro_lengths, [scan_out for _, scan_out in ports], spares_used)
     chains = []
     on_chain = set()
     problems = []
@@ -194,7 +197,8 @@ def trace_level(level, module, ports, macro_lengths):
             say(f"  chain {chain}: {scan_in} to {scan_out}: {length} flops ({flops} own{note})")
         chains.append({"length": None if problem else length, "path": path})
     missed = [instance.name for instance in tracer.scan_flops if instance.name not in on_chain]
-    say(f"  {module.name}: {len(tracer.scan_flops)} scan flops, {len(on_chain)} on the chains, "
+    used = f" ({len(tracer.used_spare_flops)} of them listed spares in use)" if spares_used else ""
+    say(f"  {module.name}: {len(tracer.scan_flops)} scan flops{used}, {len(on_chain)} on the chains, "
         f"{len(tracer.spare_flops)} spare flops left out")
     chained_spares = [instance.name for instance in tracer.spare_flops if instance.name in on_chain]
     if chained_spares:
@@ -206,6 +210,20 @@ def trace_level(level, module, ports, macro_lengths):
         say(f"  {problem}")
         problems.append(problem)
     return chains, len(tracer.scan_flops), problems
+
+
+# Names of the spare cells in use, from lines of instance, group, master and origin
+def read_spares_used(path):
+    names = set()
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if len(fields) != 5:
+                raise RuntimeError(f"{path} line {number} is not an instance, group, master and origin")
+            names.add(fields[0])
+    return names
 
 
 def copy_name(name, module):
@@ -354,14 +372,15 @@ def main():
     parser.add_argument("--tile-netlist")
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spares-used")
     args = parser.parse_args()
     started = time.time()
     failures = []
 
     # Read the netlists
-    for path in [args.netlist, args.tile_netlist]:
+    for path in [args.netlist, args.tile_netlist, args.spares_used]:
         if path and not os.path.isfile(path):
-            say(f"FAIL: netlist {path} not found")
+            say(f"FAIL: {path} not found")
             return 1
     args.work = os.path.abspath(args.work)
     os.makedirs(args.work, exist_ok=True)
@@ -411,10 +430,20 @@ def main():
     simulation_copy(text, top, top_copy)
     sources.append(top_copy)
 
+    # Read the spare cells in use, which must be in the netlist
+    spares_used = frozenset()
+    if args.spares_used:
+        spares_used = frozenset(read_spares_used(args.spares_used))
+        names = {instance.name for instance in top.instances}
+        absent = sorted(spares_used - names)
+        say(f"{len(spares_used)} spare cells in use, read from {args.spares_used}")
+        if absent:
+            failures.append(f"{len(absent)} listed spare cells not in {args.netlist}, e.g. {', '.join(absent[:3])}")
+
     # Trace every chain
     say(f"tracing the {level} chains")
     ports = chain_ports(config, top)
-    chains, flop_count, problems = trace_level(level, top, ports, macro_lengths)
+    chains, flop_count, problems = trace_level(level, top, ports, macro_lengths, spares_used)
     failures.extend(problems)
     probes = [chain_probes(chain["path"], top, tile_path, tile) for chain in chains]
 
