@@ -1,10 +1,11 @@
 #!/bin/sh
 # Stream a level's GDS from its final DEF
 # usage: stream_gds.sh LEVEL [extra GDS files] ; macro LEFs come from the level's settings through LEFS
+# GDS_BUILD names another folder than build/LEVEL for the DEF and the GDS.
 set -e
 level=$1
 shift
-build=build/$level
+build=${GDS_BUILD:-build/$level}
 out=$build/gds
 mkdir -p $out
 platform=$FLOW_HOME/platforms/sky130hd
