@@ -214,3 +214,59 @@ timing analysis cannot see, so the capture registers must never be clocked later
 pixel inputs, the one-cycle window extension across a tile edge, the half-cycle SRAM capture, the far configuration
 paths, the AXI and south ports, the static IR drop and the pin pitch were recomputed and close with at least 4 ns or
 ample margin.
+
+Metal-only change of release 1.2
+--------------------------------
+
+E1 to E5 come from the review of release 1.2, which adds ``STATUS.CORE_RESET`` (Interface, "Settings after a relock")
+as a metal-only change of release 1.1's routed strip. They concern how the change is built and checked rather than
+what software sees. Every fix is part of the build of release 1.2 (Plan, "Metal-only changes"), and the last column
+names the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Test or run
+   * - E1
+     - high
+     - The register file is edited in place in ``rtl/``. ``make signoff`` then synthesizes, places and routes the
+       strip again, so the change starts from a new layout and not from release 1.1's.
+     - The change's RTL and bench are patches in ``eco/`` that ``make`` applies to a copy under ``build/eco/src``.
+       ``rtl/``, ``tb/`` and the flow stay as release 1.1 has them, so the base strip is rebuilt unchanged.
+     - sign-off's record comparison of the base strip (``signoff/csm_strip.toml``) with release 1.1's figures;
+       ``frozen`` of ``signoff/csm_strip_eco.toml``
+   * - E2
+     - high
+     - The spine net that runs on met3 (``clock_spine2_1_net``) is routed again on met5. The branches of columns 0 and
+       1 behind it come earlier, but the delay cells that hold columns 2 and 3 back to them cannot be taken out in
+       metal. Skew at ss would rise toward 0.94 ns against the 0.7 ns limit, that is release 1.1's 0.524 ns plus the
+       0.417 ns by which tile 1's spine inverter switched earlier with that net on met5 (1.937 ns in run 16 against
+       2.354 ns at ce13eaf).
+     - Release 1.1's clock tree stays, the spine's routes included. Insertion delay and skew at ss stay within 0.02 ns
+       of release 1.1's, apart from the leaf of the flag's flop.
+     - the project's clock-tree check (``make check-clock-tree``) on the changed strip
+   * - E3
+     - medium
+     - Once a spare is used, the project's own checks fail on a good layout. The clock-tree check stops on a spare
+       flop that has a clock, and the spare check finds the used spares' pins off their ties.
+     - The spare check judges the spares that the change's list leaves unused, and the clock-tree check takes a used
+       spare flop as a strip register. Each check still fails on its bad input.
+     - ``make check-spares`` and ``make check-clock-tree`` on the changed strip; ``make check-spares-fails`` and
+       ``make check-clock-tree-fails``
+   * - E4
+     - medium
+     - The antenna repair of the change's route adds diodes. They are new cells, so ``frozen`` fails
+       ``base_layers``.
+     - The antenna repair changes layers only, and the change stops on a violation that is left.
+     - sign-off's antenna check; ``frozen`` (``base_layers``) of ``signoff/csm_strip_eco.toml``
+   * - E5
+     - medium
+     - A used spare flop left off the chains is never shifted, so a fault in the flag's flop escapes the scan test.
+     - The flop is stitched into one of the strip's chains in metal, and the project's scan shift check runs on the
+       changed netlist with the longer chain.
+     - ``make scan-shift-strip`` on the changed netlist

@@ -10,9 +10,21 @@ Release 1.0 of the strip and the tile is signed off, at commit 20270bb: SIGNOFF 
 PASS at both levels in closure run 3. Release 1.1 is made at commit ce13eaf. It adds the pixel mask (registers 0x60
 to 0x6C, ``ID`` version 0x02) and spare cells, and keeps the strip's ports and the pin order of both long edges. Both
 levels pass sign-off and the release run there, and so does every project check (run 20, a clean checkout,
-``runs/eco-1.1.rst``). Software that uses the mask must commit it again after every relock, since a relock clears the
-mask in use. The figures in this guide come from the views that ``make views`` built at ce13eaf. A figure that rests on the SRAMs' typical-only Liberty or on the project's own PLL views
-is marked as an estimate.
+``runs/eco-1.1.rst``). Release 1.2 adds one sticky status bit, ``STATUS.CORE_RESET``, with ``ID`` version 0x03, as a
+metal-only change of release 1.1's routed strip. The tile is release 1.1's, and the strip's ports and the pin tables of
+both long edges stay those of release 1.0. The figures in this guide are release 1.1's, from the views that
+``make views`` built at ce13eaf. A figure that rests on the SRAMs' typical-only Liberty or on the project's own PLL
+views is marked as an estimate.
+
+Release 1.2 is built from release 1.1's sources. ``make`` applies the patches in ``eco/`` in order to a copy under
+``build/eco/src``, so ``rtl/``, ``tb/`` and the flow stay as release 1.1 has them and ``make signoff`` rebuilds release
+1.1's routed strip unchanged. The ECO script ``flow/csm_strip/eco_core_reset.tcl`` then makes the change on that
+routed strip in metal alone, with 13 of release 1.1's spare cells. A spare ``sdfrtp_1`` holds the flag on the
+``axi_clk`` leaf nearest to it, and five ``nand2``, three ``nor2``, two ``inv`` and two ``mux2`` spares decode its
+clear, put it on the read data and set the new bit of the ``ID`` version. The flop is stitched into the scan chain
+just ahead of the nearest flop on its leaf. Every cell keeps its place, the fill and the taps stay, and only the nets
+whose pins change are routed again. The changed strip has its own sign-off configuration,
+``signoff/csm_strip_eco.toml``, whose ``[frozen]`` table compares it with release 1.1's routed strip.
 
 Placement under the matrix
 --------------------------
@@ -199,11 +211,12 @@ synchronously to the clock of its domain.
      - Minimum length
    * - Core reset
      - ``rst_n`` low, or a relock from its stop edge until the restart
-     - tiles, event queues, pipelines, frame control, readout, drop counters, settings in use
+     - tiles, event queues, pipelines, frame control, readout, drop counters, settings in use. It sets
+       ``STATUS.CORE_RESET``.
      - ``rst_n`` low for 50 ns
    * - AXI reset
      - ``s_axi_aresetn`` low
-     - register file except ``PLL_CFG``, including the pending set
+     - register file except ``PLL_CFG`` and ``STATUS.CORE_RESET``, including the pending set
      - 50 ns (two ``s_axi_aclk`` periods)
    * - Relock
      - a ``PLL_CFG`` write, ``rst_n`` while the PLL runs a value other than 0x34, or a loss of lock
@@ -229,6 +242,7 @@ At power-up, proceed as follows:
 #. Hold ``s_axi_aresetn`` low while ``s_axi_aclk`` runs for at least two periods, then release it. The AXI reset ends at
    the second ``s_axi_aclk`` rising edge after the release, and a request that is already waiting is accepted at the
    fourth.
+#. Clear ``STATUS.CORE_RESET``, which the core reset of power-up has set, then write the settings and commit them.
 
 ``PLL_CFG`` (0x30) drives the PLL's eight static configuration bits. Bits [3:0] are the feedback multiplier, and a write
 with any other value than 4 there is refused (OKAY, no change). Bits [7:4] set the loop bandwidth, where 0 is not
@@ -266,6 +280,11 @@ AXI reset while a write waits for its relock loses the response but not the valu
 until the relock is complete. A value that the PLL does not support never locks, the response is not given and only
 ``rst_n`` leaves it. In test mode the PLL receives 0x34 whatever the register holds, and the sequencer runs on
 ``scan_clk``. The cycle-level rules are in Interface, "PLL configuration".
+
+A relock can also come without a write, after a loss of lock, and it returns the window, the thresholds and the mask
+in use to their reset values like every core reset. Every core reset sets ``STATUS.CORE_RESET``, and the AXI reset
+leaves it alone. When your software reads the bit set, it clears it and then commits its settings again, in the order
+and with the cycles given in Interface, "Settings after a relock".
 
 The relock counts rest on requirements of the PLL that its data sheet does not give. They are estimates from the PLL's
 own views, and the PLL must meet them:
@@ -391,7 +410,9 @@ budgets above apply.
 The chains are stitched by placement, so each chain's ports sit on the south edge under the part of the strip that it
 covers (chain t and chain t+4 under tile t). A pattern of 1,187 shift cycles loads every chain. The lengths are those of
 release 1.1, where the project's scan shift simulation of the routed strip passed on all eight chains with the PLL
-unlocked. The spare flops (15 in each tile, 244 in the strip) are on no chain.
+unlocked. The spare flops (15 in each tile, 244 in the strip) are on no chain. In release 1.2 the strip's spare flop
+that holds ``STATUS.CORE_RESET`` is stitched in metal into one of chains 4 to 7, which is one flop longer than above,
+and the other spare flops stay off the chains.
 
 Hand-off views
 --------------

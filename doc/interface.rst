@@ -165,8 +165,8 @@ ignored.
    * - 0x00
      - ``ID``
      - RO
-     - 0xC5A102\ ``T``
-     - [31:16] 0xC5A1, [15:8] version 0x02, [7:0] ``T``
+     - 0xC5A103\ ``T``
+     - [31:16] 0xC5A1, [15:8] version 0x03, [7:0] ``T``
    * - 0x04
      - ``WINDOW``
      - RW
@@ -181,9 +181,10 @@ ignored.
    * - 0x0C
      - ``STATUS``
      - RW1C
-     - 0
+     - 0x8
      - [0] ``OVERRUN``, sticky, a frame was overrun. [1] ``QUEUE_DROP``, sticky, an event queue dropped an event.
-       [2] ``CLEARING``, read only, the post-reset clear is running
+       [2] ``CLEARING``, read only, the post-reset clear is running. [3] ``CORE_RESET``, sticky, a core reset has
+       asserted since the bit was last cleared
    * - 0x10
      - ``FRAME``
      - RO
@@ -249,7 +250,9 @@ The addresses below 0x60 hold the same registers for every accepted ``T``. The a
 so read as zero, are 0x34 to 0x3C, 0x70 to 0xFC and, when T is below 4, 0x40 + 4T to 0x4C and 0x50 + 4T to 0x5C. Pixel p in the mask registers
 is pixel 16t + q of tile t, that is column p/4 and row p%4 of the matrix. ``FRAME``, the drop counters and the settings
 in use (``ACTIVE_WINDOW``, ``ACTIVE_THRESHOLDk``, ``ACTIVE_MASK0`` and ``ACTIVE_MASK1``) are cleared to their reset
-values by the core reset. The register file's other registers, apart from ``PLL_CFG``, are cleared by the AXI reset.
+values by the core reset. ``STATUS.CORE_RESET`` is set by the core reset and left as it is by the AXI reset, so
+``STATUS`` reads 0x8 after power-up. The register file's other registers, apart from ``PLL_CFG``, are cleared by the
+AXI reset.
 
 Settings
 ~~~~~~~~
@@ -331,10 +334,11 @@ Every count below is a closed range of rising edges, because ``ref_clk`` and the
    ``s_axi_bvalid`` rose, or until the response has been taken, whichever is later. A waiting transfer is then taken
    as after any response.
 
-The register file, the pending set, the settings in use (reset values, from the core reset) and ``STATUS.OVERRUN`` and
-``STATUS.QUEUE_DROP`` follow the core reset alone (Resets). A read of ``PLL_CFG`` returns the value in use, since a
-changed value is readable only after its relock. The one exception follows ``rst_n``, which sets ``PLL_CFG`` to 0x34
-at once, while the PLL may run the old value until the stop that follows.
+The register file, the pending set, the settings in use (reset values, from the core reset) and ``STATUS`` follow the
+core reset alone (Resets). ``STATUS.CORE_RESET`` is set just after S, so every read of ``STATUS`` after the response
+returns it as 1 until software clears it (Settings after a relock). A read of ``PLL_CFG`` returns the value in use,
+since a changed value is readable only after its relock. The one exception follows ``rst_n``, which sets ``PLL_CFG``
+to 0x34 at once, while the PLL may run the old value until the stop that follows.
 
 A value that the PLL does not support, bandwidth 0 among them, never locks. The sequencer then waits with the clocks
 stopped and the response is not given. ``rst_n`` alone ends the wait: the sequencer applies 0x34 at once, and the
@@ -547,12 +551,12 @@ to the clock of its domain.
    * - Core reset
      - ``rst_n`` low, or a relock from its stop edge S until the restart
      - tiles, event queues, pipelines, frame control, readout, drop counters, settings in use (to the reset values,
-       with no pixel masked)
+       with no pixel masked). It sets ``STATUS.CORE_RESET``.
      - ``rst_n`` low for 50 ns (four ``core_clk`` periods)
    * - AXI reset
      - ``s_axi_aresetn`` low
-     - register file except ``PLL_CFG`` and a write's relock request, including the shadow registers and the pending
-       set
+     - register file except ``PLL_CFG``, ``STATUS.CORE_RESET`` and a write's relock request, including the shadow
+       registers and the pending set
      - two ``s_axi_aclk`` periods (50 ns)
    * - Relock
      - a ``PLL_CFG`` write, ``rst_n`` with a value other than 0x34 in use, or a loss of lock
@@ -565,12 +569,12 @@ S, not asynchronously, so the core's last cycle before the stop is a whole one. 
 gate's enable asynchronously, and a reset alone never stops a clock: only a relock does.
 
 A reset of one domain leaves the other running. During a core reset alone the register file answers every transfer.
-It reads zero in ``FRAME`` and in the drop counters, the reset values in the settings in use, and keeps a committed
-pending set, which the first strobe after the reset applies. A relock resets the core, so it also clears the mask in
-use: every pixel takes part in event formation after a relock until software commits a mask again and a strobe applies
-it. During an AXI reset alone every AXI ready output is low, the
-shadow registers and the pending set are lost, and the settings in use (the mask in use included), the counts and the
-stream are not touched.
+It reads zero in ``FRAME`` and in the drop counters, the reset values in the settings in use and 1 in
+``STATUS.CORE_RESET``, and keeps the shadow registers and a committed pending set, which the first strobe after the
+reset applies. A relock resets the core, so it also clears the mask in use: every pixel takes part in event formation
+after a relock until software commits a mask again and a strobe applies it (Settings after a relock). During an AXI
+reset alone every AXI ready output is low, the shadow registers and the pending set are lost, and the settings in use
+(the mask in use included), ``STATUS.CORE_RESET``, the counts and the stream are not touched.
 
 No port accepts a transfer while the logic behind it is in reset. The core leaves reset at the second ``core_clk``
 rising edge after the later of the rise of ``rst_n`` and the restart of a relock (R+2 in PLL configuration), and takes
@@ -587,6 +591,66 @@ output stays low until the sequencer has acknowledged the write, as in step 8 of
 In test mode (``test_mode`` high) every reset follows ``rst_n`` directly, with PLL lock and ``s_axi_aresetn`` masked, and
 every register, clock gate and SRAM is clocked by ``scan_clk``. Both SRAM chip selects are inactive while ``scan_en`` is
 high.
+
+Settings after a relock
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A relock can start without a request of software, after a loss of lock or with ``rst_n``, and like every core reset it
+returns the window, the thresholds and the mask in use to their reset values. ``STATUS.CORE_RESET`` tells software
+that this has happened. The bit is set from the assertion of every core reset (``rst_n`` low or a relock) and held set
+for as long as the reset lasts. It then stays set until software writes 1 to bit 3 of ``STATUS`` with
+``s_axi_wstrb[0]`` high, and bits 0 and 1 of that write act on their own bits alone. The AXI reset leaves it as it is,
+and it reads 1 after power-up.
+
+Software keeps its settings in use with the following sequence, after the response of every ``PLL_CFG`` write and
+whenever it reads ``STATUS``:
+
+#. Read ``STATUS``. If ``CORE_RESET`` is 0, no core reset has asserted since the bit was last cleared, and the
+   sequence ends.
+#. Write 1 to bit 3 of ``STATUS`` with ``s_axi_wstrb[0]`` high (0x8 clears ``CORE_RESET`` alone).
+#. If an AXI reset may have come as well, write ``WINDOW``, ``THRESHOLD``\ k, ``MASK0`` and ``MASK1`` again. A core
+   reset alone leaves the shadow registers as they are.
+#. Write 1 to ``COMMIT``. The set goes into use at a strobe as Settings gives, and ``COMMIT[0]`` reads 1 until then.
+#. Read ``STATUS`` again, and go back to step 2 if ``CORE_RESET`` is 1.
+
+The clear must come before the commit. If a strobe applied a commit and a core reset followed before the clear, the set
+in use would be back at the reset values with ``CORE_RESET`` cleared. With the clear first, a core reset at any point
+before the read of step 5 leaves ``CORE_RESET`` at 1 there, and a commit accepted during the reset waits for the first
+strobe after it. A clear written while the core reset is asserted leaves the bit set, so the sequence repeats until
+the reset has ended.
+
+The bit is held on ``axi_clk`` and set asynchronously by the core reset, so its outcomes are counted in rising edges
+of ``s_axi_aclk``, which are those of ``axi_clk``. W is the edge at which a write's address and data are accepted, and
+a read accepted at an edge returns the bit as it was just before that edge. S, R+1 and R+3 are named as in PLL
+configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Write of 1 to bit 3 with ``s_axi_wstrb[0]`` high, accepted at W while the core reset is not asserted
+     - ``CORE_RESET`` is 0 from W. Every read accepted after W returns 0 until a core reset asserts. The earliest read
+       after the write is accepted at W+3, and a read that waits in the same cycle as the write is served after it.
+   * - Write with bit 3 low or ``s_axi_wstrb[0]`` low
+     - ``CORE_RESET`` unchanged
+   * - Write of 1 to bit 3 accepted at an edge at which the core reset is asserted
+     - ``CORE_RESET`` stays 1, and the write is answered OKAY. The core reset is released just after the ``core_clk``
+       edge at which the core leaves reset (Resets), so a write at that edge still finds it asserted. After a rise of
+       ``rst_n`` with the clocks running, a write accepted at the first ``s_axi_aclk`` edge after the rise leaves the
+       bit set, and one accepted at the second or a later edge clears it. After a relock with ``rst_n`` high at the
+       restart, a write accepted at R+1 leaves it set, and one accepted at R+3 or later clears it.
+   * - Read, or write of 1, accepted at the first ``s_axi_aclk`` edge after ``rst_n`` falls
+     - ``rst_n`` is asynchronous to ``s_axi_aclk``, so the read returns 0 or 1. The write leaves ``CORE_RESET`` at 1.
+       Every read accepted at a later edge returns 1 until a clear after the reset.
+   * - Read, or write of 1, accepted at the last ``s_axi_aclk`` edge before a relock's stop (S, or S-1 when S is not an
+       ``s_axi_aclk`` edge)
+     - The relock's core reset asserts just after S. The read returns the bit as it was before that reset, and the
+       write clears it until the reset sets it again. Every read accepted at R+1 or later returns 1 until a clear after
+       the reset. A ``PLL_CFG`` write holds every other transfer, so this case arises only in a relock after ``rst_n``
+       or a loss of lock.
+   * - AXI reset
+     - ``CORE_RESET`` keeps its value. A core reset during the AXI reset sets it as at any other time.
 
 Tile ports
 ----------

@@ -5,8 +5,8 @@ The strip (``csm_strip``) sits under the 16 x 4 pixel matrix of a photon-countin
 cycle (80 MHz) each pixel's front end delivers an 8-bit pulse height and a hit flag. The strip finds the pixel that
 collected the most charge in each cluster, sums the charge around it, sorts the event into energy bins and counts it in
 SRAM frames, which a readout engine streams south. An AXI4-Lite register file on the west edge sets the coincidence
-window, the energy thresholds and the PLL. The analog team's PLL sits inside the east end of the strip and makes
-``core_clk`` from a 20 MHz reference.
+window, the energy thresholds, the pixel mask and the PLL, and reports the strip's status. The analog team's PLL sits
+inside the east end of the strip and makes ``core_clk`` from a 20 MHz reference.
 
 The strip is built in sky130 with the sky130hd cells and the ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. What you see
 at the ports and registers is specified in the Interface chapter, and this chapter does not repeat it.
@@ -247,10 +247,17 @@ Resets and modes
 ----------------
 
 There are two resets, and a relock acts like a third. The core reset comes from ``rst_n`` and from a relock, and
-clears the tiles, queues, pipelines, frame control and readout. After it the pipelines clear their 256 words before
-they accept events. The AXI reset comes from ``s_axi_aresetn`` and returns the register file to its defaults, except
-``PLL_CFG``. Neither reset stops a clock, so a core reset alone leaves the clock shared with the slow-control neighbor
-running.
+clears the tiles, queues, pipelines, frame control, readout and the settings in use. After it the pipelines clear
+their 256 words before they accept events. The AXI reset comes from ``s_axi_aresetn`` and returns the register file to
+its defaults, except ``PLL_CFG`` and ``STATUS.CORE_RESET``. Neither reset stops a clock, so a core reset alone leaves
+the clock shared with the slow-control neighbor running.
+
+A relock can come without a request of software, after a loss of lock, and it returns the window, the thresholds and
+the mask in use to their reset values. The sticky bit ``STATUS.CORE_RESET`` tells software that it must commit its
+settings again. Every core reset sets it from its assertion and holds it set while it lasts, the AXI reset leaves it
+alone, and only a write of software clears it. The bit is one flop on ``axi_clk`` that the core reset clears
+asynchronously, and it is stored inverted, because the spare scan flop that holds it has an active-low reset alone
+(`Metal-only changes`_).
 
 A relock follows a ``PLL_CFG`` write, a ``rst_n`` pulse while the PLL runs another value than 0x34, or a loss of lock.
 The sequencer stops the forwarded clocks and ``axi_clk`` at one edge S and asserts the core reset just after it, applies
@@ -416,6 +423,39 @@ unlocked. In test mode the relock sequencer runs on ``scan_clk``, ``rst_n`` hold
 running, and it sees PLL lock as high while ``rst_n`` is high, so a missing lock does not stop the clocks.
 ``test_mode`` may change only while ``rst_n`` is low, and ``scan_en`` must stay low outside test mode, because the
 clock gates' test enable overrides a relock's stop (Interface, "PLL configuration").
+
+Metal-only changes
+------------------
+
+Both levels carry spare cells, so that a later change can be made in metal on a routed strip. Stage ``4_spares`` places
+fixed groups before global placement, in the grid that the floorplan gives. A group holds two ``inv_2``, two
+``nand2_2``, two ``nor2_2``, a ``mux2_2``, a ``buf_4`` and an ``sdfrtp_1``, with every input on one of two ``conb_1``
+tie cells and every output open. The flop's clock, scan enable and reset are tied inactive. The spares carry
+``dont_touch``, so the scan stitching, the clock balancing and the repairs leave them alone, and no spare flop is on a
+chain or a clock net. OpenDB refuses a new connection to a ``dont_touch`` cell (ODB-0369), so a change clears the
+attribute on each spare that it uses.
+
+A change keeps every cell of the layout that it starts from, in its place, with the fill and the taps, and changes
+only metal and via shapes. It connects the pins of the spares that it uses to its nets in place of their ties and
+routes the nets that it touches. It adds, removes, resizes and moves no cell, so its antenna repair changes layers
+and adds no diode, and a violation that is left stops the change. The clock tree stays as the base layout has it. The
+spine is not rerouted and no delay cell can be taken out, so insertion delay and skew at ss must stay within 0.02 ns
+of the base layout's, apart from the leaf of a used spare flop. A used spare flop counts as a strip register. It is
+stitched in metal into one of the strip's own chains, and the project's clock-tree and scan checks take it with the
+strip's registers, while the spare check judges only the spares that the change's list leaves unused. The tile is
+not changed, so every change is made at the strip with the strip's spares.
+
+The change's RTL and bench are patches in ``eco/``, which ``make`` applies to a copy of the sources under
+``build/eco/src``.
+``rtl/``, ``tb/`` and the flow stay as the base release has them, so ``make signoff`` rebuilds the base strip
+unchanged, and sign-off's record comparison holds its figures to the base release's. An ECO script makes the change
+on that routed strip, and the result is signed off with its own configuration, ``signoff/csm_strip_eco.toml``. Its
+``[frozen]`` table compares the result with the base strip, ``base_layers`` among its checks (the same cells in the
+same places, fill included).
+
+Release 1.2 is such a change of release 1.1. It adds bit 3 of ``STATUS`` (``CORE_RESET``) and sets the version in
+``ID`` to 0x03, with a spare flop for the flag on an ``axi_clk`` leaf and spare gates for its clear, its read and the
+new bit of the version. The cases behind these rules are rows E1 to E5 of the design review.
 
 Sizes and margins
 -----------------
