@@ -206,13 +206,14 @@ foreach {register pin} [list 3 $read_data_3 8 $read_data_8] {
     }
   }
   set gated($register) [list [$driver getInst] $best]
-  dict set anchors read_${register}_select [$driver getInst]
+  dict set anchors read_${register}_select [[net_driver [$best getNet]] getInst]
 }
 
 # Pick spare cells
-# Each role takes the free spare of its cell nearest to its anchor: the nand2 for a read term's mux, else the read
-# data register of bit 3. The mux of the weaker gated driver picks first, since its net runs to the mux and back:
-# with spare_93_mux 141 um away, a nand2_1 gave 0.532 ns of slew at ss (limit 0.5).
+# Each role takes the free spare of its cell nearest to its anchor: for a read term's mux the driver of the net that
+# it gates, else the read data register of bit 3. That driver is a small cell of the register file, and the mux of
+# the weaker one picks first: with the mux 183 um from its a21boi_2, sign-off read 0.633 ns of slew at ss on the net
+# (limit 0.5).
 proc drive_strength {register} {
   global gated
   set input [lindex $gated($register) 1]
