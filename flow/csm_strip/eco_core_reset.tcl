@@ -227,11 +227,53 @@ foreach inst [$block getInsts] {
     dict lappend groups $group $inst
   }
 }
-set roles {}
-foreach register [lsort -command {apply {{a b} {expr {[drive_strength $a] - [drive_strength $b]}}}} {3 8}] {
-  lappend roles read_${register}_select mux2
+# A spare is free while every input is on one of its group's ties
+proc spare_free {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || ![string match spare_*_tie* [[$iterm getNet] getName]])} {
+      return 0
+    }
+  }
+  return 1
 }
-lappend roles {*}{
+
+# Take the free spare of a cell nearest to a point for a role
+set used {}
+proc pick_spare {role kind anchor} {
+  global groups used spare
+  set order [lsort -integer -command [list apply {{anchor a b} {
+    global groups
+    expr {[distance [center [lindex [dict get $groups $a] 0]] $anchor] -
+          [distance [center [lindex [dict get $groups $b] 0]] $anchor]}
+  }} $anchor] [dict keys $groups]]
+  foreach group $order {
+    foreach inst [dict get $groups $group] {
+      if {[string match sky130_fd_sc_hd__${kind}_* [[$inst getMaster] getName]] && [lsearch -exact $used $inst] < 0 &&
+          [spare_free $inst]} {
+        lappend used $inst
+        set spare($role) $inst
+        puts "eco_core_reset: $role on [$inst getName] ([format %.1f [expr {[distance [center $inst] $anchor] / 1000.0}]] um from its anchor)"
+        return $inst
+      }
+    }
+  }
+  eco_error "no free spare $kind for $role"
+}
+
+# Muxes of the read terms, the weaker gated driver first
+# A mux farther than 75 um from the driver gets the nearest free buf_4 as a repeater beside the driver. A nand2_1
+# drove 59 um to its mux within the slew limit, and an a21boi_2 driving 99 um read 0.512 ns at ss in sign-off.
+set repeater_reach [dbu 75.0]
+foreach register [lsort -command {apply {{a b} {expr {[drive_strength $a] - [drive_strength $b]}}}} {3 8}] {
+  set driver [dict get $anchors read_${register}_select]
+  set mux [pick_spare read_${register}_select mux2 [center $driver]]
+  if {[distance [center $mux] [center $driver]] > $repeater_reach} {
+    pick_spare read_${register}_repeater buf [center $driver]
+  }
+}
+
+# Every other role near the read data register of bit 3
+foreach {role kind} {
   flag sdfrtp
   high_zero_n nand2
   read_3_n nand2
@@ -243,47 +285,8 @@ lappend roles {*}{
   read_high nor2
   status_write inv
   flag_set inv
-}
-# A spare is free while every input is on one of its group's ties
-proc spare_free {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || ![string match spare_*_tie* [[$iterm getNet] getName]])} {
-      return 0
-    }
-  }
-  return 1
-}
-
-set used {}
-foreach {role kind} $roles {
-  set anchor $target
-  if {[dict exists $anchors $role]} {
-    set anchor [center [dict get $anchors $role]]
-  }
-  set order [lsort -integer -command [list apply {{anchor a b} {
-    global groups
-    expr {[distance [center [lindex [dict get $groups $a] 0]] $anchor] -
-          [distance [center [lindex [dict get $groups $b] 0]] $anchor]}
-  }} $anchor] [dict keys $groups]]
-  set chosen ""
-  foreach group $order {
-    foreach inst [dict get $groups $group] {
-      if {[string match sky130_fd_sc_hd__${kind}_* [[$inst getMaster] getName]] && [lsearch -exact $used $inst] < 0 &&
-          [spare_free $inst]} {
-        set chosen $inst
-        break
-      }
-    }
-    if {$chosen ne ""} {
-      break
-    }
-  }
-  if {$chosen eq ""} {
-    eco_error "no free spare $kind for $role"
-  }
-  lappend used $chosen
-  set spare($role) $chosen
-  puts "eco_core_reset: $role on [$chosen getName] ([format %.1f [expr {[distance [center $chosen] $anchor] / 1000.0}]] um from its anchor)"
+} {
+  pick_spare $role $kind $target
 }
 
 # Record the nets before the edits
@@ -453,7 +456,13 @@ foreach register {3 8} {
   set select $spare(read_${register}_select)
   set group [lindex [split [$select getName] _] 1]
   lassign $gated($register) driver input
-  wire $select A1 [[$input getNet] getName]
+  set kept [[$input getNet] getName]
+  if {[info exists spare(read_${register}_repeater)]} {
+    wire $spare(read_${register}_repeater) A $kept
+    wire $spare(read_${register}_repeater) X eco_read_${register}_kept
+    set kept eco_read_${register}_kept
+  }
+  wire $select A1 $kept
   wire $select A0 spare_${group}_tie0_lo
   wire $select S eco_read_${register}_n
   wire $select X eco_read_${register}_gated
