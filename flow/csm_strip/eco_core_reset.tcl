@@ -183,8 +183,8 @@ puts "eco_core_reset: STATUS write $status_write_n (low)"
 
 # Choose where each read term goes
 # The register's next value comes from a nand2, so a term t is added as an AND of not t into one of its inputs,
-# through a mux whose other input is its group's low tie. The input with more setup slack takes it: the mux on the
-# other one, at the end of the drop counters' read path, took bit 8 to -0.28 ns at ss.
+# through a mux whose other input is its group's low tie. The input with more setup slack takes it, so that the mux
+# stays off the read path of the drop counters, which ends at the other input.
 set anchors {}
 foreach {register pin} [list 3 $read_data_3 8 $read_data_8] {
   set driver [net_driver [$pin getNet]]
