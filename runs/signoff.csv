@@ -16,6 +16,23 @@ csm_strip,setup_slack_ns,0.23004
 csm_strip,synth_cells,13286
 csm_strip,timed_endpoints,17145
 csm_strip,wire_length_um,2.36851e+06
+csm_strip-eco,bench_cycles,2823
+csm_strip-eco,bench_mcounts_per_s,320
+csm_strip-eco,bench_workload_end_ns,36775
+csm_strip-eco,bench_workload_start_ns,14275
+csm_strip-eco,cell_area_um2,281275
+csm_strip-eco,core_area_um2,6.86132e+06
+csm_strip-eco,die_area_um2,7.04762e+06
+csm_strip-eco,excepted_endpoints,104
+csm_strip-eco,exceptions,12
+csm_strip-eco,hold_slack_ns,0.037557
+csm_strip-eco,max_delays_ns,10
+csm_strip-eco,period_ns,50
+csm_strip-eco,power_mw,135.824
+csm_strip-eco,setup_slack_ns,0.229331
+csm_strip-eco,synth_cells,13321
+csm_strip-eco,timed_endpoints,17151
+csm_strip-eco,wire_length_um,2.37099e+06
 csm_tile,bench_cycles,2807
 csm_tile,bench_mcounts_per_s,320
 csm_tile,bench_workload_end_ns,36575
