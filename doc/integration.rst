@@ -19,9 +19,10 @@ views is marked as an estimate.
 Release 1.2 is built from release 1.1's sources. ``make`` applies the patches in ``eco/`` in order to a copy under
 ``build/eco/src``, so ``rtl/``, ``tb/`` and the flow stay as release 1.1 has them and ``make signoff`` rebuilds release
 1.1's routed strip unchanged. The ECO script ``flow/csm_strip/eco_core_reset.tcl`` then makes the change on that
-routed strip in metal alone, with 13 of release 1.1's spare cells. A spare ``sdfrtp_1`` holds the flag on the
+routed strip in metal alone, with 14 of release 1.1's spare cells. A spare ``sdfrtp_1`` holds the flag on the
 ``axi_clk`` leaf nearest to it, and five ``nand2``, three ``nor2``, two ``inv`` and two ``mux2`` spares decode its
-clear, put it on the read data and set the new bit of the ``ID`` version. The flop is stitched into the scan chain
+clear, put it on the read data and set the new bit of the ``ID`` version. A spare ``buf_4`` repeats one of the nets
+that a ``mux2`` gates, beside its driver. The flop is stitched into the scan chain
 just ahead of the nearest flop on its leaf. Every cell keeps its place, the fill and the taps stay, and only the nets
 whose pins change are routed again. The changed strip has its own sign-off configuration,
 ``signoff/csm_strip_eco.toml``, whose ``[frozen]`` table compares it with release 1.1's routed strip.

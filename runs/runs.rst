@@ -454,6 +454,27 @@ Runs
      - 0
      - 281,275 um2 cells, 45.98%
      - ``eco-1.1.rst``
+   * - release 1.2 ECO, trials 1 to 5 (on run 20's strip)
+     - ``csm_strip``
+     - ECO route; sign-off of trials 2 to 5: electrical FAIL in trials 2 to 4 (0.532, 0.633, 0.512 ns of slew at ss),
+       SIGNOFF PASS (33) in trial 5
+     - +0.229 ns (trial 5)
+     - 0
+     - +0.038 ns (ff) in func and in shift (trial 5)
+     - not run
+     - 0 router markers, 0 in sign-off's DRC (trial 5)
+     - 0 cells added, removed or moved; 14 spare cells used, 39 nets rerouted (trial 5)
+     - ``eco-1.2.rst``
+   * - run 21, strip (24f885e, then 8f56ec7)
+     - ``csm_strip``, ECO's strip
+     - sign-off at 24f885e: SIGNOFF PASS (32), figures equal to run 20's; at 8f56ec7: tile PASS (29), release 1.1's strip PASS (33), ECO's strip PASS (34), every project check passes
+     - +0.229 ns (ECO), +0.230 ns (1.1)
+     - 0
+     - +0.038 ns (ff) in func and in shift
+     - 0
+     - 0
+     - 281,275 um2 cells, 45.98%; 0 cells added, removed or moved, 39 nets rerouted
+     - ``eco-1.2.rst``
 
 Release 1.0 is closure run 3: both levels SIGNOFF PASS and ``signoff run --release`` PASS on its build, with the design
 and flow of commit 20270bb. It stays buildable from that commit. A single ``make -k -j2 signoff NUM_CORES=6

@@ -31,39 +31,53 @@ exit status 0 (`runs/handoff-summary-1.1.txt`). The insertion delay keeps 0.056 
 gave before, passed sign-off with the congestion check failing; the table below gives run 20's figures beside release
 1.0's.
 
+Release 1.2 adds `STATUS[3]` `CORE_RESET`, a sticky flag that every core reset sets, and `ID` version 0x03
+(`doc/interface.rst`, "Settings after a relock"), as a metal-only change of release 1.1's routed strip. `rtl/`, `tb/`
+and the flow stay as release 1.1 has them; the RTL and bench change are the patches in `eco/`, which `make` applies to
+a copy, and `flow/csm_strip/eco_core_reset.tcl` wires 14 spare cells into the flag, its clear and the two read terms
+on the rebuilt routed strip, and routes only the changed nets again. Its sign-off configuration,
+`signoff/csm_strip_eco.toml`, compares the result with release 1.1's routed strip (`[frozen]`: base layers, pins, pin
+order and outline kept; no cell added, removed or moved). The ECO uses 14 of the strip's 2,196 spare logic cells, in groups 130, 93 and 131 west
+of bank 0 (`runs/eco-1.2.rst` lists each with its place and role), routes 32 nets again, and leaves 2,182 spare logic
+cells free. Run 21 (`runs/eco-1.2.rst`) built release 1.1 from a clean checkout at 24f885e, then went on at 8f56ec7:
+`make -k -j2 signoff NUM_CORES=6 ROUTE_CORES=8 SIGNOFF_CORES=4` ended with exit status 0, the tile SIGNOFF PASS (29
+checks), release 1.1's strip SIGNOFF PASS (33, its figures equal to run 20's) and the ECO's strip SIGNOFF PASS (34;
+`frozen`: 0 cells added, removed, resized or moved, 39 nets rerouted; setup +0.229 ns at ss, hold +0.038 ns at ff),
+with every project check passing on the ECO's strip (clock tree 5.945 ns of insertion and 0.524 ns of skew at ss).
+
 ## Targets and results
 
 Release 1.0's figures come from closure run 3: `make -k -j2 signoff NUM_CORES=6 ROUTE_CORES=8 SIGNOFF_CORES=4
 SIGNOFF_FLAGS=--record` in a fresh clone with an empty `build/`, run at 8522bed (the ECO's retry at fcabf9f), then
 again at 20270bb for the strip's fix stage, netlist, GDS, sign-off and the project checks. Release 1.1's come from run
-20 at ce13eaf (above). SRAM figures rest on the kit's typical view and PLL figures on the project's own PLL views, so
+20 at ce13eaf (above), and release 1.2's from run 21 at 8f56ec7 (above). SRAM figures rest on the kit's typical view and PLL figures on the project's own PLL views, so
 they are estimates.
 
-| Target (specification) | Release 1.0 (closure run 3) | Release 1.1 (run 20) |
-|---|---|---|
-| 80 MHz at ss, setup, tile | +0.100 ns | +0.219 ns |
-| 80 MHz at ss, setup, strip | +0.332 ns (flat +0.332 ns) | +0.230 ns (flat +0.230 ns) |
-| Hold at every corner | tile +0.038 ns (ff); strip +0.033 ns (ff) in func and in shift | tile +0.060 ns (ff); strip +0.038 ns (ff) in func and in shift |
-| Flat timing across both levels | func setup +0.332 ns (ss), hold +0.033 ns (ff); shift setup +5.374 ns (ss), hold +0.033 ns (ff) | func setup +0.230 ns (ss), hold +0.038 ns (ff); shift setup +4.663 ns (ss), hold +0.037 ns (ff) |
-| Insertion delay from the PLL at most 6.0 ns at ss | 5.804 ns (flat) | 5.944 ns (flat, worst sink `u_bank0/u_high/u_macro/clk1`) |
-| Skew at most 0.7 ns | 0.665 ns at ss, 0.458 ns at tt, 0.317 ns at ff (flat) | 0.524 ns at ss, 0.430 ns at tt, 0.327 ns at ff (flat) |
-| Clock-pin slew at most 150 ps at tt | tile 92.6 ps; strip 109.8 ps | tile 103.9 ps; strip 130.0 ps |
-| Slew at most 0.5 ns on the strip | no pin over at any corner | no pin over at any corner (worst 0.454 ns at ss) |
-| A buffer at every switching strip port | passes | passes |
-| 320 M counts/s sustained | 320.0 (bench run workload) | 320.0 (bench run workload) |
-| Static IR drop: tile 1%, strip 2% (VPWR/VGND 3%, VDDA 2%) | tile 0.012% (0.216 mV); strip 0.62% (11.15 mV), an estimate | tile 0.012% (0.219 mV); strip 0.62% (11.14 mV), an estimate (SRAM and PLL power from their views) |
-| Tile utilization 50% | 50.56% routed, taps included | 51.00% routed, taps and spare cells included |
-| Strip utilization 45% | 45.43% routed, macros and taps included | 45.98% routed, macros, taps and spare cells included |
-| Outline about 8:1, long edges as wide as the matrix | tile 1,899.80 x 163.20 um, strip 7,734.44 x 911.20 um (8.5:1) | the same outlines |
-| About 71,000 cells | 87,169 synthesized at `NUM_THRESHOLDS` 2 (`runs/synthesis.rst`) | 88,218 logic cells over both levels in sign-off's count (`all_levels_cells`); spare cells: tile 15 groups of 165 cells, strip 244 groups of 2,684 |
-| PLL keep-out 25 um, no met1 to met4 signal over it | clear (closest cell 25.40 um, no shape) | clear (closest cell 25.40 um, no shape) |
-| Global-route overflow (R8) | 0 at both levels, no entry in the router's congestion report | 0 at both levels, no entry in the router's congestion report |
-| DRC, LVS, antennas | clean at both levels | clean at both levels |
-| Scan shift through every chain, PLL unlocked (R2) | 8 chains shift in the routed strip, 1 in the tile | 8 chains shift in the routed strip (1,187 x 4, 730 x 3, 728 flops), 1 in the tile |
-| No control output unknown after `rst_n` (R3) | 45 signals known over 1,000 cycles (RTL) | 45 signals known over 1,000 cycles (RTL) |
-| Gate-level runs | tile 14 of 14; strip 24 of 24 | tile 14 of 14; strip 24 of 24 |
-| Mutants (26 of 30, 14 of 20 in control) | tile 100% of both; strip 90% of both | tile 100% of both; strip 96.7%, 95.0% in control |
-| Coverage 90% of lines and branches | strip 94.8% lines, 92.0% branches; tile 100% of both | strip 95.0% lines, 92.4% branches; tile 100% of both |
+| Target (specification) | Release 1.0 (closure run 3) | Release 1.1 (run 20) | Release 1.2 (run 21) |
+|---|---|---|---|
+| 80 MHz at ss, setup, tile | +0.100 ns | +0.219 ns | +0.219 ns (the tile is release 1.1's) |
+| 80 MHz at ss, setup, strip | +0.332 ns (flat +0.332 ns) | +0.230 ns (flat +0.230 ns) | +0.229 ns (flat +0.229 ns) |
+| Hold at every corner | tile +0.038 ns (ff); strip +0.033 ns (ff) in func and in shift | tile +0.060 ns (ff); strip +0.038 ns (ff) in func and in shift | tile +0.060 ns (ff); strip +0.038 ns (ff) in func and in shift |
+| Flat timing across both levels | func setup +0.332 ns (ss), hold +0.033 ns (ff); shift setup +5.374 ns (ss), hold +0.033 ns (ff) | func setup +0.230 ns (ss), hold +0.038 ns (ff); shift setup +4.663 ns (ss), hold +0.037 ns (ff) | func setup +0.229 ns (ss), hold +0.038 ns (ff); shift setup +4.663 ns (ss), hold +0.036 ns (ff) |
+| Insertion delay from the PLL at most 6.0 ns at ss | 5.804 ns (flat) | 5.944 ns (flat, worst sink `u_bank0/u_high/u_macro/clk1`) | 5.945 ns (flat, the same sink) |
+| Skew at most 0.7 ns | 0.665 ns at ss, 0.458 ns at tt, 0.317 ns at ff (flat) | 0.524 ns at ss, 0.430 ns at tt, 0.327 ns at ff (flat) | 0.524 ns at ss, 0.431 ns at tt, 0.327 ns at ff (flat) |
+| Clock-pin slew at most 150 ps at tt | tile 92.6 ps; strip 109.8 ps | tile 103.9 ps; strip 130.0 ps | tile 103.9 ps; strip 130.1 ps |
+| Slew at most 0.5 ns on the strip | no pin over at any corner | no pin over at any corner (worst 0.454 ns at ss) | no pin over at any corner (worst 0.454 ns at ss) |
+| A buffer at every switching strip port | passes | passes | passes |
+| 320 M counts/s sustained | 320.0 (bench run workload) | 320.0 (bench run workload) | 320.0 (bench run workload) |
+| Static IR drop: tile 1%, strip 2% (VPWR/VGND 3%, VDDA 2%) | tile 0.012% (0.216 mV); strip 0.62% (11.15 mV), an estimate | tile 0.012% (0.219 mV); strip 0.62% (11.14 mV), an estimate (SRAM and PLL power from their views) | tile 0.012% (0.219 mV); strip 0.62% (11.14 mV), an estimate |
+| Tile utilization 50% | 50.56% routed, taps included | 51.00% routed, taps and spare cells included | 51.00% (release 1.1's tile) |
+| Strip utilization 45% | 45.43% routed, macros and taps included | 45.98% routed, macros, taps and spare cells included | 45.98%, no cell added, removed or moved |
+| Outline about 8:1, long edges as wide as the matrix | tile 1,899.80 x 163.20 um, strip 7,734.44 x 911.20 um (8.5:1) | the same outlines | the same outlines |
+| About 71,000 cells | 87,169 synthesized at `NUM_THRESHOLDS` 2 (`runs/synthesis.rst`) | 88,218 logic cells over both levels in sign-off's count (`all_levels_cells`); spare cells: tile 15 groups of 165 cells, strip 244 groups of 2,684 | 88,254 logic cells over both levels in sign-off's count; 14 of the strip's 2,196 spare logic cells used |
+| PLL keep-out 25 um, no met1 to met4 signal over it | clear (closest cell 25.40 um, no shape) | clear (closest cell 25.40 um, no shape) | clear (closest cell 25.40 um, no shape) |
+| Global-route overflow (R8) | 0 at both levels, no entry in the router's congestion report | 0 at both levels, no entry in the router's congestion report | 0 at both levels, no entry in the router's congestion report |
+| DRC, LVS, antennas | clean at both levels | clean at both levels | clean at both levels |
+| Scan shift through every chain, PLL unlocked (R2) | 8 chains shift in the routed strip, 1 in the tile | 8 chains shift in the routed strip (1,187 x 4, 730 x 3, 728 flops), 1 in the tile | 8 chains shift in the routed strip (1,187 x 4, 731, 730 x 2, 728 flops; the flag's flop in chain 4), 1 in the tile |
+| No control output unknown after `rst_n` (R3) | 45 signals known over 1,000 cycles (RTL) | 45 signals known over 1,000 cycles (RTL) | 45 signals known over 1,000 cycles (release 1.2's RTL) |
+| Gate-level runs | tile 14 of 14; strip 24 of 24 | tile 14 of 14; strip 24 of 24 | tile 14 of 14; strip 24 of 24 (release 1.2's bench) |
+| Mutants (26 of 30, 14 of 20 in control) | tile 100% of both; strip 90% of both | tile 100% of both; strip 96.7%, 95.0% in control | strip 96.7%, 95.0% in control (release 1.2's sources); the flag's 3 fault cases caught |
+| Coverage 90% of lines and branches | strip 94.8% lines, 92.0% branches; tile 100% of both | strip 95.0% lines, 92.4% branches; tile 100% of both | strip 95.0% lines, 92.5% branches |
 
 ## What is closed and what is open
 
@@ -76,15 +90,28 @@ row.
 
 Open, and known weaknesses:
 
+- Release 1.2's ECO routes 32 changed nets again, and the detailed router also moved the wires of seven neighbouring
+  nets while it cleared its markers, one of them another `axi_clk` leaf (sign-off's `frozen` check: 39 nets rerouted;
+  timing and the clock tree moved by at most 0.001 ns). Its antenna repair by layer changes has not run, because the
+  rerouted nets had no antenna violation. The ECO's queries stop it where the register file's netlist differs from
+  release 1.1's, and it has run on that netlist alone (`runs/eco-1.2.rst`).
+- The bench reaches a loss of lock only by running the PLL model outside its stated behaviour, and there the stop comes
+  about 875 ns after lock falls and lasts 116.5 `ref_clk` periods, where the Interface gives 175 to 300 ns, and at
+  least 128 periods for a write's relock; the bench does not check those two figures for a loss of lock. A write at R+1 after a relock and an
+  access at the last edge before a stop cannot be reached from the ports.
 - Clock insertion delay: 5.944 ns at ss in release 1.1 (limit 6.0 ns), where the review of release 1.0 aimed at
   5.7 ns (finding 3; run 16 at 0dd2f0a: 5.524 ns). With the drop counters' read-back selected beside them, global
   route put the spine net from tile 3's spine inverter to tile 1's on met3 (run 16: met5); its loads then read over the
   slew target, and the clock round's `clkbuf_16` repeater halfway along it adds about 0.42 ns to every column behind
   it (`runs/eco-1.1.rst`, finding 3). Nothing holds the spine on met5.
-- The flow asks global route for met3 to met5 on clock nets, but clock nets still carry met1: 33 mm of met1 wire on
-  clock nets, 125 of them with more than 100 um, in the strip's detailed route of release 1.1 (run 16: 34 mm, 129
-  nets); their global route guides already hold met1. The leaf net that read 153.27 ps at tt at 3292e66 ran 460 of its
-  501 um on met1. The cause is not traced.
+- The flow asks global route for met3 to met5 on clock nets, but clock nets still carry met1 (34.5 mm on the 1,041
+  clock nets of release 1.1's final database, 130 of them with more than 100 um, in `flow/scripts/report_clock_layers.tcl`'s
+  measure). The cause is traced on run 20's databases (`runs/clock-met1.rst`): the global router gives the clock range
+  only to clock nets without a register clock pin, so leaf nets take the signal range (28.0 mm); trunk nets get met1
+  where the full route ends without overflow (2.77 mm of guide), in the antenna repair's reroute (0.80 mm), and on
+  `port_net_scan_clk`, a signal net at global route (531 um). Setting the clock ports' nets to CLOCK before global
+  route is the fix for the next all-layer re-spin; no fix was found for the trunk nets' met1 of the full route, and
+  the leaf nets' met1 follows from the router's rule.
 - The project's congestion check sums overflow over the global router's gcell grid, and that sum reads zero where the
   router's own report lists entries (runs 13, 14 and 16). The check fails on the report's entries, so it does not pass
   them, but its overflow figure is the weaker of its two measures. The check routes clock nets on met1 to met5; on run
@@ -126,11 +153,12 @@ Open, and known weaknesses:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks, coverage and mutants of both levels, the strip's fault cases (mutants of the mask logic, each must fail the bench), the tile's flow through placement with its flow and floorplan checks (each also run once on a bad input), and the early sign-off of both levels |
-| `make signoff` | both levels from synthesis to GDS, `signoff run` on the tile and then the strip, and the project's own checks; `make -j2` runs the tile's sign-off beside the strip's flow (about three hours; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`) |
+| `make ci` | the test command: function checks, coverage and mutants of both levels, the strip's fault cases (mutants of the mask logic, each must fail the bench), release 1.2's patched sources (lock, design, bench, mutants and the flag's three fault cases), the tile's flow through placement with its flow and floorplan checks (each also run once on a bad input), and the early sign-off of both levels |
+| `make signoff` | both levels from synthesis to GDS, release 1.2's ECO on the strip, `signoff run` on the tile, on release 1.1's strip and on the ECO's strip, and the project's own checks on the tile and the ECO's strip; `make -j2` runs the tile's sign-off beside the strip's flow (about three hours; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`) |
+| `make eco-source`, `make eco-synth`, `make strip-eco-core-reset` | release 1.2's patched copy of `rtl/`, `tb/` and `design.json` in `build/eco/src`, its synthesis, and the ECO on the routed strip (`build/csm_strip_eco`: database, DEF, netlist, SPEF, GDS, the list of spare cells used and the nets routed again) |
 | `make place`, `make tile-final`, `make strip-final` | the flow up to placement, or to the routed and filled database, netlist, SPEF and GDS of a level (the strip's hold stages at ss and ff in func and shift, and the ECO stages after routing of both levels, included) |
 | `make scan-shift-strip`, `make reset-sim`, `make checks-timing` | the project's own checks; each has a `-fails` target that runs it on a bad input |
-| `make views` | the hand-off views in `build/handoff` after `make signoff`: GDS, LEF, Liberty at three corners, netlists, SPEF, the integration SDC of both modes, the PLL views, the pin tables and the reports (`doc/integration.rst`); `make views-fails` runs each of its checks on a bad input |
+| `make views` | the hand-off views of release 1.2 in `build/handoff` after `make signoff`: GDS, LEF, Liberty at three corners, netlists, SPEF, the integration SDC of both modes, the PLL views, the pin tables and the reports (`doc/integration.rst`); `make views-fails` runs each of its checks on a bad input |
 | `make pictures` | pictures of the routed levels in `build/LEVEL/images` |
 | `make model` | the Murphi models, outside CI (about four minutes) |
 
@@ -152,11 +180,12 @@ Debian packages that the checks call and runs `make ci`.
 | `doc/` | the plan, the interface specification, the review table, the integration guide and the pin tables of the long edges |
 | `rtl/` | Verilog of both levels and the wrappers |
 | `tb/` | the reference model and the testbench |
+| `eco/` | release 1.2's RTL and bench change, as patches that `make` applies to a copy |
 | `model/` | Murphi models |
 | `constraints/` | SDC of both levels, modes by `SIGNOFF_MODE` |
 | `flow/` | ORFS configurations and the OpenROAD stages |
 | `views/csm_pll/` | the PLL's LEF, Liberty at three corners and behavioral model |
-| `signoff/` | sign-off configurations and the locked limits |
+| `signoff/` | sign-off configurations (the tile, release 1.1's strip, release 1.2's ECO strip, and the settings both strips share) and the locked limits |
 | `runs/` | run table, run records and layout pictures |
 | `tests/` | the project's own simulations and the bad inputs of its checks |
 | `mk/` | make rules of the project's own checks |
