@@ -13,7 +13,8 @@ levels pass sign-off and the release run there, and so does every project check 
 ``runs/eco-1.1.rst``). Release 1.2 adds one sticky status bit, ``STATUS.CORE_RESET``, with ``ID`` version 0x03, as a
 metal-only change of release 1.1's routed strip. The tile is release 1.1's, and the strip's ports and the pin tables of
 both long edges stay those of release 1.0. The figures in this guide are release 1.1's, from the views that
-``make views`` built at ce13eaf. A figure that rests on the SRAMs' typical-only Liberty or on the project's own PLL
+``make views`` built at ce13eaf. Release 1.2's views, built at 8f56ec7 in run 22, give the same pin tables, and every
+slack and clock figure of their summary lies within 0.006 ns of release 1.1's (``runs/handoff-summary-1.2.txt``). A figure that rests on the SRAMs' typical-only Liberty or on the project's own PLL
 views is marked as an estimate.
 
 Release 1.2 is built from release 1.1's sources. ``make`` applies the patches in ``eco/`` in order to a copy under

@@ -9,8 +9,12 @@ nets are routed again. The tile is not changed. ``rtl/``, ``tb/`` and the flow s
 
 SRAM figures rest on the kit's typical view and PLL figures on the project's own PLL views, so they are estimates.
 
-Release 1.2 was built in run 21 at commit 8f56ec7 (below): SIGNOFF PASS for the ECO's strip (34 checks), release 1.1's
-strip (33) and the tile (29), with every project check passing on the ECO's strip.
+Release 1.2 is made at commit 8f56ec7. Run 22, a single ``make -k -j2 signoff NUM_CORES=6 ROUTE_CORES=8
+SIGNOFF_CORES=4`` from a clean checkout at that commit (empty ``build/``, lock beside it), ran in 2 h 11 min with exit
+status 0: SIGNOFF PASS for the tile (29 checks), for release 1.1's strip (33, the record compared with run 20's) and
+for the ECO's strip (34, ``frozen`` passing), with every project check passing on the ECO's strip. ``signoff run
+--release`` on the same build passes on the tile (29 checks) and on the ECO's strip (34), and ``make views`` from the
+ECO's strip ends with exit status 0. Release 1.1 stays buildable from commit ce13eaf.
 
 How it is built
 ---------------
@@ -20,6 +24,29 @@ asynchronously by the core reset and set by a write of 1 to bit 3 of ``STATUS`` 
 spare scan flop with an active-low reset stores it. The bench change (``eco/core_reset_flag_bench.patch``) models the
 flag and adds the directed sections below. ``make eco-source`` copies ``rtl/``, ``tb/`` and ``design.json`` to
 ``build/eco/src`` and applies both patches; ``make eco-synth`` synthesizes the copy for ``equiv``.
+
+The bench's new sections, each in one of the twelve runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section
+     - Run
+   * - ``STATUS`` reads 0x8 and ``ID`` {0xC5A1, 0x03, T} after power-up
+     - every run (start-up)
+   * - the clear (0x8 with strobes 0xF and 0x1), kept through traffic; a write of 1 during a core reset and in the
+       cycle that ``rst_n`` falls (3 ns before and after the handshake); ``s_axi_wstrb[0]`` low; bits 0 and 1 alone
+       with ``OVERRUN`` and ``QUEUE_DROP`` set; the AXI reset alone with the flag set and with it clear; writes at the
+       first edges after each reset
+     - axi (``corestatus``)
+   * - ``rst_n`` alone in mid-traffic
+     - corereset
+   * - a relock by a ``PLL_CFG`` write
+     - pll, relock (both runs), and with a write waiting through the stop
+   * - a relock by a loss of lock, then the software's sequence
+     - minreset (``lockloss``, ``+pll_moved=300``)
+   * - minimum-length resets of each kind and offset, with the flag checked and cleared after each
+     - minreset
 
 ``flow/csm_strip/eco_core_reset.tcl`` runs on ``build/csm_strip/final.odb`` and writes ``build/csm_strip_eco``:
 
@@ -193,18 +220,30 @@ fresh clone at 24f885e (release 1.1's design and flow), stopped after the strip'
 its 95 figures equal to run 20's but for the simulation time), and went on with ``make -k -j2 signoff`` in the same
 folder at 8f56ec7, which rebuilt only the two GDS stages, ran the ECO, the patched copy's synthesis, the three
 sign-off runs and the own checks on the ECO's strip in 39 min, exit status 0. Its ECO wrote a DEF equal, byte for
-byte, to trial 5's.
+byte, to trial 5's. ``signoff run --release`` then passed on the tile (29 checks) and on the ECO's strip (34). Its
+``make views`` was started without the run's thread counts, so every stage's command differed from the one that had
+built it, and it began to build both levels again (the tile through global route, the strip to ``4_spares``) before
+it was stopped; run 21 has no views.
+
+Run 22 is the single run from a clean checkout at 8f56ec7. Every figure of its three sign-off reports (87 of the tile,
+95 of release 1.1's strip, 100 of the ECO's strip) equals run 21's, its ECO wrote the same DEF, and its own checks give
+the figures of the table. ``signoff run --release`` passed on the tile (29 checks) and on the ECO's strip (34).
+``make views`` with the run's thread counts, from the ECO's strip, ended with exit status 0 in 6 min
+(``handoff-summary-1.2.txt``): the pin tables equal the committed ones, whose rows are release 1.0's, and every figure
+of the summary lies within 0.006 ns of release 1.1's (the largest change is on the AXI ports, west out at ss, model
+8.686 ns against 8.692). A first ``make views`` ran beside a second one that was meant to replace it, and both were
+stopped before the views were complete; neither had reached a flow stage. The table gives run 20 beside run 22.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.1 (run 20, ``csm_strip``)
-     - Release 1.2 (run 21, ``csm_strip-eco``)
+     - Release 1.2 (run 22, ``csm_strip-eco``; run 21 the same)
    * - Sign-off
      - SIGNOFF PASS, 32 checks
      - SIGNOFF PASS, 34 checks (the record compared); release 1.1's strip in the same run: SIGNOFF PASS, 33 checks,
-       the record compared
+       the record compared; release PASS (tile 29, ECO's strip 34)
    * - ``frozen``
      - not run
      - base layers, pins, pin order and outline: 0 changes; cells added, removed, resized and moved 0; nets rerouted 39

@@ -475,6 +475,17 @@ Runs
      - 0
      - 281,275 um2 cells, 45.98%; 0 cells added, removed or moved, 39 nets rerouted
      - ``eco-1.2.rst``
+   * - run 22, tile and both strips (8f56ec7)
+     - ``csm_tile``, ``csm_strip``, ECO's strip
+     - a single ``make signoff`` from a clean checkout, exit status 0: tile PASS (29), release 1.1's strip PASS (33),
+       ECO's strip PASS (34), every project check passes; release PASS (tile 29, ECO's strip 34); ``make views`` exit status 0
+     - +0.219 ns (tile), +0.229 ns (ECO), +0.230 ns (1.1)
+     - 0
+     - tile +0.060 ns (ff); strip +0.038 ns (ff) in func and in shift
+     - 0
+     - 0
+     - 281,275 um2 cells, 45.98%; 0 cells added, removed or moved, 39 nets rerouted
+     - ``eco-1.2.rst``
 
 Release 1.0 is closure run 3: both levels SIGNOFF PASS and ``signoff run --release`` PASS on its build, with the design
 and flow of commit 20270bb. It stays buildable from that commit. A single ``make -k -j2 signoff NUM_CORES=6
@@ -488,7 +499,13 @@ SIGNOFF PASS for the tile (28 checks) and the strip (32 checks) with every proje
 review of release 1.0 aimed at. Run 16 at 0dd2f0a had passed sign-off at both levels with the project's congestion
 check failing on two entries of the router's report, and run 17, a single run from a clean checkout at 0dd2f0a,
 repeated it; run 17's folder was then brought to b471064, 3292e66 and ce13eaf. Run 15 at fa021f8 had failed the flat
-timing check at ss on the paths from the mask in use into tile 3 (-0.214 ns).
+timing check at ss on the paths from the mask in use into tile 3 (-0.214 ns). Release 1.2 (the core-reset flag, a
+metal-only ECO of release 1.1's routed strip) is made at commit 8f56ec7: run 22, a single ``make -k -j2 signoff
+NUM_CORES=6 ROUTE_CORES=8 SIGNOFF_CORES=4`` from a clean checkout at that commit, ran in 2 h 11 min with exit status 0
+and gives SIGNOFF PASS for the tile (29 checks), for release 1.1's strip (33, its figures equal to run 20's) and for the
+ECO's strip (34, ``frozen`` passing), with every project check passing on the ECO's strip; ``signoff run --release`` passes on the tile (29 checks) and on
+the ECO's strip (34), and ``make views`` from the ECO's strip ends with exit status 0, the pin tables equal to release
+1.0's (``eco-1.2.rst``).
 
 Slack figures of the placement runs are at placement, with ideal clocks and placement parasitics, and overflow is the
 global route that the detailed-placement stage runs for its congestion report. Figures of the routed runs are

@@ -34,26 +34,32 @@ gave before, passed sign-off with the congestion check failing; the table below 
 Release 1.2 adds `STATUS[3]` `CORE_RESET`, a sticky flag that every core reset sets, and `ID` version 0x03
 (`doc/interface.rst`, "Settings after a relock"), as a metal-only change of release 1.1's routed strip. `rtl/`, `tb/`
 and the flow stay as release 1.1 has them; the RTL and bench change are the patches in `eco/`, which `make` applies to
-a copy, and `flow/csm_strip/eco_core_reset.tcl` wires 14 spare cells into the flag, its clear and the two read terms
+a copy, and `flow/csm_strip/eco_core_reset.tcl` wires spare cells into the flag, its clear and the two read terms
 on the rebuilt routed strip, and routes only the changed nets again. Its sign-off configuration,
 `signoff/csm_strip_eco.toml`, compares the result with release 1.1's routed strip (`[frozen]`: base layers, pins, pin
 order and outline kept; no cell added, removed or moved). The ECO uses 14 of the strip's 2,196 spare logic cells, in groups 130, 93 and 131 west
 of bank 0 (`runs/eco-1.2.rst` lists each with its place and role), routes 32 nets again, and leaves 2,182 spare logic
-cells free. Run 21 (`runs/eco-1.2.rst`) built release 1.1 from a clean checkout at 24f885e, then went on at 8f56ec7:
-`make -k -j2 signoff NUM_CORES=6 ROUTE_CORES=8 SIGNOFF_CORES=4` ended with exit status 0, the tile SIGNOFF PASS (29
-checks), release 1.1's strip SIGNOFF PASS (33, its figures equal to run 20's) and the ECO's strip SIGNOFF PASS (34;
-`frozen`: 0 cells added, removed, resized or moved, 39 nets rerouted; setup +0.229 ns at ss, hold +0.038 ns at ff),
-with every project check passing on the ECO's strip (clock tree 5.945 ns of insertion and 0.524 ns of skew at ss).
+cells free. Release 1.2 is made at commit 8f56ec7. Run 22 (`runs/eco-1.2.rst`), a single
+`make -k -j2 signoff NUM_CORES=6 ROUTE_CORES=8 SIGNOFF_CORES=4` from a clean checkout at that commit (empty `build/`,
+lock compared), ran in 2 h 11 min and ended with exit status 0: the tile SIGNOFF PASS (29 checks), release 1.1's strip
+SIGNOFF PASS (33, its figures equal to run 20's), and the ECO's strip SIGNOFF PASS (34; `frozen`: base layers, pins,
+pin order and outline unchanged, 0 cells added, removed, resized or moved, 39 nets rerouted; setup +0.229 ns at ss,
+hold +0.038 ns at ff in func and in shift), with every project check passing on the ECO's strip: flat timing (func
++0.229 ns at ss, +0.038 ns at ff), the clock tree at 5.945 ns of insertion and 0.524 ns of skew at ss (run 20: 5.944
+and 0.524), scan shift with the flag's flop in chain 4 (731 flops), and the spare check on the 14 listed cells and
+every other spare. `signoff run --release` on the same build passes on the tile (29 checks) and on the ECO's strip
+(34), and `make views` from the ECO's strip ended with exit status 0 (`runs/handoff-summary-1.2.txt`; the pin tables
+equal to release 1.0's, the model's port slacks within 0.006 ns of release 1.1's). Release 1.1 stays buildable from commit ce13eaf.
 
 ## Targets and results
 
 Release 1.0's figures come from closure run 3: `make -k -j2 signoff NUM_CORES=6 ROUTE_CORES=8 SIGNOFF_CORES=4
 SIGNOFF_FLAGS=--record` in a fresh clone with an empty `build/`, run at 8522bed (the ECO's retry at fcabf9f), then
 again at 20270bb for the strip's fix stage, netlist, GDS, sign-off and the project checks. Release 1.1's come from run
-20 at ce13eaf (above), and release 1.2's from run 21 at 8f56ec7 (above). SRAM figures rest on the kit's typical view and PLL figures on the project's own PLL views, so
+20 at ce13eaf (above), and release 1.2's from run 22 at 8f56ec7 (above). SRAM figures rest on the kit's typical view and PLL figures on the project's own PLL views, so
 they are estimates.
 
-| Target (specification) | Release 1.0 (closure run 3) | Release 1.1 (run 20) | Release 1.2 (run 21) |
+| Target (specification) | Release 1.0 (closure run 3) | Release 1.1 (run 20) | Release 1.2 (run 22) |
 |---|---|---|---|
 | 80 MHz at ss, setup, tile | +0.100 ns | +0.219 ns | +0.219 ns (the tile is release 1.1's) |
 | 80 MHz at ss, setup, strip | +0.332 ns (flat +0.332 ns) | +0.230 ns (flat +0.230 ns) | +0.229 ns (flat +0.229 ns) |
@@ -99,7 +105,7 @@ Open, and known weaknesses:
   about 875 ns after lock falls and lasts 116.5 `ref_clk` periods, where the Interface gives 175 to 300 ns, and at
   least 128 periods for a write's relock; the bench does not check those two figures for a loss of lock. A write at R+1 after a relock and an
   access at the last edge before a stop cannot be reached from the ports.
-- Clock insertion delay: 5.944 ns at ss in release 1.1 (limit 6.0 ns), where the review of release 1.0 aimed at
+- Clock insertion delay: 5.944 ns at ss in release 1.1 and 5.945 ns in release 1.2 (limit 6.0 ns), where the review of release 1.0 aimed at
   5.7 ns (finding 3; run 16 at 0dd2f0a: 5.524 ns). With the drop counters' read-back selected beside them, global
   route put the spine net from tile 3's spine inverter to tile 1's on met3 (run 16: met5); its loads then read over the
   slew target, and the clock round's `clkbuf_16` repeater halfway along it adds about 0.42 ns to every column behind
@@ -162,7 +168,9 @@ Open, and known weaknesses:
 | `make pictures` | pictures of the routed levels in `build/LEVEL/images` |
 | `make model` | the Murphi models, outside CI (about four minutes) |
 
-Stages rebuild when the content of their inputs changes, and `build/` may be a link to a cache folder. Set `NUM_CORES`
+Stages rebuild when the content of their inputs or their command changes, and `build/` may be a link to a cache
+folder. Run `make views` with the `NUM_CORES` and `ROUTE_CORES` of the `make signoff` before it, since its pin tables
+depend on the routed strip's stages and another thread count makes every stage run again. Set `NUM_CORES`
 to pin the thread count (default 4; detailed routing uses `ROUTE_CORES`, default 8); runs repeat exactly only at a
 fixed count.
 
