@@ -335,5 +335,10 @@ What failed or went unchecked
 - After a rise of ``rst_n``, the core leaves reset at the second ``core_clk`` edge in RTL; in gates the synchronizer
   can take one more edge, so the first write that clears can come one ``s_axi_aclk`` edge later than the Interface's
   table gives. The bench follows the RTL.
+- ``duplicates`` lists six pairs of places that the change added to: the ECO script's record of each net's pins, as
+  ``eco.tcl`` has it; the list reader that the spare and clock-tree checks each carry; two runs of pin connections in
+  the ECO script and two runs within the clock-tree check's failing test; and the setting lines that own scripts begin
+  with.
+  They are not folded together in this release.
 - The flow's own mean clock arrival of the strip (``final.tcl``) leaves spare flops out by name; the ECO does not run
   that stage, and the figure is a record only.
