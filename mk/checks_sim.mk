@@ -20,12 +20,14 @@ scan-shift-strip:
 scan-shift-fails:
 	env TILE_NETLIST=$(TILE_NETLIST) sh tests/scan_shift/scan_shift_fails.sh
 
-# Four-state RTL run from reset, and its test on RTL with one reset removed
+# Four-state RTL run from reset and from each sequencer power-up state, and its test on patched RTL
 reset-sim:
 	python3 tests/reset_sim/reset_sim.py --rtl $(RESET_SIM_RTL) --work $(CHECKS_SIM_DIR)/reset_sim
 
+RESET_SIM_FAILS_WORK ?= $(CHECKS_SIM_DIR)/reset_sim_fails
+
 reset-sim-fails:
-	sh tests/reset_sim/reset_sim_fails.sh
+	env RESET_SIM_FAILS_WORK=$(RESET_SIM_FAILS_WORK) sh tests/reset_sim/reset_sim_fails.sh
 
 # Loss of lock with the clocks running, checked against the Interface, and its test on RTL with a short hold
 LOCKLOSS_SIM_RTL ?= rtl

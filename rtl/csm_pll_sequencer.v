@@ -33,8 +33,9 @@ module csm_pll_sequencer #(
     localparam [2:0] TAKE = 3'd6;
 
     // Kept in its binary code: the flops have no reset in function, and synthesis recoded the state one-hot,
-    // where the power-up code 000 (and any code with no bit or two bits set) is no state and was never left.
-    // In binary every code is a state or goes to STOP through the default branch.
+    // where the power-up code 000 (and any code with no bit or two bits set) is no state.
+    // In binary every code is a state or goes to STOP through the default branch, and every state reaches STOP,
+    // which applies the target, or runs the clocks with the value in use locked.
     (* fsm_encoding = "none" *)
     reg  [2:0] state;
     reg  [7:0] count;
@@ -152,8 +153,11 @@ module csm_pll_sequencer #(
             acknowledge <= 1'b0;
         end else begin
             case (state)
+                // Each state drives the run level of its row, whatever the code it came from, since the flops have
+                // no reset in function and may power up in any state with any run level
                 IDLE: begin
                     if (lock_seen && target_held) begin
+                        run <= 1'b1;
                         if (request_seen && reset_idle) begin
                             state <= TAKE;
                         end
@@ -165,14 +169,13 @@ module csm_pll_sequencer #(
                 TAKE: begin
                     if (lock_seen && target_held) begin
                         state <= DONE;
+                        run <= 1'b1;
                         acknowledge <= serving & request_seen;
                     end else begin
                         state <= STOP;
                         run <= 1'b0;
                     end
                 end
-                // run is low in STOP, HOLD and WAIT, as every entry there leaves it; held here as well, so that a
-                // power-up state in them cannot keep the gates open (the flops have no reset in function)
                 STOP: begin
                     run <= 1'b0;
                     if (open_seen && !lock_lost) begin
@@ -214,13 +217,22 @@ module csm_pll_sequencer #(
                         count <= 8'd0;
                     end
                 end
+                // A lost lock here goes to STOP, which applies the target, so that a start state in RESTART with a
+                // value in use that never locks also reaches the path that applies 0x34 after rst_n
                 RESTART: begin
-                    if (open_seen) begin
-                        state <= DONE;
-                        acknowledge <= serving & request_seen;
+                    if (lock_lost) begin
+                        state <= STOP;
+                        run <= 1'b0;
+                    end else begin
+                        run <= 1'b1;
+                        if (open_seen) begin
+                            state <= DONE;
+                            acknowledge <= serving & request_seen;
+                        end
                     end
                 end
                 DONE: begin
+                    run <= 1'b1;
                     if (serving && request_seen) begin
                         state <= DONE;
                     end else begin

@@ -21,21 +21,115 @@ PLL_MODEL = "views/csm_pll/csm_pll_model.v"
 TESTBENCH = os.path.join(here, "reset_sim_tb.v")
 COMPILE_SECONDS = 300
 RUN_SECONDS = 300
+STATE_NAMES = ["STOP", "HOLD", "WAIT", "RESTART", "DONE", "IDLE", "TAKE", "unused"]
+START_VALUES = ["c3", "34"]
+RESULT = re.compile(r"power-up result: state (?P<state>\d+), applied (?P<applied>\w+), start (?P<start>-?[\d.]+) ns, "
+                    r"(?P<periods>-?[\d.]+) periods, applied (?P<start_applied>\w+) at start, "
+                    r"limit (?P<limit>\d+) periods, end state (?P<end_state>\d+), run (?P<run>\w), "
+                    r"applied (?P<end_applied>\w+), (?P<errors>\d+) errors")
 
 
 def say(message):
     print(message, flush=True)
 
 
-def run(command, work, seconds, log):
-    shown = [os.path.relpath(part) if part.startswith(os.getcwd()) else part for part in command]
-    say("  $ " + " ".join(shown))
+def run(command, work, seconds, log, show=True):
+    if show:
+        shown = [os.path.relpath(part) if part.startswith(os.getcwd()) else part for part in command]
+        say("  $ " + " ".join(shown))
     with open(log, "w") as handle:
         try:
             return subprocess.run(command, cwd=work, stdout=handle, stderr=subprocess.STDOUT,
                                   timeout=seconds).returncode
         except subprocess.TimeoutExpired:
             return None
+
+
+def check_known(simulator, work, started):
+    say("simulating")
+    run_log = os.path.join(work, "run.log")
+    status = run(["vvp", "-n", simulator], work, RUN_SECONDS, run_log)
+    with open(run_log) as handle:
+        output = handle.read().splitlines()
+    for line in output:
+        if not line.startswith(("VCD", "WARNING")) and "$finish called" not in line:
+            say("  " + line)
+    if status is None:
+        say(f"FAIL: the simulation timed out after {RUN_SECONDS} s, see {run_log}")
+        return False
+    results = [re.match(r"reset sim result: (\d+) cycles, (\d+) samples of (\d+) signals, (\d+) errors", line)
+               for line in output]
+    results = [result for result in results if result]
+    elapsed = time.time() - started
+    if status != 0 or len(results) != 1:
+        say(f"FAIL: no result from the simulation, see {run_log} ({elapsed:.0f} s)")
+        return False
+    cycles, samples, signals, errors = (int(value) for value in results[0].groups())
+    if errors:
+        say(f"FAIL: reset simulation, {errors} errors (unknown samples, lost lock or a stopped clock) "
+            f"in {cycles} cycles after reset ({elapsed:.0f} s)")
+        return False
+    say(f"PASS: reset simulation, {signals} signals known in all {samples} samples over {cycles} cycles "
+        f"after reset ({elapsed:.0f} s)")
+    return True
+
+
+def power_up_case(simulator, work, code, value):
+    run_log = os.path.join(work, f"power_up_{code}_{value}.log")
+    status = run(["vvp", "-n", simulator, f"+start_state={code}", f"+start_applied={value}"], work, RUN_SECONDS,
+                 run_log, show=False)
+    with open(run_log) as handle:
+        output = handle.read().splitlines()
+    errors = [line for line in output if line.startswith("error:")]
+    if status is None:
+        return None, f"FAIL: timed out after {RUN_SECONDS} s", errors
+    found = [RESULT.match(line) for line in output]
+    found = [result for result in found if result]
+    if status != 0 or len(found) != 1 or found[0]["applied"] != value:
+        return None, f"FAIL: no result, see {run_log}", errors
+    result = found[0]
+    if float(result["start"]) < 0:
+        return None, (f"FAIL: no start within {result['limit']} periods, sequencer in state {result['end_state']} "
+                      f"with run {result['run']} and applied {result['end_applied']}"), errors
+    if int(result["errors"]):
+        return result, f"FAIL: {result['errors']} errors", errors
+    return result, "pass", errors
+
+
+def check_power_up(simulator, work, started):
+    say(f"power-up cases: each sequencer state with run 0 and the gates closed, applied {' or '.join(START_VALUES)}, "
+        f"rst_n held low")
+    shown = os.path.relpath(simulator) if simulator.startswith(os.getcwd()) else simulator
+    say(f"  $ vvp -n {shown} +start_state=<code> +start_applied=<value>, one run per case")
+    say("  start in ns and in ref_clk periods after the first ref_clk edge")
+    say(f"  {'state':<10} {'applied':<8} {'start (ns)':>11} {'periods':>8}  {'applied at start':<16}  result")
+    failed = []
+    latest = None
+    for code, name in enumerate(STATE_NAMES):
+        for value in START_VALUES:
+            result, verdict, errors = power_up_case(simulator, work, code, value)
+            case = f"{code} {name}"
+            if result is None:
+                say(f"  {case:<10} {value:<8} {'-':>11} {'-':>8}  {'-':<16}  {verdict}")
+            else:
+                say(f"  {case:<10} {value:<8} {float(result['start']):>11.1f} {float(result['periods']):>8.2f}  "
+                    f"{result['start_applied']:<16}  {verdict}")
+                if latest is None or float(result["periods"]) > float(latest["periods"]):
+                    latest = result
+            if verdict != "pass":
+                failed.append(f"state {case} with applied {value}")
+                for line in errors:
+                    say("    " + line)
+    elapsed = time.time() - started
+    cases = len(STATE_NAMES) * len(START_VALUES)
+    if failed:
+        say(f"FAIL: power-up restart, {len(failed)} of {cases} cases failed: {', '.join(failed)} ({elapsed:.0f} s)")
+        return False
+    code = int(latest["state"])
+    say(f"PASS: power-up restart in all {cases} cases, latest start {float(latest['periods']):.2f} ref_clk periods "
+        f"({float(latest['start']):.1f} ns) from state {code} {STATE_NAMES[code]} with applied {latest['applied']}, "
+        f"limit {latest['limit']} periods ({elapsed:.0f} s)")
+    return True
 
 
 def main():
@@ -94,33 +188,10 @@ def main():
         say(f"FAIL: compilation {'timed out' if status is None else 'failed'}, see {compile_log}")
         return 1
 
-    # Simulate
-    say("simulating")
-    run_log = os.path.join(work, "run.log")
-    status = run(["vvp", "-n", simulator], work, RUN_SECONDS, run_log)
-    with open(run_log) as handle:
-        output = handle.read().splitlines()
-    for line in output:
-        if not line.startswith(("VCD", "WARNING")) and "$finish called" not in line:
-            say("  " + line)
-    if status is None:
-        say(f"FAIL: the simulation timed out after {RUN_SECONDS} s, see {run_log}")
-        return 1
-    results = [re.match(r"reset sim result: (\d+) cycles, (\d+) samples of (\d+) signals, (\d+) errors", line)
-               for line in output]
-    results = [result for result in results if result]
-    elapsed = time.time() - started
-    if status != 0 or len(results) != 1:
-        say(f"FAIL: no result from the simulation, see {run_log} ({elapsed:.0f} s)")
-        return 1
-    cycles, samples, signals, errors = (int(value) for value in results[0].groups())
-    if errors:
-        say(f"FAIL: reset simulation, {errors} errors (unknown samples, lost lock or a stopped clock) "
-            f"in {cycles} cycles after reset ({elapsed:.0f} s)")
-        return 1
-    say(f"PASS: reset simulation, {signals} signals known in all {samples} samples over {cycles} cycles "
-        f"after reset ({elapsed:.0f} s)")
-    return 0
+    # Simulate from reset, then from each power-up state
+    known = check_known(simulator, work, started)
+    power_up = check_power_up(simulator, work, started)
+    return 0 if known and power_up else 1
 
 
 if __name__ == "__main__":

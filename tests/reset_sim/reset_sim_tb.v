@@ -8,6 +8,16 @@ module reset_sim_tb;
     parameter integer LOCK_TIMEOUT_NS = 5000;
     parameter integer CHECK_CYCLES = 1000;
     parameter integer ERROR_LIMIT = 20;
+    parameter real    REF_PERIOD_NS = 50.0;
+
+    // Power-up restart with rst_n held low, counted from the first ref_clk edge
+    parameter integer START_LIMIT_PERIODS = 140;
+    parameter integer KEEP_PERIODS = 20;
+    parameter integer CLEAN_EDGES = 8;
+    parameter real    FE_PERIOD_NS = 12.5;
+    parameter real    ACLK_PERIOD_NS = 25.0;
+    parameter real    HIGH_NS = 6.25;
+    parameter real    EDGE_TOLERANCE_NS = 0.01;
 
     // Inputs, every one at a known value
     reg  [511:0] fe_height = 512'd0;
@@ -194,7 +204,7 @@ module reset_sim_tb;
     end
 
     // 20 MHz reference
-    always #25 ref_clk = ~ref_clk;
+    always #(REF_PERIOD_NS / 2.0) ref_clk = ~ref_clk;
 
     // Count core_clk cycles and the clear's writes to the first and last SRAM
     integer core_cycles = 0;
@@ -244,57 +254,246 @@ module reset_sim_tb;
     // Hold both resets until the PLL has locked, then release them and check in the middle of every core_clk phase
     // The PLL model starts each burst of four cycles at a rising ref_clk edge and has 6.25 ns phases,
     // so samples 3.125 ns after a ref_clk edge and every 6.25 ns later never meet a clock edge.
+    task check_known;
+        begin
+            for (index = 0; index < SIGNALS; index = index + 1) begin
+                first_bad[index] = -1;
+                bad_samples[index] = 0;
+            end
+            $display("core and AXI resets asserted");
+            #(RESET_NS);
+            fork : wait_lock
+                begin
+                    wait (pll_lock === 1'b1);
+                    disable wait_lock;
+                end
+                begin
+                    #(LOCK_TIMEOUT_NS);
+                    disable wait_lock;
+                end
+            join
+            if (pll_lock !== 1'b1) begin
+                $display("error: the PLL did not lock within %0d ns", LOCK_TIMEOUT_NS);
+                $display("reset sim result: failed, no lock");
+                $finish;
+            end
+            $display("PLL locked with cfg %h", pll_cfg);
+            @(posedge ref_clk);
+            #3.125;
+            rst_n = 1'b1;
+            s_axi_aresetn = 1'b1;
+            $display("resets released at %0t", $realtime);
+            start_cycle = core_cycles;
+            start_time = $realtime;
+            while (core_cycles - start_cycle < CHECK_CYCLES && $realtime - start_time < 20.0 * CHECK_CYCLES) begin
+                check_sample;
+                if (samples % 200 == 0) begin
+                    $display("cycle %0d after reset: %0d samples, %0d errors", core_cycles - start_cycle, samples,
+                             errors);
+                end
+                #6.25;
+            end
+            if (core_cycles - start_cycle < CHECK_CYCLES) begin
+                $display("error: core_clk gave %0d cycles in %0.0f ns", core_cycles - start_cycle,
+                         $realtime - start_time);
+                errors = errors + 1;
+            end
+            $display("SRAM write cycles: %0d in u_bank0.u_low, %0d in u_bank3.u_high", first_writes, last_writes);
+            for (index = 0; index < SIGNALS; index = index + 1) begin
+                if (bad_samples[index] > 0) begin
+                    $display("%0s: X or Z in %0d samples, first in cycle %0d", signal_name[index], bad_samples[index],
+                             first_bad[index]);
+                end
+            end
+            $display("reset sim result: %0d cycles, %0d samples of %0d signals, %0d errors",
+                     core_cycles - start_cycle, samples, SIGNALS, errors);
+        end
+    endtask
+
+    // Sequencer and PLL as seen in a power-up case
+    wire [7:0] applied = dut.u_clock_gen.u_sequencer.applied;
+    wire [2:0] sequencer_state = dut.u_clock_gen.u_sequencer.state;
+    wire       sequencer_run = dut.u_clock_gen.u_sequencer.run;
+    integer    start_state;
+    reg  [7:0] start_applied;
+    reg        power_up = 1'b0;
+    realtime   first_edge;
+
+    always @(sequencer_state) begin
+        if (power_up) $display("sequencer state %0d at %0t", sequencer_state, $realtime);
+    end
+
+    always @(applied) begin
+        if (power_up) $display("applied %h at %0t", applied, $realtime);
+    end
+
+    always @(pll_lock) begin
+        if (power_up) $display("PLL lock %b at %0t", pll_lock, $realtime);
+    end
+
+    function near;
+        input real value;
+        input real nominal;
+        begin
+            near = (value - nominal < EDGE_TOLERANCE_NS) && (nominal - value < EDGE_TOLERANCE_NS);
+        end
+    endfunction
+
+    // Follow the clean rises of fe_clk[3:0] and s_axi_aclk
+    // A run starts at a rise from a known 0 and lasts while every period and high phase is that of the pin's clock.
+    // Only the latest run of each pin counts, because edges before the power-up restart are not guaranteed.
+    localparam integer PINS = 5;
+    wire [PINS-1:0] pins = {s_axi_aclk, fe_clk};
+    reg  [PINS-1:0] pins_before = {PINS{1'bx}};
+    reg  [8*16-1:0] pin_name [0:PINS-1];
+    realtime  pin_period [0:PINS-1];
+    realtime  pin_rise [0:PINS-1];
+    realtime  run_start [0:PINS-1];
+    integer   run_edges [0:PINS-1];
+    reg       high_clean [0:PINS-1];
+    reg [7:0] run_applied [0:PINS-1];
+    integer   pin;
+    integer   pin_index;
+
     initial begin
-        for (index = 0; index < SIGNALS; index = index + 1) begin
-            first_bad[index] = -1;
-            bad_samples[index] = 0;
+        for (pin_index = 0; pin_index < PINS; pin_index = pin_index + 1) begin
+            pin_period[pin_index] = (pin_index < 4) ? FE_PERIOD_NS : ACLK_PERIOD_NS;
+            pin_rise[pin_index] = -1.0;
+            run_start[pin_index] = -1.0;
+            run_edges[pin_index] = 0;
+            high_clean[pin_index] = 1'b0;
+            run_applied[pin_index] = 8'hxx;
         end
+        pin_name[0] = "fe_clk[0]";
+        pin_name[1] = "fe_clk[1]";
+        pin_name[2] = "fe_clk[2]";
+        pin_name[3] = "fe_clk[3]";
+        pin_name[4] = "s_axi_aclk";
+    end
+
+    always @(pins) begin
+        for (pin = 0; pin < PINS; pin = pin + 1) begin
+            if (pins_before[pin] === 1'b0 && pins[pin] === 1'b1) begin
+                if (run_edges[pin] > 0 && high_clean[pin] && near($realtime - pin_rise[pin], pin_period[pin])) begin
+                    run_edges[pin] = run_edges[pin] + 1;
+                end else begin
+                    run_edges[pin] = 1;
+                    run_start[pin] = $realtime;
+                    run_applied[pin] = applied;
+                end
+                pin_rise[pin] = $realtime;
+                high_clean[pin] = 1'b0;
+            end else if (pins_before[pin] === 1'b1 && pins[pin] === 1'b0) begin
+                high_clean[pin] = near($realtime - pin_rise[pin], HIGH_NS);
+            end else if (pins[pin] !== pins_before[pin]) begin
+                run_edges[pin] = 0;
+            end
+        end
+        pins_before = pins;
+    end
+
+    realtime limit_time;
+    realtime end_time;
+    realtime latest_start;
+    real     start_periods;
+    reg      all_running;
+    reg      reported;
+    reg [7:0] applied_at_start;
+
+    // Find whether every pin is in a run of clean edges now, and the latest start of those runs
+    task take_runs;
+        begin
+            all_running = 1'b1;
+            latest_start = -1.0;
+            applied_at_start = 8'hxx;
+            for (pin_index = 0; pin_index < PINS; pin_index = pin_index + 1) begin
+                if (run_edges[pin_index] < CLEAN_EDGES
+                    || $realtime - pin_rise[pin_index] > pin_period[pin_index] + EDGE_TOLERANCE_NS) begin
+                    all_running = 1'b0;
+                end else if (run_start[pin_index] > latest_start) begin
+                    latest_start = run_start[pin_index];
+                    applied_at_start = run_applied[pin_index];
+                end
+            end
+        end
+    endtask
+
+    // Power up the sequencer in one state with run low and the gates closed, and hold both resets low throughout
+    task check_power_up;
+        begin
+            power_up = 1'b1;
+            if (!$value$plusargs("start_applied=%h", start_applied)) start_applied = 8'h34;
+
+            // Set the start state before the first clock edge
+            // The sequencer's other flops and synchronizers stay unknown, which stands for any power-up value.
+            dut.u_clock_gen.u_sequencer.state = start_state[2:0];
+            dut.u_clock_gen.u_sequencer.run = 1'b0;
+            dut.u_clock_gen.u_sequencer.applied = start_applied;
+            dut.u_clock_gen.u_sequencer.u_open_sync.sync_stage = 2'b00;
+            dut.u_clock_gen.u_run_sync.sync_stage = 2'b00;
+            dut.u_clock_gen.forward_enable = 1'b0;
+            dut.u_clock_gen.axi_enable = 1'b0;
+            $display("power-up in state %0d with run 0 and applied %h, rst_n and s_axi_aresetn low", start_state,
+                     start_applied);
+
+            // Wait for the clocks, then let them run on past the limit
+            @(posedge ref_clk);
+            first_edge = $realtime;
+            limit_time = first_edge + START_LIMIT_PERIODS * REF_PERIOD_NS;
+            end_time = limit_time + KEEP_PERIODS * REF_PERIOD_NS;
+            $display("limit %0d ref_clk periods from the first ref_clk edge at %0t, run to %0t", START_LIMIT_PERIODS,
+                     first_edge, end_time);
+            reported = 1'b0;
+            while ($realtime < end_time) begin
+                @(posedge ref_clk);
+                #3.125;
+                take_runs;
+                if (all_running && !reported) begin
+                    $display("clocks running from %0t, applied %h then", latest_start, applied_at_start);
+                    reported = 1'b1;
+                end
+            end
+
+            // Check the runs at the end
+            take_runs;
+            for (pin_index = 0; pin_index < PINS; pin_index = pin_index + 1) begin
+                if (pin_rise[pin_index] < 0.0) begin
+                    $display("error: %0s never rose from a known 0", pin_name[pin_index]);
+                    errors = errors + 1;
+                end else if (run_edges[pin_index] < CLEAN_EDGES
+                    || $realtime - pin_rise[pin_index] > pin_period[pin_index] + EDGE_TOLERANCE_NS) begin
+                    $display("error: %0s not running at %0t, %0d clean rises in its last run, last rise at %0t",
+                             pin_name[pin_index], $realtime, run_edges[pin_index], pin_rise[pin_index]);
+                    errors = errors + 1;
+                end else if (run_applied[pin_index] !== 8'h34) begin
+                    $display("error: %0s started at %0t with applied %h", pin_name[pin_index], run_start[pin_index],
+                             run_applied[pin_index]);
+                    errors = errors + 1;
+                end
+            end
+            start_periods = (latest_start - first_edge) / REF_PERIOD_NS;
+            if (!all_running) begin
+                latest_start = -1.0;
+                start_periods = -1.0;
+            end else if (latest_start > limit_time) begin
+                $display("error: the clocks started at %0t, after the limit at %0t", latest_start, limit_time);
+                errors = errors + 1;
+            end
+            $display("power-up result: state %0d, applied %h, start %0.3f ns, %0.3f periods, applied %h at start, ",
+                     start_state, start_applied, latest_start, start_periods,
+                     applied_at_start, "limit %0d periods, end state %0d, run %b, applied %h, %0d errors",
+                     START_LIMIT_PERIODS, sequencer_state, sequencer_run, applied, errors);
+        end
+    endtask
+
+    // Run the known-value check, or a power-up case when +start_state is given
+    initial begin
         $timeformat(-9, 3, " ns", 0);
-        $display("core and AXI resets asserted");
-        #(RESET_NS);
-        fork : wait_lock
-            begin
-                wait (pll_lock === 1'b1);
-                disable wait_lock;
-            end
-            begin
-                #(LOCK_TIMEOUT_NS);
-                disable wait_lock;
-            end
-        join
-        if (pll_lock !== 1'b1) begin
-            $display("error: the PLL did not lock within %0d ns", LOCK_TIMEOUT_NS);
-            $display("reset sim result: failed, no lock");
-            $finish;
+        if ($value$plusargs("start_state=%d", start_state)) begin
+            check_power_up;
+        end else begin
+            check_known;
         end
-        $display("PLL locked with cfg %h", pll_cfg);
-        @(posedge ref_clk);
-        #3.125;
-        rst_n = 1'b1;
-        s_axi_aresetn = 1'b1;
-        $display("resets released at %0t", $realtime);
-        start_cycle = core_cycles;
-        start_time = $realtime;
-        while (core_cycles - start_cycle < CHECK_CYCLES && $realtime - start_time < 20.0 * CHECK_CYCLES) begin
-            check_sample;
-            if (samples % 200 == 0) begin
-                $display("cycle %0d after reset: %0d samples, %0d errors", core_cycles - start_cycle, samples, errors);
-            end
-            #6.25;
-        end
-        if (core_cycles - start_cycle < CHECK_CYCLES) begin
-            $display("error: core_clk gave %0d cycles in %0.0f ns", core_cycles - start_cycle, $realtime - start_time);
-            errors = errors + 1;
-        end
-        $display("SRAM write cycles: %0d in u_bank0.u_low, %0d in u_bank3.u_high", first_writes, last_writes);
-        for (index = 0; index < SIGNALS; index = index + 1) begin
-            if (bad_samples[index] > 0) begin
-                $display("%0s: X or Z in %0d samples, first in cycle %0d", signal_name[index], bad_samples[index],
-                         first_bad[index]);
-            end
-        end
-        $display("reset sim result: %0d cycles, %0d samples of %0d signals, %0d errors",
-                 core_cycles - start_cycle, samples, SIGNALS, errors);
         $finish;
     end
 
