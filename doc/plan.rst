@@ -252,6 +252,14 @@ their 256 words before they accept events. The AXI reset comes from ``s_axi_ares
 its defaults, except ``PLL_CFG`` and ``STATUS.CORE_RESET``. Neither reset stops a clock, so a core reset alone leaves
 the clock shared with the slow-control neighbor running.
 
+Registers that the AXI reset does not clear never load from a register that it clears at once. The pending set takes
+the AXI reset through a two-flop copy on ``core_clk`` (``pending_rst_n``), so it changes only at ``core_clk`` edges,
+and the whole set in use, the mask in use included, loads through one clock gate whose enable carries
+``COMMIT[0]``. ``PLL_CFG`` and its relock request load through one clock gate of their own, with the write data as
+their input. An AXI reset at a capture edge then acts through one gate latch, which takes the whole set or write, or
+none of it. The sign-off crossing check does not judge reset-domain crossings, so a simulation tests these loads with
+a clock-tree delay on every register (``make axi-reset-sim``).
+
 A relock can come without a request of software, after a loss of lock, and it returns the window, the thresholds and
 the mask in use to their reset values. The sticky bit ``STATUS.CORE_RESET`` tells software that it must commit its
 settings again. Every core reset sets it from its assertion and holds it set while it lasts, the AXI reset leaves it
@@ -317,16 +325,15 @@ SRAMs and the PLL at its own 200 x 200 um, and the PLL keep-out is not counted. 
      - Wires only, kept free of cells by soft blockages. The write ports are reached through them.
    * - Event queue and counter pipeline of bank t
      - In the channel above the bank, beside the capture registers at the ``dout1`` pins
-   * - Register file, the mask's pending and in-use registers, and the ``axi_clk`` reset synchronizers
-     - West end, in a box 260 um wide and 240 um tall whose top lies 50 um under tile 0, beside the north channel. The mask registers sit here,
-       beside the shadow registers and the read path, so that only the 64 bits of the mask in use run east to the
-       tiles.
+   * - Register file and the ``axi_clk`` reset synchronizers
+     - West end, in a box 260 um wide and 240 um tall whose top lies 50 um under tile 0, beside the north channel
    * - Drop counters
      - Placed freely near the centre. Their read-back select stands with them: the register file sends the read
        address east and takes one 16-bit word back for ``DROP_OVERRUN`` to ``DROP_QUEUE3``, so that the six counters'
        96 bits do not run along the channel above bank 0.
-   * - Readout engine, frame control, settings in use
-     - Between banks 1 and 2, beside the ``ro_*`` pins
+   * - Readout engine, frame control, pending set and settings in use (the mask included)
+     - Between banks 1 and 2, beside the ``ro_*`` pins. The settings' read-back select stands with them, so that one
+       32-bit word runs west for ``ACTIVE_WINDOW``, ``ACTIVE_THRESHOLD``\ k and ``ACTIVE_MASK0/1``.
    * - PLL
      - South-east corner, 25 um in from the south and east core edges, with a 25 um placement blockage around it. Its LEF
        obstructs met1 to met4. ``ref_clk``, ``VDDA`` and ``VSSA`` are straight below it.

@@ -9,6 +9,7 @@ module csm_registers (
     input  wire                              core_clk,
     input  wire                              core_rst_n,
     input  wire                              axi_enable,
+    input  wire                              scan_en,
     input  wire                              s_axi_awvalid,
     output wire                              s_axi_awready,
     input  wire [7:0]                        s_axi_awaddr,
@@ -28,6 +29,7 @@ module csm_registers (
     output wire [1:0]                        s_axi_rresp,
     output reg  [3:0]                        shadow_window,
     output reg  [10*`CSM_NUM_THRESHOLDS-1:0] shadow_threshold,
+    output reg  [63:0]                       shadow_mask,
     output reg                               commit_request,
     output reg  [7:0]                        pll_cfg,
     output reg                               pll_request,
@@ -35,15 +37,12 @@ module csm_registers (
     input  wire                              test_mode,
     input  wire                              rst_n,
     input  wire                              commit_pending,
-    input  wire                              settings_apply,
     input  wire                              overrun_event,
     input  wire                              queue_drop_event,
     input  wire                              clearing,
     input  wire [15:0]                       frame_number,
     input  wire [4:0]                        closed_count,
-    input  wire [3:0]                        active_window,
-    input  wire [10*`CSM_NUM_THRESHOLDS-1:0] active_threshold,
-    output reg  [63:0]                       active_mask,
+    input  wire [31:0]                       settings_read,
     input  wire [15:0]                       drop_read
 );
 
@@ -64,8 +63,6 @@ module csm_registers (
     reg         status_queue_drop;
     reg         core_reset_cleared;
     reg  [31:0] read_value;
-    reg  [63:0] shadow_mask;
-    reg  [63:0] pending_mask;
 
     wire        write_fire;
     wire        read_fire;
@@ -73,6 +70,10 @@ module csm_registers (
     wire [5:0]  read_word;
     wire [3:0]  window_written;
     wire        relock_write;
+    wire        relock_take;
+    wire        relock_clear;
+    wire        config_load;
+    wire        config_clk;
     wire        relock_busy;
     wire        acknowledge_rst_n;
     wire        acknowledge_seen;
@@ -201,34 +202,30 @@ module csm_registers (
     assign relock_busy = pll_request | acknowledge_seen;
 
     // PLL setting and its relock request, both kept over the AXI reset
-    always @(posedge axi_clk or negedge config_rst_n) begin
+    // Both load through one clock gate, whose latch takes the write's acceptance once for every bit, so that an AXI
+    // reset that clears the register file's state at W leaves the write taken whole or not at all. The data select
+    // is the acknowledgement, which the AXI reset does not reach and which never meets a write.
+    assign relock_take = write_fire & relock_write;
+    assign relock_clear = acknowledge_seen & pll_request;
+    assign config_load = relock_take | relock_clear | ~config_rst_n;
+
+    csm_clock_gate u_config_gate (
+        .clk         (axi_clk),
+        .enable      (config_load),
+        .test_enable (scan_en),
+        .gated_clk   (config_clk)
+    );
+
+    always @(posedge config_clk or negedge config_rst_n) begin
         if (!config_rst_n) begin
             pll_cfg <= 8'h34;
             pll_request <= 1'b0;
+        end else if (relock_clear) begin
+            pll_request <= 1'b0;
         end else begin
-            if (write_fire && relock_write) begin
-                pll_cfg <= s_axi_wdata[7:0];
-                pll_request <= 1'b1;
-            end else if (acknowledge_seen) begin
-                pll_request <= 1'b0;
-            end
+            pll_cfg <= s_axi_wdata[7:0];
+            pll_request <= 1'b1;
         end
-    end
-
-    // Pending and in-use mask on the core clock, loaded with the settings set
-    // They sit with the register file, which reads them back, so that only the mask in use runs to the tiles.
-    always @(posedge core_clk or negedge axi_rst_n) begin
-        if (!axi_rst_n)
-            pending_mask <= 64'd0;
-        else if (commit_request && axi_enable)
-            pending_mask <= shadow_mask;
-    end
-
-    always @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n)
-            active_mask <= 64'd0;
-        else if (settings_apply)
-            active_mask <= pending_mask;
     end
 
     // Sticky status on the core clock; a new event wins over a clear
@@ -273,20 +270,15 @@ module csm_registers (
             6'h02: read_value = {31'd0, commit_pending};
             6'h03: read_value = {28'd0, !core_reset_cleared, clearing, status_queue_drop, status_overrun};
             6'h04: read_value = {11'd0, closed_count, frame_number};
-            6'h05: read_value = {28'd0, active_window};
+            6'h05, 6'h14, 6'h15, 6'h16, 6'h17, 6'h1A, 6'h1B: read_value = settings_read;
             6'h06, 6'h07, 6'h08, 6'h09, 6'h0A, 6'h0B: read_value = {16'd0, drop_read};
             6'h0C: read_value = {24'd0, pll_cfg};
             6'h18: read_value = shadow_mask[31:0];
             6'h19: read_value = shadow_mask[63:32];
-            6'h1A: read_value = active_mask[31:0];
-            6'h1B: read_value = active_mask[63:32];
             default: begin
                 for (k = 0; k < T; k = k + 1) begin
                     if (read_word == {4'h4, k[1:0]}) begin
                         read_value = {22'd0, shadow_threshold[10*k+:10]};
-                    end
-                    if (read_word == {4'h5, k[1:0]}) begin
-                        read_value = {22'd0, active_threshold[10*k+:10]};
                     end
                 end
             end

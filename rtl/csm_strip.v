@@ -52,6 +52,7 @@ module csm_strip (
     wire           forward_enable;
     wire           core_rst_n;
     wire           axi_rst_n;
+    wire           pending_rst_n;
     wire           config_rst_n;
     wire [7:0]     pll_cfg;
     wire           pll_request;
@@ -65,7 +66,8 @@ module csm_strip (
     wire [3:0]     active_window;
     wire [10*T-1:0] active_threshold;
     wire [10*T-1:0] tile_threshold;
-    wire           settings_apply;
+    wire [63:0]    shadow_mask;
+    wire [31:0]    settings_read;
     wire [63:0]    active_mask;
 
     // Tile edges, three boundaries
@@ -151,6 +153,7 @@ module csm_strip (
         .test_mode      (test_mode),
         .core_rst_n     (core_rst_n),
         .axi_rst_n      (axi_rst_n),
+        .pending_rst_n  (pending_rst_n),
         .config_rst_n   (config_rst_n)
     );
 
@@ -529,17 +532,21 @@ module csm_strip (
         .clk              (core_clk),
         .core_rst_n       (core_rst_n),
         .axi_rst_n        (axi_rst_n),
+        .pending_rst_n    (pending_rst_n),
         .scan_en          (scan_en),
         .axi_enable       (axi_enable),
         .ro_frame         (ro_frame),
         .commit_request   (commit_request),
         .shadow_window    (shadow_window),
         .shadow_threshold (shadow_threshold),
+        .shadow_mask      (shadow_mask),
         .commit_pending   (commit_pending),
         .active_window    (active_window),
         .active_threshold (active_threshold),
+        .active_mask      (active_mask),
         .tile_threshold   (tile_threshold),
-        .apply            (settings_apply)
+        .read_word        (s_axi_araddr[7:2]),
+        .settings_read    (settings_read)
     );
 
     csm_drop_counters u_drop_counters (
@@ -560,6 +567,7 @@ module csm_strip (
         .core_clk         (core_clk),
         .core_rst_n       (core_rst_n),
         .axi_enable       (axi_enable),
+        .scan_en          (scan_en),
         .s_axi_awvalid    (s_axi_awvalid),
         .s_axi_awready    (s_axi_awready),
         .s_axi_awaddr     (s_axi_awaddr),
@@ -579,6 +587,7 @@ module csm_strip (
         .s_axi_rresp      (s_axi_rresp),
         .shadow_window    (shadow_window),
         .shadow_threshold (shadow_threshold),
+        .shadow_mask      (shadow_mask),
         .commit_request   (commit_request),
         .pll_cfg          (pll_cfg),
         .pll_request      (pll_request),
@@ -586,15 +595,12 @@ module csm_strip (
         .test_mode        (test_mode),
         .rst_n            (rst_n),
         .commit_pending   (commit_pending),
-        .settings_apply   (settings_apply),
         .overrun_event    (overrun_event),
         .queue_drop_event (queue_drop_event),
         .clearing         (any_clearing),
         .frame_number     (frame_number),
         .closed_count     (closed_count),
-        .active_window    (active_window),
-        .active_threshold (active_threshold),
-        .active_mask      (active_mask),
+        .settings_read    (settings_read),
         .drop_read        (drop_read)
     );
 

@@ -55,7 +55,7 @@ reason = "core reset pin, asserted asynchronously and released through the core 
 [[crossing]]
 scheme = "reset"
 from = ["s_axi_aresetn"]
-reason = "AXI reset pin from the slow-control neighbor, asserted asynchronously and released through the AXI reset synchronizer"
+reason = "AXI reset pin from the slow-control neighbor, asserted asynchronously and released through the AXI reset synchronizer. The synchronizer's output clears the register file's state, shadow registers, requests, read data, sticky flags and commit_pending at once. It reaches registers outside the AXI reset by these paths alone: the pending set through pending_rst_n, a two-flop copy on core_clk, so the set in use loads from registers that change only at core_clk edges; the set in use through commit_pending on the enable of its one clock gate (u_settings.u_active_gate); PLL_CFG and the relock request through the enable of their one clock gate (u_registers.u_config_gate), whose data is s_axi_wdata; STATUS.CORE_RESET through one flop that takes a write's clear bit. Each is one latch or flop taking a whole value; the crossing check does not judge reset-domain crossings, and the AXI reset simulation tests these loads"
 
 [[crossing]]
 scheme = "reset"

@@ -396,6 +396,16 @@ proc build_clock_trunk {} {
   if {$reference_mux ne "NULL"} {
     build_leaf_tree [[$reference_mux findITerm X] getNet]
   }
+
+  # Put each gate behind another gate's tree at the centre of its registers
+  # PLL_CFG's gate sits on an axi_clk leaf and drives its nine registers itself, so that they are one gate deeper
+  # than the other AXI registers and no more.
+  foreach inst [$block getInsts] {
+    if {[is_clock_gate $inst] && [lsearch -exact $clock_trunk_gates [$inst getName]] < 0} {
+      move_to_sinks $inst [[$inst findITerm GCLK] getNet]
+      puts "clock trunk: [$inst getName] behind a gate's tree, at the centre of its registers"
+    }
+  }
 }
 
 # Put a clock gate at the centre of its registers

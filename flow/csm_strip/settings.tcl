@@ -73,12 +73,7 @@ set pixel_buffer_cell sky130_fd_sc_hd__buf_2
 set input_buffer_cell sky130_fd_sc_hd__buf_4
 set output_buffer_cell sky130_fd_sc_hd__buf_4
 set clock_port_buffer_cell sky130_fd_sc_hd__clkbuf_8
-# The settings' apply pulse loads the mask in use in the register file's box at the west end. Buffered by the
-# placer where the register file stood before its move, and then by the repair stage's electrical buffering in
-# chains (buf_4, then buf_8 and buf_6 with 14 loads each), it reached the mask 0.52 ns late at the global route.
-# Kept out of the placer, its synthesized buffers move with the register file and the path met (trials on run
-# 12's placement).
-set fanout_tree_nets {scan_en settings_apply}
+set fanout_tree_nets {scan_en}
 # scan_en's group buffers along the strip are grouped again by eight, and the port's own buffer at the south
 # pin drives that level.
 set fanout_tree_groups {32 8}

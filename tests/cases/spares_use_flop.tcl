@@ -12,7 +12,7 @@ set source_db $::env(SOURCE_DB)
 set eco_db $::env(ECO_DB)
 set list_file $::env(SPARES_LIST)
 set clock_nets [setting CLOCK_NETS clknet_*_leaf_axi_clk]
-set reset_from [setting RESET_FROM u_registers/active_mask*]
+set reset_from [setting RESET_FROM u_settings/active_mask*]
 set views [setting VIEWS ""]
 set new_views [setting NEW_VIEWS ""]
 set netlist [setting NETLIST ""]
