@@ -149,10 +149,13 @@ AXI4-Lite register file
 The register file serves one transfer at a time. A write takes its address and data in either order and answers with
 one response. Every response is OKAY. A read of an address that holds no register returns zero, and a write to it or to a
 read-only register changes nothing. Bytes whose ``s_axi_wstrb`` bit is low keep their value. When a write (address and
-data both present) and a read are both waiting in the same cycle, the write is served first and the read returns the
-value after the write. A write address without its data does not hold back a waiting read. The ready outputs are
-registered, so each channel accepts at most one transfer every second ``s_axi_aclk`` cycle. The two low address bits are
-ignored.
+data both present) and a read are both waiting at an edge at which every ready output is low, the write is served
+first and the read returns the value after the write. A write address without its data does not hold back a waiting
+read. The ready outputs are
+registered, so each channel accepts at most one transfer every second ``s_axi_aclk`` cycle. A transfer that waits is
+accepted at the second ``s_axi_aclk`` edge after the edge at which the previous response is taken, which is the edge
+after its ready output rises, so a read after a write accepted at W is accepted at W+3 at the earliest. The two low
+address bits are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +174,8 @@ ignored.
      - ``WINDOW``
      - RW
      - 4
-     - [3:0] window length in cycles. A value below 2 is stored as 2, above 8 as 8
+     - [3:0] window length in cycles. Bits [31:4] of the write data are ignored. A value of [3:0] below 2 is stored
+       as 2, above 8 as 8
    * - 0x08
      - ``COMMIT``
      - RW
@@ -183,13 +187,15 @@ ignored.
      - RW1C
      - 0x8
      - [0] ``OVERRUN``, sticky, a frame was overrun. [1] ``QUEUE_DROP``, sticky, an event queue dropped an event.
-       [2] ``CLEARING``, read only, the post-reset clear is running. [3] ``CORE_RESET``, sticky, a core reset has
-       asserted since the bit was last cleared
+       A clear of [0] or [1] accepted at ``s_axi_aclk`` edge W acts at the next ``s_axi_aclk`` edge. An event at that
+       edge leaves the bit set. An event during an AXI reset is not kept. [2] ``CLEARING``, read only, reads 1 from
+       the assertion of the core reset until the clear ends. [3] ``CORE_RESET``, sticky, a core reset has asserted
+       since the bit was last cleared
    * - 0x10
      - ``FRAME``
      - RO
      - 0
-     - [15:0] number of the current frame. [20:16] closed frames not yet streamed (0 to 16)
+     - [15:0] number of the current frame. [20:16] closed frames whose last data word has not yet moved (0 to 16)
    * - 0x14
      - ``ACTIVE_WINDOW``
      - RO
@@ -253,6 +259,47 @@ in use (``ACTIVE_WINDOW``, ``ACTIVE_THRESHOLDk``, ``ACTIVE_MASK0`` and ``ACTIVE_
 values by the core reset. ``STATUS.CORE_RESET`` is set by the core reset and left as it is by the AXI reset, so
 ``STATUS`` reads 0x8 after power-up. The register file's other registers, apart from ``PLL_CFG``, are cleared by the
 AXI reset.
+
+A read returns every register as it was just before the edge that accepts it. A change that the core makes is seen by
+every read accepted at the ``core_clk`` edge below or later. Cycles m and s are those of Counting and Settings, and L is
+the edge at which the core leaves reset (Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Change
+     - First read that sees it
+   * - ``FRAME[15:0]``
+     - strobe in cycle s
+     - s+2
+   * - ``FRAME[20:16]``
+     - a frame that holds a slot closes at the strobe in cycle s
+     - s+2
+   * - ``FRAME[20:16]``
+     - the frame's last data word moves at edge X
+     - X+1
+   * - ``DROP_QUEUE``\ t
+     - an event on tile t's lane ports in cycle m is dropped
+     - m+3
+   * - ``DROP_ZERO``, ``DROP_OVERRUN``
+     - an event on a tile's lane ports in cycle m is dropped
+     - m+4
+   * - ``STATUS.OVERRUN``
+     - the strobe in cycle s overruns the frame that it opens
+     - s+3
+   * - ``STATUS.QUEUE_DROP``
+     - an event on a tile's lane ports in cycle m is dropped at its queue
+     - m+4
+   * - ``STATUS.CLEARING``
+     - the post-reset clear ends
+     - L+257 (reads 0)
+   * - ``COMMIT[0]``
+     - ``COMMIT`` write accepted at W
+     - W+3, the earliest read after the write
+   * - ``COMMIT[0]``, ``ACTIVE_WINDOW``, ``ACTIVE_THRESHOLD``\ k, ``ACTIVE_MASK0``, ``ACTIVE_MASK1``
+     - the strobe in cycle s applies the pending set
+     - s+1
 
 Settings
 ~~~~~~~~
@@ -352,7 +399,8 @@ level at the second or third ``ref_clk`` edge after it changes: the write reques
 acknowledgement of the ``core_clk`` side (the clock gates' enable), ``rst_n`` and PLL lock. ``rst_n`` and lock each
 first clear a two-stage chain asynchronously, so that a low pulse of any length is seen for at least two cycles. Its
 outputs are the run level, the applied bits and the acknowledgement to the register file. It has no asynchronous reset
-in function, and an unknown or unused state code decodes to STOP.
+in function, and an unknown or unused state code decodes to STOP. Every state drives the run level of its row at each
+edge, whatever the state and the run level before it.
 
 The target is 0x34 in every cycle in which the synchronized ``rst_n`` is low. Otherwise it is loaded from ``PLL_CFG``
 when the idle sequencer takes a request, with the request's synchronizer as the qualifier. A write that ``rst_n``
@@ -383,16 +431,17 @@ cancels is never acknowledged.
        of lock high: RESTART.
    * - RESTART
      - 1
-     - Acknowledgement high (gates running): DONE, and raise the acknowledgement to the register file if a write is
-       served.
+     - Lock low in two successive cycles: STOP. Acknowledgement high (gates running): DONE, and raise the
+       acknowledgement to the register file if a write is served.
    * - DONE
      - 1
      - Request low, or no write served: IDLE, acknowledgement low.
 
 Applying sets the value in use to the target at that edge. The values are parameters of ``csm_pll_sequencer``:
 ``HOLD_CYCLES`` is 64 and ``STABLE_CYCLES`` is 64. There is no time-out, so a value that never locks keeps the clocks
-stopped until ``rst_n``. RESTART does not wait for ``rst_n`` and is left only when the gates run, so a target that
-changes during RESTART is applied through a second stop after DONE.
+stopped until ``rst_n``. RESTART does not wait for ``rst_n``. It is left when the gates run, so a target that changes
+during RESTART is applied through a second stop after DONE, or for STOP when lock is lost, which applies the target
+at once.
 
 On the ``core_clk`` side the run level passes one two-flop synchronizer on the ungated ``core_clk``. One register
 stage after it holds the enables of the ``fe_clk`` gates and the core reset, and the ``axi_clk`` enable toggles only
@@ -422,7 +471,9 @@ meet them:
      - Only [3:0] = 4 is used, so no supported value locks at another frequency
 
 ``ref_clk`` must run whenever ``rst_n`` is high. Without it the sequencer cannot stop the clocks, and nothing in this
-section is guaranteed.
+section is guaranteed. If ``ref_clk`` stops while ``rst_n`` is low, proceed after it returns as at power-up:
+``fe_clk`` and ``s_axi_aclk`` carry no guaranteed edges until they run steadily again, and ``rst_n`` stays low for at
+least 8 ``ref_clk`` periods.
 
 Relock after rst_n and after a loss of lock
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -454,8 +505,10 @@ Power-up and test mode
 ^^^^^^^^^^^^^^^^^^^^^^
 
 At power-up, hold ``rst_n`` low for at least 8 ``ref_clk`` periods with ``ref_clk`` running. The sequencer leaves any
-start state, applies 0x34 and restarts the clocks after its lock, whether ``rst_n`` is still low then or not. Until
-that first restart ``fe_clk`` and ``s_axi_aclk`` carry no guaranteed edges.
+start state, applies 0x34 and restarts the clocks after its lock, whether ``rst_n`` is still low then or not. With the
+PLL model's lock time the first restart comes within 140 ``ref_clk`` periods (7.0 us) of the first ``ref_clk`` edge,
+an estimate, and a PLL that locks later than ``HOLD_CYCLES`` periods delays it by the difference. Until that first
+restart ``fe_clk`` and ``s_axi_aclk`` carry no guaranteed edges.
 
 In test mode the PLL receives 0x34 whatever the register and the sequencer hold. The sequencer runs on ``scan_clk``
 through its own clock mux, and ``rst_n`` resets it to IDLE with 0x34 applied and the run level high. ``test_mode``
@@ -531,10 +584,12 @@ is dropped, and counted in one counter only, as follows:
    * - the post-reset clear is running, or the queue is full
      - ``DROP_QUEUE``\ t, and ``STATUS.QUEUE_DROP`` is set
 
-A queue that holds k events at the start of a cycle takes at most 8-k new ones in that cycle. The queue's oldest event is
-counted in each cycle in which the queue holds one and its bank's pipeline slot is not taken by a drain read; a tile
-therefore retires one event per cycle outside drain reads. Counting adds one to each counter k of the event's pixel whose
-mask bit k is set, and a counter stops at 0xFFFF. Back-to-back events to one pixel are all counted, in any spacing.
+An event that is dropped takes no queue entry. A queue that holds k events at the start of a cycle takes at most 8-k new
+ones in that cycle. The queue's oldest event is counted in each cycle in which the queue holds one and its bank's
+pipeline slot is not taken by a drain read; a tile therefore retires one event per cycle outside drain reads. The cycles
+of a bank's 16 drain reads of a frame are free between the frame's close and the move of each pixel's first word.
+Counting adds one to each counter k of the event's pixel whose mask bit k is set, and a counter stops at 0xFFFF.
+Back-to-back events to one pixel are all counted, in any spacing.
 
 Resets
 ------
@@ -575,12 +630,15 @@ It reads zero in ``FRAME`` and in the drop counters, the reset values in the set
 reset applies. A relock resets the core, so it also clears the mask in use: every pixel takes part in event formation
 after a relock until software commits a mask again and a strobe applies it (Settings after a relock). During an AXI
 reset alone every AXI ready output is low, the shadow registers and the pending set are lost, and the settings in use
-(the mask in use included), ``STATUS.CORE_RESET``, the counts and the stream are not touched.
+(the mask in use included), ``STATUS.CORE_RESET``, the counts and the stream are not touched. An AXI reset that asserts at the edge of a
+strobe that applies a committed set leaves either the old set in use or the committed one, whole. One that asserts at
+the edge W that accepts a ``PLL_CFG`` write leaves the write either taken whole, with its relock, or not taken.
 
 No port accepts a transfer while the logic behind it is in reset. The core leaves reset at the second ``core_clk``
 rising edge after the later of the rise of ``rst_n`` and the restart of a relock (R+2 in PLL configuration), and takes
-inputs from the third. The pipelines then clear all 256 words of their banks, which takes 256 cycles;
-``STATUS.CLEARING`` is set, events are dropped and counted, ``ro_valid`` stays low, and strobes are taken (frames that
+inputs from the third. The pipelines then clear all 256 words of their banks. The clear runs in the 256 cycles L to
+L+255, where L is the edge at which the core leaves reset, and an event that is on a tile's lane ports in one of them
+is dropped. During the clear ``STATUS.CLEARING`` is set, events are dropped and counted, ``ro_valid`` stays low, and strobes are taken (frames that
 close meanwhile hold no counts and are streamed after the clear). Strobes between S and the end of the core reset are
 not seen. After ``s_axi_aresetn`` rises, the AXI reset is released at the second ``s_axi_aclk`` rising edge, and the
 registered ready outputs can rise after the third, so a request that is already waiting is accepted at the fourth edge.
@@ -590,7 +648,8 @@ An AXI reset cuts a write that waits for its relock: the response is lost, but t
 output stays low until the sequencer has acknowledged the write, as in step 8 of the relock after a write.
 
 In test mode (``test_mode`` high) every reset follows ``rst_n`` directly, with PLL lock and ``s_axi_aresetn`` masked, and
-every register, clock gate and SRAM is clocked by ``scan_clk``. Both SRAM chip selects are inactive while ``scan_en`` is
+every register, clock gate and SRAM is clocked by ``scan_clk``. With ``scan_en`` low, ``fe_clk`` and ``s_axi_aclk``
+stay low while ``rst_n`` is low. Both SRAM chip selects are inactive while ``scan_en`` is
 high.
 
 Settings after a relock
