@@ -49,6 +49,9 @@ and 0.524), scan shift with the flag's flop in chain 4 (731 flops), and the spar
 every other spare. `signoff run --release` on the same build passes on the tile (29 checks) and on the ECO's strip
 (34), and `make views` from the ECO's strip ended with exit status 0 (`runs/handoff-summary-1.2.txt`; the pin tables
 equal to release 1.0's, the model's port slacks within 0.006 ns of release 1.1's). Release 1.1 stays buildable from commit ce13eaf.
+The metal-only change's patches and scripts (`eco/`, `flow/csm_strip/eco_core_reset.tcl`,
+`flow/csm_strip/eco_config.mk`, `scripts/eco_design.py`, `signoff/csm_strip_eco.toml`) stay in the tree, outside the
+build and CI, and run at commit 8f56ec7.
 
 Release 2.0, an all-layer re-spin of both levels for clock margin, is in progress at the head and not yet made
 (`runs/respin-2.0.rst`). The head builds release 1.2's function from `rtl/` (the flag's patches applied) with a clock
