@@ -215,11 +215,15 @@ model:
 SIGNOFF_CORES ?= 4
 STRIP_NETLIST := build/csm_strip/orfs/results/sky130hd/csm_strip/base/1_2_yosys.v
 
-.PHONY: ci ci-function-tile ci-function-strip ci-flow tile-check-flow tile-check-flow-fails \
+.PHONY: ci ci-function-tile ci-function-strip ci-flow ci-sim tile-check-flow tile-check-flow-fails \
         check-floorplan-tile check-floorplan-tile-fails model
 
 ci:
-	$(MAKE) -j 3 ci-function-tile ci-function-strip ci-flow TILE_ABSTRACT_STAGE=8_detail_place
+	$(MAKE) -j 3 ci-function-tile ci-function-strip ci-flow ci-sim TILE_ABSTRACT_STAGE=8_detail_place
+
+# The RTL simulations of resets, power-up and loss of lock, each with its run on patched RTL
+ci-sim:
+	$(MAKE) reset-sim reset-sim-fails lockloss-sim lockloss-sim-fails axi-reset-sim axi-reset-sim-fails
 
 ci-function-tile:
 	signoff run signoff/csm_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/ci/csm_tile_function
@@ -262,6 +266,7 @@ signoff-strip: signoff-tile strip-final views-pins
 
 own-checks: tile-final strip-final signoff-strip
 	$(MAKE) -k scan-shift-tile scan-shift-strip scan-shift-fails reset-sim reset-sim-fails lockloss-sim lockloss-sim-fails \
+	  axi-reset-sim axi-reset-sim-fails \
 	  checks-timing checks-timing-fails \
 	  strip-check-flow strip-check-flow-fails
 

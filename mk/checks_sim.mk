@@ -29,6 +29,20 @@ RESET_SIM_FAILS_WORK ?= $(CHECKS_SIM_DIR)/reset_sim_fails
 reset-sim-fails:
 	env RESET_SIM_FAILS_WORK=$(RESET_SIM_FAILS_WORK) sh tests/reset_sim/reset_sim_fails.sh
 
+# AXI reset across the capture edges, on flop netlists with a clock delay per flop, and its test on RTL with the
+# capture fault put back
+AXI_RESET_SIM_RTL ?= rtl
+AXI_RESET_SIM_WORK ?= $(CHECKS_SIM_DIR)/axi_reset_sim
+AXI_RESET_FAILS_WORK ?= $(CHECKS_SIM_DIR)/axi_reset_sim_fails
+
+.PHONY: axi-reset-sim axi-reset-sim-fails
+
+axi-reset-sim:
+	python3 tests/axi_reset/axi_reset_sim.py --rtl $(AXI_RESET_SIM_RTL) --work $(AXI_RESET_SIM_WORK)
+
+axi-reset-sim-fails:
+	env AXI_RESET_FAILS_WORK=$(AXI_RESET_FAILS_WORK) sh tests/axi_reset/axi_reset_fails.sh
+
 # Loss of lock with the clocks running, checked against the Interface, and its test on RTL with a short hold
 LOCKLOSS_SIM_RTL ?= rtl
 LOCKLOSS_SIM_WORK ?= $(CHECKS_SIM_DIR)/lockloss_sim
