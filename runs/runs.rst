@@ -580,5 +580,24 @@ Five RTL changes follow the freeze, each with a review or a report as its reason
      - bench runs unchanged, coverage and mutants; 90 RTL runs from random states (axi, workload and pll, seeds 1
        to 30) pass; Yosys on the sequencer alone finds no FSM to recode. Through the flow in the f78b81d run and
        closure run 2: the strip's gate-level runs pass (24 of 24), and so do its power and IR checks.
+   * - Every state of the relock sequencer drives the run level of its row, and RESTART goes to STOP when lock is
+       lost for two cycles (commit e8702f5)
+     - A power-up in RESTART with run 0 never started ``fe_clk`` or ``s_axi_aclk``, with a value in use that never
+       locks (0xC3) or with 0x34 and the gates closed, and ``rst_n`` pulses did not recover it: RESTART was left
+       only when the gates ran, and nothing in it drove ``run``
+     - ``make reset-sim``: power-up from each of the 8 state codes with run 0 and 0xC3 or 0x34 applied, every start
+       within 140 ``ref_clk`` periods (latest 133, from RESTART); the pre-mend sequencer fails both RESTART cases
+       (``make reset-sim-fails``); the bench, coverage, mutants and faults unchanged (11 of 11)
+   * - The pending set, the mask included, takes the AXI reset through a two-flop copy on ``core_clk``; the whole set
+       in use, the mask included, loads through one clock gate in ``csm_settings``, with a read-back select beside
+       it, and the threshold stages to the tiles run ungated; ``PLL_CFG`` and its relock request load through one
+       clock gate from ``s_axi_wdata`` (commit e73acfe)
+     - An AXI reset asserted at the strobe's edge could load a mixed set in use (window 8 and 4 giving 0 or 12), and
+       one asserted at the edge that accepts a ``PLL_CFG`` write a mixed value (0x04, which never locks), since
+       registers outside the AXI reset took data and gate enables from registers that it clears at once
+     - ``make axi-reset-sim``: with a clock delay of 0 to 200 ps on every flop of the register file and the
+       settings, the reset swept in 10 ps steps across both edges gives 150 whole outcomes of 150 in each case; the
+       pre-mend RTL gives 20 and 13 mixtures (``make axi-reset-sim-fails``); the bench (16 of 16), coverage,
+       mutants and faults (11 of 11) pass on the mended RTL
 
 The bench keeps twelve runs by running formation with rehit and readystall with stall in one run each.

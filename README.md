@@ -185,10 +185,10 @@ Open, and known weaknesses:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks, coverage and mutants of both levels, the strip's fault cases (one-bit bugs of the mask logic and of the core-reset flag, each must fail the bench), the tile's flow through placement with its flow and floorplan checks (each also run once on a bad input), and the early sign-off of both levels |
+| `make ci` | the test command: function checks, coverage and mutants of both levels, the strip's fault cases (one-bit bugs of the mask logic and of the core-reset flag, each must fail the bench), the RTL simulations of reset and power-up, loss of lock and the AXI reset at the capture edges (each also run on patched RTL), the tile's flow through placement with its flow and floorplan checks (each also run once on a bad input), and the early sign-off of both levels |
 | `make signoff` | both levels from synthesis to GDS, `signoff run` on the tile and on the strip, and the project's own checks on both; `make -j2` runs the tile's sign-off beside the strip's flow (about three hours; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`) |
 | `make place`, `make tile-final`, `make strip-final` | the flow up to placement, or to the routed and filled database, netlist, SPEF and GDS of a level (the strip's hold stages at ss and ff in func and shift, and the ECO stages after routing of both levels, included) |
-| `make scan-shift-strip`, `make reset-sim`, `make lockloss-sim`, `make checks-timing` | the project's own checks (`checks-timing` includes the clock-tree check with its count of clock cells changed after the balancing); each has a `-fails` target that runs it on a bad input |
+| `make scan-shift-strip`, `make reset-sim`, `make lockloss-sim`, `make axi-reset-sim`, `make checks-timing` | the project's own checks (`checks-timing` includes the clock-tree check with its count of clock cells changed after the balancing); each has a `-fails` target that runs it on a bad input |
 | `make views` | the hand-off views in `build/handoff` after `make signoff`: GDS, LEF, Liberty at three corners, netlists, SPEF, the integration SDC of both modes, the PLL views, the pin tables and the reports (`doc/integration.rst`); `make views-fails` runs each of its checks on a bad input |
 | `make pictures` | pictures of the routed levels in `build/LEVEL/images` |
 | `make model` | the Murphi models, outside CI (about four minutes) |
