@@ -401,7 +401,8 @@ proc build_clock_trunk {} {
   # PLL_CFG's gate sits on an axi_clk leaf and drives its nine registers itself, so that they are one gate deeper
   # than the other AXI registers and no more.
   foreach inst [$block getInsts] {
-    if {[is_clock_gate $inst] && [lsearch -exact $clock_trunk_gates [$inst getName]] < 0} {
+    if {[is_clock_gate $inst] && [lsearch -exact $clock_trunk_gates [$inst getName]] < 0 &&
+        ![regexp {u_fe_gate} [$inst getName]]} {
       move_to_sinks $inst [[$inst findITerm GCLK] getNet]
       puts "clock trunk: [$inst getName] behind a gate's tree, at the centre of its registers"
     }

@@ -9,9 +9,12 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 set_dont_use {sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlymetal6s4s_1
   sky130_fd_sc_hd__dlymetal6s6s_1}
+# The margin is 0.1 ns, since sign-off read -0.007 ns at ff on a path from the relock sequencer into a scan data pin
+# that the round had left at 0.05 ns or more (run 23).
+set shift_hold_margin 0.1
 puts "eco_shift: hold repair with test_mode and scan_en at 1"
 report_worst_slack -min
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin $shift_hold_margin
 report_worst_slack -min
 
 # A delay cell ahead of each scan data pin that the repair left under the margin
@@ -22,7 +25,7 @@ report_worst_slack -min
 # selects.
 set block [ord::get_db_block]
 sta::redirect_string_begin
-report_checks -path_delay min -group_path_count 100 -endpoint_path_count 1 -format end -slack_max 0.05
+report_checks -path_delay min -group_path_count 100 -endpoint_path_count 1 -format end -slack_max $shift_hold_margin
 set report [sta::redirect_string_end]
 set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__dlygate4sd1_1]
 set count 0
