@@ -146,16 +146,15 @@ with every second rising edge of ``core_clk`` and its high phase lasts one ``cor
 AXI4-Lite register file
 -----------------------
 
-The register file serves one transfer at a time. A write takes its address and data in either order and answers with
-one response. Every response is OKAY. A read of an address that holds no register returns zero, and a write to it or to a
+The register file serves one transfer at a time. A write takes its address and data in either order and answers with one
+response. Every response is OKAY. A read of an address that holds no register returns zero, and a write to it or to a
 read-only register changes nothing. Bytes whose ``s_axi_wstrb`` bit is low keep their value. When a write (address and
-data both present) and a read are both waiting at an edge at which every ready output is low, the write is served
-first and the read returns the value after the write. A write address without its data does not hold back a waiting
-read. The ready outputs are
-registered, so each channel accepts at most one transfer every second ``s_axi_aclk`` cycle. A transfer that waits is
-accepted at the second ``s_axi_aclk`` edge after the edge at which the previous response is taken, which is the edge
-after its ready output rises, so a read after a write accepted at W is accepted at W+3 at the earliest. The two low
-address bits are ignored.
+data both present) and a read are both waiting at an edge at which every ready output is low, the write is served first
+and the read returns the value after the write. A write address without its data does not hold back a waiting read. The
+ready outputs are registered, so each channel accepts at most one transfer every second ``s_axi_aclk`` cycle. A transfer
+that waits is accepted at the second ``s_axi_aclk`` edge after the edge at which the previous response is taken, which
+is the edge after its ready output rises, so a read after a write accepted at W is accepted at W+3 at the earliest. The
+two low address bits are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -295,8 +294,8 @@ the edge at which the core leaves reset (Resets).
      - the post-reset clear ends
      - L+257 (reads 0)
    * - ``COMMIT[0]``
-     - ``COMMIT`` write accepted at W
-     - W+3, the earliest read after the write
+     - ``COMMIT`` write accepted at ``core_clk`` edge W
+     - W+3, so every read after the write
    * - ``COMMIT[0]``, ``ACTIVE_WINDOW``, ``ACTIVE_THRESHOLD``\ k, ``ACTIVE_MASK0``, ``ACTIVE_MASK1``
      - the strobe in cycle s applies the pending set
      - s+1
@@ -439,9 +438,9 @@ cancels is never acknowledged.
 
 Applying sets the value in use to the target at that edge. The values are parameters of ``csm_pll_sequencer``:
 ``HOLD_CYCLES`` is 64 and ``STABLE_CYCLES`` is 64. There is no time-out, so a value that never locks keeps the clocks
-stopped until ``rst_n``. RESTART does not wait for ``rst_n``. It is left when the gates run, so a target that changes
-during RESTART is applied through a second stop after DONE, or for STOP when lock is lost, which applies the target
-at once.
+stopped until ``rst_n``. RESTART does not wait for ``rst_n``. It is left for DONE when the gates run, so a target that
+changes during RESTART is applied through a second stop after DONE, and for STOP when lock is lost, which applies the
+target at once.
 
 On the ``core_clk`` side the run level passes one two-flop synchronizer on the ungated ``core_clk``. One register
 stage after it holds the enables of the ``fe_clk`` gates and the core reset, and the ``axi_clk`` enable toggles only
@@ -594,8 +593,8 @@ Back-to-back events to one pixel are all counted, in any spacing.
 Resets
 ------
 
-There are two resets, and a relock acts like a third. Each reset asserts asynchronously and is released synchronously
-to the clock of its domain.
+There are two resets, and a relock acts like a third. Each reset asserts asynchronously and is released synchronously to
+the clock of its domain.
 
 .. list-table::
    :header-rows: 1
@@ -624,33 +623,34 @@ the PLL runs another value (PLL configuration). The core reset from a relock ass
 S, not asynchronously, so the core's last cycle before the stop is a whole one. Nothing in function resets a clock
 gate's enable asynchronously, and a reset alone never stops a clock: only a relock does.
 
-A reset of one domain leaves the other running. During a core reset alone the register file answers every transfer.
-It reads zero in ``FRAME`` and in the drop counters, the reset values in the settings in use and 1 in
+A reset of one domain leaves the other running. During a core reset alone the register file answers every transfer. It
+reads zero in ``FRAME`` and in the drop counters, the reset values in the settings in use and 1 in
 ``STATUS.CORE_RESET``, and keeps the shadow registers and a committed pending set, which the first strobe after the
 reset applies. A relock resets the core, so it also clears the mask in use: every pixel takes part in event formation
 after a relock until software commits a mask again and a strobe applies it (Settings after a relock). During an AXI
 reset alone every AXI ready output is low, the shadow registers and the pending set are lost, and the settings in use
-(the mask in use included), ``STATUS.CORE_RESET``, the counts and the stream are not touched. An AXI reset that asserts at the edge of a
-strobe that applies a committed set leaves either the old set in use or the committed one, whole. One that asserts at
-the edge W that accepts a ``PLL_CFG`` write leaves the write either taken whole, with its relock, or not taken.
+(the mask in use included), ``STATUS.CORE_RESET``, the counts and the stream are not touched. An AXI reset that asserts
+at the edge of a strobe that applies a committed set leaves either the old set in use or the committed one, whole. One
+that asserts at the edge W that accepts a ``PLL_CFG`` write leaves the write either taken whole, with its relock, or not
+taken.
 
 No port accepts a transfer while the logic behind it is in reset. The core leaves reset at the second ``core_clk``
 rising edge after the later of the rise of ``rst_n`` and the restart of a relock (R+2 in PLL configuration), and takes
 inputs from the third. The pipelines then clear all 256 words of their banks. The clear runs in the 256 cycles L to
-L+255, where L is the edge at which the core leaves reset, and an event that is on a tile's lane ports in one of them
-is dropped. During the clear ``STATUS.CLEARING`` is set, events are dropped and counted, ``ro_valid`` stays low, and strobes are taken (frames that
-close meanwhile hold no counts and are streamed after the clear). Strobes between S and the end of the core reset are
-not seen. After ``s_axi_aresetn`` rises, the AXI reset is released at the second ``s_axi_aclk`` rising edge, and the
-registered ready outputs can rise after the third, so a request that is already waiting is accepted at the fourth edge.
-During a relock the AXI reset can assert but counts its release only on ``s_axi_aclk`` edges after the restart.
+L+255, where L is the edge at which the core leaves reset, and an event that is on a tile's lane ports in one of them is
+dropped. During the clear ``STATUS.CLEARING`` is set, events are dropped and counted, ``ro_valid`` stays low, and
+strobes are taken (frames that close meanwhile hold no counts and are streamed after the clear). Strobes between S and
+the end of the core reset are not seen. After ``s_axi_aresetn`` rises, the AXI reset is released at the second
+``s_axi_aclk`` rising edge, and the registered ready outputs can rise after the third, so a request that is already
+waiting is accepted at the fourth edge. During a relock the AXI reset can assert but counts its release only on
+``s_axi_aclk`` edges after the restart.
 
 An AXI reset cuts a write that waits for its relock: the response is lost, but the value is applied, and every ready
 output stays low until the sequencer has acknowledged the write, as in step 8 of the relock after a write.
 
-In test mode (``test_mode`` high) every reset follows ``rst_n`` directly, with PLL lock and ``s_axi_aresetn`` masked, and
-every register, clock gate and SRAM is clocked by ``scan_clk``. With ``scan_en`` low, ``fe_clk`` and ``s_axi_aclk``
-stay low while ``rst_n`` is low. Both SRAM chip selects are inactive while ``scan_en`` is
-high.
+In test mode (``test_mode`` high) every reset follows ``rst_n`` directly, with PLL lock and ``s_axi_aresetn`` masked,
+and every register, clock gate and SRAM is clocked by ``scan_clk``. With ``scan_en`` low, ``fe_clk`` and ``s_axi_aclk``
+stay low while ``rst_n`` is low. Both SRAM chip selects are inactive while ``scan_en`` is high.
 
 Settings after a relock
 ~~~~~~~~~~~~~~~~~~~~~~~
