@@ -480,6 +480,28 @@ proc build_leaf_tree {net} {
   foreach group $leaves {
     lappend leaf_points [concat [tile_tree_centre $group] [list $group]]
   }
+
+  # Give a gate or mux whose leaves lie far off a buffer at its output, and repeaters toward them
+  # Driving its branches itself, u_counter1's drain gate gave them 0.654 ns of slew at ss, and the relock sequencer's
+  # mux, 6 mm east of its leaves, 3.091 ns (run 24's first routed strip; limit 0.5 ns).
+  set top_net $net
+  if {!$buffered && $driver ne "NULL"} {
+    set driver_box [[$driver getInst] getBBox]
+    set driver_x [microns [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]]
+    set driver_y [microns [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]]
+    if {[group_span [concat [list [list $driver_x $driver_y]] $leaf_points]] > $leaf_tree_span} {
+      lassign [tile_tree_centre $leaf_points] centre_x centre_y
+      set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+      set stages [expr {max(1, int(ceil($distance / $::leaf_tree_repeat_length)))}]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set fraction [expr {double($stage) / $stages}]
+        set top_net [tile_tree_cell clkbuf_${name}_drive$stage $leaf_tree_cell $top_net \
+          [expr {$driver_x + ($centre_x - $driver_x) * $fraction}] [expr {$driver_y + ($centre_y - $driver_y) * $fraction}]]
+      }
+      set buffered 1
+      puts "clock trunk: [$net getName] drives its leaves through $stages buffers over [format %.0f $distance] um"
+    }
+  }
   # A clock gate drives at most a few loads, since its output stage is small: u_counter0's drain gate drove nine
   # leaves over 700 um at 0.77 ns of slew at ss
   # So does the relock sequencer's mux: driving its six leaves itself, it saw 831 fF and the leaves 3.8 ns of slew
@@ -495,10 +517,10 @@ proc build_leaf_tree {net} {
   set leaf_index 0
   set branch_index 0
   foreach branch $branches {
-    set branch_net $net
+    set branch_net $top_net
     if {[llength $branches] > 1} {
       lassign [tile_tree_centre $branch] x y
-      set branch_net [tile_tree_cell clkbuf_${name}_branch$branch_index $leaf_tree_cell $net $x $y]
+      set branch_net [tile_tree_cell clkbuf_${name}_branch$branch_index $leaf_tree_cell $top_net $x $y]
       incr branch_index
     }
     foreach leaf $branch {

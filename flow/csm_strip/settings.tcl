@@ -112,6 +112,8 @@ set leaf_tree_sinks 16
 set leaf_tree_span 150.0
 set leaf_tree_branch_leaves 12
 set leaf_tree_gate_loads 4
+# Repeater spacing from a gate or mux to leaves that lie far off
+set leaf_tree_repeat_length 1000.0
 
 # Hold repair
 # The AXI and forwarded clocks are generated clocks, whose latency mixes the corners in a session with both,
