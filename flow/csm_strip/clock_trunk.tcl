@@ -397,14 +397,15 @@ proc build_clock_trunk {} {
     build_leaf_tree [[$reference_mux findITerm X] getNet]
   }
 
-  # Put each gate behind another gate's tree at the centre of its registers
-  # PLL_CFG's gate sits on an axi_clk leaf and drives its nine registers itself, so that they are one gate deeper
-  # than the other AXI registers and no more.
+  # Put each gate behind another gate's tree at the centre of its registers, with a leaf tree of its own
+  # PLL_CFG's gate sits on an axi_clk leaf. Driving its nine registers itself, it gave them 153.4 ps of clock slew at
+  # tt in run 24's first routed strip (limit 150).
   foreach inst [$block getInsts] {
     if {[is_clock_gate $inst] && [lsearch -exact $clock_trunk_gates [$inst getName]] < 0 &&
         ![regexp {u_fe_gate} [$inst getName]]} {
       move_to_sinks $inst [[$inst findITerm GCLK] getNet]
       puts "clock trunk: [$inst getName] behind a gate's tree, at the centre of its registers"
+      build_leaf_tree [[$inst findITerm GCLK] getNet]
     }
   }
 }

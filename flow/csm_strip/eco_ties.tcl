@@ -43,3 +43,38 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco_ties: $moved diodes moved off tie cells"
+
+# Give every cell its row's orientation
+# A FIRM delay stage of the clock tree stood in an R0 row as MX in run 24's first routed strip (clock_delay286), with
+# its supply pins on the wrong rails: VPWR and VGND each in two pieces and shorted in LVS. The cell keeps its place and
+# takes the row's orientation, and its nets lose their wires, so that the round routes them again.
+set row_orient {}
+foreach row [$block getRows] {
+  dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
+set flipped 0
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  if {![dict exists $row_orient $y] || [$inst isBlock] || ![dict exists {R0 MX MX R0 MY R180 R180 MY} $orient]} {
+    continue
+  }
+  set row [dict get $row_orient $y]
+  if {$orient eq $row || [dict get {R0 MY MY R0 MX R180 R180 MX} $orient] eq $row} {
+    continue
+  }
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setOrient [dict get {R0 MX MX R0 MY R180 R180 MY} $orient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco_ties: [$inst getName] at $x $y turned from $orient to the row's orientation ($row)"
+  incr flipped
+}
+puts "eco_ties: $flipped cells turned to their row's orientation"
