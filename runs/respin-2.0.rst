@@ -316,6 +316,130 @@ The strip's sign-off failed on these, each with its fix at the head, not yet car
   ``u_frame_control``.
 - record: the excepted endpoints changed (84 against 104), as the recorded figures are release 1.2's.
 
+Mends of the clock and reset logic
+----------------------------------
+
+Two faults of the strip's clock and reset logic are mended in the RTL of this release, each with a test in the
+project's own simulations that fails on the RTL before the mend (``make ci`` runs both and their failing runs).
+
+- Relock sequencer (e8702f5). A power-up in RESTART with the run level low never started ``fe_clk`` or
+  ``s_axi_aclk``, with a value in use that never locks (0xC3) or with 0x34 and the gates closed, and ``rst_n`` pulses
+  did not recover it. Every state now drives the run level of its row, and RESTART goes to STOP when lock is low in two
+  successive cycles. ``make reset-sim`` powers up from each of the eight state codes with the run level low, once with
+  0xC3 and once with 0x34 applied: every start comes within 140 ``ref_clk`` periods (latest 133, from RESTART); the
+  RTL before the mend fails both RESTART cases (``make reset-sim-fails``).
+- AXI reset at a capture edge (e73acfe). Registers outside the AXI reset took data and clock-gate enables from
+  registers that it clears at once, so an assertion at the strobe's edge could load a mixed set in use, and one at the
+  edge that accepts a ``PLL_CFG`` write a value never written. The pending set, the mask included, now takes the reset
+  through a two-flop copy on ``core_clk``, the whole set in use loads through one clock gate (the mask moved to
+  ``csm_settings``, with a 32-bit read-back select beside it, and the threshold stages to the tiles ungated), and
+  ``PLL_CFG`` with its relock request loads through one clock gate from ``s_axi_wdata``. ``make axi-reset-sim``
+  flattens the register file and the settings with Yosys, gives each flop a clock delay of 0 to 200 ps from a
+  generated table and 300 ps from clock and clear to output, and sweeps the assertion in 10 ps steps from 995 ps
+  before to 495 ps after each edge: 150 of 150 points whole in each case (40 old and 110 new; 40 kept and 110 taken).
+  The RTL before the mend gives 20 mixtures at the strobe (window 4 with mixed thresholds, window 12) and 13 at the
+  write (0x74, 0x64). The model's gate latch has no setup window and no metastability, the reset reaches every clear
+  pin at once, and the delays come from the table, not from the built tree.
+
+The locked bench passes on the mended RTL (16 of 16, coverage 3 of 3, mutants 2 of 2, faults 11 of 11, with the
+fault patches made again for the moved logic). The Interface states the mended behaviour, and the first read that
+sees each of the core's changes; those figures were read off the RTL's register stages, and FRAME, the drop counters,
+``STATUS.QUEUE_DROP``, ``STATUS.CLEARING``, ``COMMIT[0]`` and ``ACTIVE_WINDOW`` were also watched in a throwaway RTL
+run (not kept) that forced an event onto a queue's lane inputs and a strobe.
+
+Run 24
+~~~~~~
+
+Run 24 is the build of both levels in one folder at ``NUM_CORES=6 ROUTE_CORES=8 SIGNOFF_CORES=4``, from the mended RTL.
+Its first routed strip (stages at commit da57879) was signed off as a development pass and failed on four causes,
+each fixed at commits 2485349 and c396ee8, and the strip was built again from its spare cells on:
+
+- a FIRM clock delay stage (``clock_delay286``) stood as MX in an R0 row, so VPWR and VGND each came in two pieces and
+  shorted (grid, LVS, routing, IR, and 15 DRC markers, all at that cell); the slow ECO round now gives every cell its
+  row's orientation (``flow/csm_strip/eco_ties.tcl``);
+- the relock sequencer's mux drove its leaves 6.4 mm away (772 fF, 3.549 ns of slew at ss); a gate or mux whose leaves
+  span more than 150 um now drives them through a ``clkbuf_16``, with repeaters every 1,000 um (seven on that net);
+- ``PLL_CFG``'s clock gate drove its nine registers itself (153.4 ps of clock slew at tt, limit 150); it now has a
+  leaf tree of its own;
+- an antenna diode against a tie cell stopped the slow ECO round's placement check (DPL-0033); that round moves such
+  diodes first.
+
+Its placement, spare, gap and timing checks passed there: placement (taps), LVS apart from that cell, DRC apart from
+that cell (no ``nwell.2a`` in the gaps), setup and hold in both modes at every corner (48 of 48), crossings (11 of 11).
+
+The strip built again (stages from ``4_spares`` on at c396ee8, the tile's stages unchanged) gives these figures, with
+sign-off run with ``--record`` and then ``--release`` at both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 22 (release 1.2)
+     - Run 24
+     - Target
+   * - Sign-off
+     - tile PASS (29), strip PASS (34)
+     - tile PASS (29), strip PASS (32); ``--release`` tile PASS (29), strip PASS (33)
+     -
+   * - Setup at ss, tile and strip
+     - +0.219, +0.229 ns
+     - +0.348, +0.482 ns
+     -
+   * - Hold at ff, tile and strip (func, shift)
+     - +0.060; +0.038, +0.036 ns
+     - +0.062; +0.103, +0.103 ns
+     -
+   * - Insertion at ss (project's clock-tree check)
+     - 5.945 ns
+     - 5.257 ns (``u_queue3/write_pointer[1]``)
+     - 5.5 ns
+   * - Skew at ss, tt, ff
+     - 0.524, 0.431, 0.327 ns
+     - 0.955 (limit 0.7, missed), 0.543, 0.332 ns
+     - 0.5 ns
+   * - Skew inside a tile at ss, tt, ff
+     - 0.232 ns at ss
+     - 0.176, not read, 0.066 ns
+     - 0.12 ns
+   * - Clock cells changed after balancing
+     - edited by rule
+     - 0 at both levels (tile 103, strip 876 clock cells)
+     - 0
+   * - Clock-pin slew at tt, tile and strip
+     - 103.9, 130.1 ps
+     - 104.6, 90.3 ps
+     - 150 ps
+   * - Congestion report entries on the final database (strip)
+     - none
+     - 11, no overflow
+     - none
+   * - Strip utilization
+     - 45.98%
+     - 45.89%
+     - 45%
+   * - IR drop, power (estimates)
+     - 0.62%, 135.8 mW
+     - 0.61%, 135.1 mW
+     - 2%
+
+Every check of the strip's development pass that failed passes here (grid, LVS, routing, IR, DRC, clocks,
+electrical). The project's own checks on run 24 (``make`` of the own-check targets at the run's thread counts): scan
+shift through every chain (tile 1,187 flops; strip 1,187 x 4, 730 x 3 and 728), the reset and power-up simulation (45
+signals; 16 power-up cases, latest start 133 ``ref_clk`` periods), the loss of lock simulation (nine cases), the AXI
+reset simulation (150 and 150 points whole), the clock-cell check at both levels, flat timing in both modes at every
+corner (func setup +0.482 ns at ss, hold +0.103 ns at ff; shift setup +4.898 ns at ss, hold +0.103 ns at ff), the
+PLL keep-out (25.40 um), utilization (50.86% and 45.89%), the spare checks and the tile's congestion check pass. Two
+fail: the clock-tree check at ss on skew (0.955 ns; insertion 5.257 ns passes), and the strip's congestion check (11
+entries in the router's report, no overflow).
+
+The skew's earliest sinks are the AXI registers (``u_registers/shadow_mask[13]`` at 4.302 ns), its latest a queue
+register of bank 3 (5.257 ns). The balancer's estimate put the AXI gate's group at 4.882 ns, with trial 5's correction
+of +0.246 ns for it; trial 5 had the tree before gates drove their leaves through buffers, so its corrections no longer
+describe gates whose branches changed. ``PLL_CFG``'s gate hangs one gate and one leaf buffer below the AXI gate, inside
+that group, and the group is balanced on its latest register. Neither cause was measured apart: the corrections script
+stopped on this build (``ORD-2010``, no technology read, when run outside the flow), and no build with new corrections
+was made.
+
 Gaps, reset, views and loss of lock
 -----------------------------------
 
@@ -341,13 +465,14 @@ that halves the sequencer's hold (a stop of 97.25 periods).
 What failed or went unchecked
 -----------------------------
 
-- Release 2.0 is not made: no single run from a clean checkout, no ``signoff run --release``, no ``make views``.
-- Skew at ss misses 0.5 ns (0.662 ns in run 23), and skew inside the tile misses 0.12 ns at ss (0.176 ns). The
-  corrections by group were not applied in any routed build; their effect is not measured.
-- The congestion check fails on entries of the router's report in every trial of the head's tree (2 to 15) and in run
-  23 (4), and bank 2's gap read 95% in run 23.
-- The fill in the gaps, the gates' leaf buffers and the sequencer's branches are checked on placed or clock-built
-  trials only.
-- The shift hold miss of run 23 (-0.007 ns) is not repaired.
+- Release 2.0 is not made: run 24 passes sign-off and ``--release`` at both levels, but misses the skew limit at ss
+  (0.955 ns against 0.7) and the congestion check, and is no single run from a clean checkout.
+- Skew at ss misses the 0.7 ns limit in run 24 (0.955 ns) with trial 5's corrections applied, and skew inside the
+  tile misses 0.12 ns at ss (0.176 ns). Corrections from run 24 were not made (the script stopped, ``ORD-2010``).
+- The congestion check fails on entries of the router's report in every trial of the head's tree (2 to 15), in run 23
+  (8 on the final database) and in run 24 (11). The gaps' use at global route was not read in run 24.
+- The gap fill, the gates' leaf and drive buffers and the sequencer's repeaters pass sign-off in run 24 (placement,
+  LVS, DRC, electrical, clocks); run 23's shift hold miss is gone with the shift round's 0.1 ns margin (+0.103 ns).
 - The estimate-to-routed offsets came from one trial each; nothing shows how they move between builds beyond trials 5
   and 9 (up to 0.16 ns a group).
+- Run 24 is no single run from a clean checkout, and ``make views`` on it is recorded below if it ran.

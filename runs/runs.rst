@@ -507,6 +507,17 @@ Runs
      - 66 nwell.2a in the SRAM gaps
      - strip 45.91%
      - ``respin-2.0.rst``
+   * - run 24, release 2.0 candidate (c396ee8)
+     - ``csm_tile``, ``csm_strip``
+     - tile SIGNOFF PASS (29), strip SIGNOFF PASS (32); ``--release`` PASS at both levels (29, 33); the strip's first
+       routed build failed grid, LVS, routing, IR, DRC, clocks and electrical and was built again from its spares
+     - tile +0.348 ns, strip +0.482 ns
+     - 0
+     - tile +0.062 ns (ff); strip +0.103 ns (ff, func and shift)
+     - 0; 11 entries in the congestion report
+     - clean
+     - strip 45.89%; skew 0.955 ns at ss (limit 0.7, missed)
+     - ``respin-2.0.rst``
 
 Release 1.0 is closure run 3: both levels SIGNOFF PASS and ``signoff run --release`` PASS on its build, with the design
 and flow of commit 20270bb. It stays buildable from that commit. A single ``make -k -j2 signoff NUM_CORES=6

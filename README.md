@@ -53,54 +53,61 @@ The metal-only change's patches and scripts (`eco/`, `flow/csm_strip/eco_core_re
 `flow/csm_strip/eco_config.mk`, `scripts/eco_design.py`, `signoff/csm_strip_eco.toml`) stay in the tree, outside the
 build and CI, and run at commit 8f56ec7.
 
-Release 2.0, an all-layer re-spin of both levels for clock margin, is in progress at the head and not yet made
-(`runs/respin-2.0.rst`). The head builds release 1.2's function from `rtl/` (the flag's patches applied) with a clock
-tree that each level builds, balances once before routing and then holds fixed: the strip clusters its own leaves,
-delays each column and feed at its tap, trims each branch by its delay cell, and corrects the placement estimate by
-clock group from a routed trial; no clock cell may change after the balancing (`flow/scripts/check_clock_cells.tcl`).
-Clock guides stay off met1, the trunk on met4 and met5. The SRAM gaps are 80.04 um wide and hold only the spare groups.
-The tile's `rst_n` early side comes from the strip's reset path (1.17 ns in func, 1.49 ns in shift, in place of
--0.7 ns), and the timing views take a real edge at each input. Run 23, a development build of both levels, gave the
-tile SIGNOFF PASS (29 checks, setup +0.348 ns at ss, no delay cell at `rst_n`) and the strip SIGNOFF FAIL (26 checks
-passed; placement, DRC, LVS, electrical, clocks, a -0.007 ns shift hold miss and the record failed, each traced in the
-record, with fixes at the head that no routed build has carried yet). In the project's clock-tree check it read 5.377 ns
-of insertion at ss (target 5.5 ns; release 1.2 5.945 ns) and 0.662, 0.369 and 0.278 ns of skew at ss, tt and ff
-(target 0.5 ns), with no clock cell changed after the balancing. On run 22's netlist, trial 9 gave 10.8 mm of met1 on
-clock nets with no net over 100 um (release 1.2: 34.5 mm, 130 nets).
+Release 2.0 is a new build of both levels from RTL, on release 1.2's outlines, pins and register map (`ID` 0x03), with
+a clock tree that each level builds, balances once before routing and then holds fixed, and with two mends of the
+strip's clock and reset logic (`runs/respin-2.0.rst`): the relock sequencer leaves every power-up state and starts the
+clocks (Interface, "Power-up and test mode"), and an AXI reset that asserts at a capture edge leaves the set in use or
+a `PLL_CFG` write whole (Interface, "Resets"). The strip clusters its own leaves, delays each column and feed at its
+tap, trims each branch by its delay cell and corrects the placement estimate by clock group from a routed trial; gates
+and muxes whose leaves lie far off drive them through buffers, and no clock cell may change after the balancing
+(`flow/scripts/check_clock_cells.tcl`). Clock guides stay off met1, the trunk on met4 and met5. The SRAM gaps are
+80.04 um wide and hold only the spare groups and fill. The tile's `rst_n` early side comes from the strip's reset path
+(1.17 ns in func, 1.49 ns in shift, in place of -0.7 ns), and the timing views take a real edge at each input.
+Run 24 (`runs/respin-2.0.rst`), a build of both levels in one folder at `NUM_CORES=6 ROUTE_CORES=8 SIGNOFF_CORES=4`
+with the RTL and flow of commit c396ee8, gives SIGNOFF PASS for the tile (29 checks) and the strip (32 checks; setup
++0.482 ns at ss, hold +0.103 ns at ff in func and in shift), and `signoff run --release` passes at both levels (tile
+29 checks, strip 33). It is no single run from a clean checkout: its first routed strip failed sign-off on four causes
+(a flipped clock delay cell, the relock sequencer's 6.4 mm clock net, `PLL_CFG`'s gate driving its registers itself,
+a diode against a tie cell), each fixed in the flow, and the strip was built again from its spare cells on in the same
+folder. Every project check passes on it but two: the clock-tree check reads 0.955 ns of skew at ss (limit 0.7 ns; tt
+0.543, ff 0.332 ns), the AXI registers being the earliest sinks, and the congestion check fails on 11 entries of the
+router's report with no overflow. Release 2.0 is therefore not made; run 24 is its candidate, and the skew miss is
+traced in the record (the group corrections came from a trial of the tree before its gate buffers, and `PLL_CFG`'s
+gate sits one level deeper than the AXI registers it is balanced with).
 
 ## Targets and results
 
 Release 1.0's figures come from closure run 3: `make -k -j2 signoff NUM_CORES=6 ROUTE_CORES=8 SIGNOFF_CORES=4
 SIGNOFF_FLAGS=--record` in a fresh clone with an empty `build/`, run at 8522bed (the ECO's retry at fcabf9f), then
 again at 20270bb for the strip's fix stage, netlist, GDS, sign-off and the project checks. Release 1.1's come from run
-20 at ce13eaf (above), and release 1.2's from run 22 at 8f56ec7 (above). SRAM figures rest on the kit's typical view and PLL figures on the project's own PLL views, so
+20 at ce13eaf (above), release 1.2's from run 22 at 8f56ec7 (above), and the release 2.0 candidate's from run 24 (above). SRAM figures rest on the kit's typical view and PLL figures on the project's own PLL views, so
 they are estimates.
 
-| Target (specification) | Release 1.0 (closure run 3) | Release 1.1 (run 20) | Release 1.2 (run 22) |
-|---|---|---|---|
-| 80 MHz at ss, setup, tile | +0.100 ns | +0.219 ns | +0.219 ns (the tile is release 1.1's) |
-| 80 MHz at ss, setup, strip | +0.332 ns (flat +0.332 ns) | +0.230 ns (flat +0.230 ns) | +0.229 ns (flat +0.229 ns) |
-| Hold at every corner | tile +0.038 ns (ff); strip +0.033 ns (ff) in func and in shift | tile +0.060 ns (ff); strip +0.038 ns (ff) in func and in shift | tile +0.060 ns (ff); strip +0.038 ns (ff) in func and in shift |
-| Flat timing across both levels | func setup +0.332 ns (ss), hold +0.033 ns (ff); shift setup +5.374 ns (ss), hold +0.033 ns (ff) | func setup +0.230 ns (ss), hold +0.038 ns (ff); shift setup +4.663 ns (ss), hold +0.037 ns (ff) | func setup +0.229 ns (ss), hold +0.038 ns (ff); shift setup +4.663 ns (ss), hold +0.036 ns (ff) |
-| Insertion delay from the PLL at most 6.0 ns at ss | 5.804 ns (flat) | 5.944 ns (flat, worst sink `u_bank0/u_high/u_macro/clk1`) | 5.945 ns (flat, the same sink) |
-| Skew at most 0.7 ns | 0.665 ns at ss, 0.458 ns at tt, 0.317 ns at ff (flat) | 0.524 ns at ss, 0.430 ns at tt, 0.327 ns at ff (flat) | 0.524 ns at ss, 0.431 ns at tt, 0.327 ns at ff (flat) |
-| Clock-pin slew at most 150 ps at tt | tile 92.6 ps; strip 109.8 ps | tile 103.9 ps; strip 130.0 ps | tile 103.9 ps; strip 130.1 ps |
-| Slew at most 0.5 ns on the strip | no pin over at any corner | no pin over at any corner (worst 0.454 ns at ss) | no pin over at any corner (worst 0.454 ns at ss) |
-| A buffer at every switching strip port | passes | passes | passes |
-| 320 M counts/s sustained | 320.0 (bench run workload) | 320.0 (bench run workload) | 320.0 (bench run workload) |
-| Static IR drop: tile 1%, strip 2% (VPWR/VGND 3%, VDDA 2%) | tile 0.012% (0.216 mV); strip 0.62% (11.15 mV), an estimate | tile 0.012% (0.219 mV); strip 0.62% (11.14 mV), an estimate (SRAM and PLL power from their views) | tile 0.012% (0.219 mV); strip 0.62% (11.14 mV), an estimate |
-| Tile utilization 50% | 50.56% routed, taps included | 51.00% routed, taps and spare cells included | 51.00% (release 1.1's tile) |
-| Strip utilization 45% | 45.43% routed, macros and taps included | 45.98% routed, macros, taps and spare cells included | 45.98%, no cell added, removed or moved |
-| Outline about 8:1, long edges as wide as the matrix | tile 1,899.80 x 163.20 um, strip 7,734.44 x 911.20 um (8.5:1) | the same outlines | the same outlines |
-| About 71,000 cells | 87,169 synthesized at `NUM_THRESHOLDS` 2 (`runs/synthesis.rst`) | 88,218 logic cells over both levels in sign-off's count (`all_levels_cells`); spare cells: tile 15 groups of 165 cells, strip 244 groups of 2,684 | 88,254 logic cells over both levels in sign-off's count; 14 of the strip's 2,196 spare logic cells used |
-| PLL keep-out 25 um, no met1 to met4 signal over it | clear (closest cell 25.40 um, no shape) | clear (closest cell 25.40 um, no shape) | clear (closest cell 25.40 um, no shape) |
-| Global-route overflow (R8) | 0 at both levels, no entry in the router's congestion report | 0 at both levels, no entry in the router's congestion report | 0 at both levels, no entry in the router's congestion report |
-| DRC, LVS, antennas | clean at both levels | clean at both levels | clean at both levels |
-| Scan shift through every chain, PLL unlocked (R2) | 8 chains shift in the routed strip, 1 in the tile | 8 chains shift in the routed strip (1,187 x 4, 730 x 3, 728 flops), 1 in the tile | 8 chains shift in the routed strip (1,187 x 4, 731, 730 x 2, 728 flops; the flag's flop in chain 4), 1 in the tile |
-| No control output unknown after `rst_n` (R3) | 45 signals known over 1,000 cycles (RTL) | 45 signals known over 1,000 cycles (RTL) | 45 signals known over 1,000 cycles (release 1.2's RTL) |
-| Gate-level runs | tile 14 of 14; strip 24 of 24 | tile 14 of 14; strip 24 of 24 | tile 14 of 14; strip 24 of 24 (release 1.2's bench) |
-| Mutants (26 of 30, 14 of 20 in control) | tile 100% of both; strip 90% of both | tile 100% of both; strip 96.7%, 95.0% in control | strip 96.7%, 95.0% in control (release 1.2's sources); the flag's 3 fault cases caught |
-| Coverage 90% of lines and branches | strip 94.8% lines, 92.0% branches; tile 100% of both | strip 95.0% lines, 92.4% branches; tile 100% of both | strip 95.0% lines, 92.5% branches |
+| Target (specification) | Release 1.0 (closure run 3) | Release 1.1 (run 20) | Release 1.2 (run 22) |Release 2.0 candidate (run 24) |
+|---|---|---|---|---|
+| 80 MHz at ss, setup, tile | +0.100 ns | +0.219 ns | +0.219 ns (the tile is release 1.1's) |+0.348 ns |
+| 80 MHz at ss, setup, strip | +0.332 ns (flat +0.332 ns) | +0.230 ns (flat +0.230 ns) | +0.229 ns (flat +0.229 ns) |+0.482 ns (flat +0.482 ns) |
+| Hold at every corner | tile +0.038 ns (ff); strip +0.033 ns (ff) in func and in shift | tile +0.060 ns (ff); strip +0.038 ns (ff) in func and in shift | tile +0.060 ns (ff); strip +0.038 ns (ff) in func and in shift |tile +0.062 ns (ff); strip +0.103 ns (ff) in func and in shift |
+| Flat timing across both levels | func setup +0.332 ns (ss), hold +0.033 ns (ff); shift setup +5.374 ns (ss), hold +0.033 ns (ff) | func setup +0.230 ns (ss), hold +0.038 ns (ff); shift setup +4.663 ns (ss), hold +0.037 ns (ff) | func setup +0.229 ns (ss), hold +0.038 ns (ff); shift setup +4.663 ns (ss), hold +0.036 ns (ff) |func setup +0.482 ns (ss), hold +0.103 ns (ff); shift setup +4.898 ns (ss), hold +0.103 ns (ff) |
+| Insertion delay from the PLL at most 6.0 ns at ss | 5.804 ns (flat) | 5.944 ns (flat, worst sink `u_bank0/u_high/u_macro/clk1`) | 5.945 ns (flat, the same sink) |5.257 ns (flat, worst sink `u_queue3/write_pointer[1]`; target 5.5 ns) |
+| Skew at most 0.7 ns | 0.665 ns at ss, 0.458 ns at tt, 0.317 ns at ff (flat) | 0.524 ns at ss, 0.430 ns at tt, 0.327 ns at ff (flat) | 0.524 ns at ss, 0.431 ns at tt, 0.327 ns at ff (flat) |**0.955 ns at ss (missed)**, 0.543 ns at tt, 0.332 ns at ff (flat; target 0.5 ns) |
+| Clock-pin slew at most 150 ps at tt | tile 92.6 ps; strip 109.8 ps | tile 103.9 ps; strip 130.0 ps | tile 103.9 ps; strip 130.1 ps |tile 104.6 ps; strip 90.3 ps |
+| Slew at most 0.5 ns on the strip | no pin over at any corner | no pin over at any corner (worst 0.454 ns at ss) | no pin over at any corner (worst 0.454 ns at ss) |no pin over at any corner |
+| A buffer at every switching strip port | passes | passes | passes |passes |
+| 320 M counts/s sustained | 320.0 (bench run workload) | 320.0 (bench run workload) | 320.0 (bench run workload) |320.0 (bench run workload) |
+| Static IR drop: tile 1%, strip 2% (VPWR/VGND 3%, VDDA 2%) | tile 0.012% (0.216 mV); strip 0.62% (11.15 mV), an estimate | tile 0.012% (0.219 mV); strip 0.62% (11.14 mV), an estimate (SRAM and PLL power from their views) | tile 0.012% (0.219 mV); strip 0.62% (11.14 mV), an estimate |tile 0.011% (0.197 mV); strip 0.61% (11.03 mV), an estimate |
+| Tile utilization 50% | 50.56% routed, taps included | 51.00% routed, taps and spare cells included | 51.00% (release 1.1's tile) |50.86% routed, taps and spare cells included |
+| Strip utilization 45% | 45.43% routed, macros and taps included | 45.98% routed, macros, taps and spare cells included | 45.98%, no cell added, removed or moved |45.89% routed, macros, taps and spare cells included |
+| Outline about 8:1, long edges as wide as the matrix | tile 1,899.80 x 163.20 um, strip 7,734.44 x 911.20 um (8.5:1) | the same outlines | the same outlines |the same outlines |
+| About 71,000 cells | 87,169 synthesized at `NUM_THRESHOLDS` 2 (`runs/synthesis.rst`) | 88,218 logic cells over both levels in sign-off's count (`all_levels_cells`); spare cells: tile 15 groups of 165 cells, strip 244 groups of 2,684 | 88,254 logic cells over both levels in sign-off's count; 14 of the strip's 2,196 spare logic cells used |88,227 logic cells over both levels in sign-off's count; spare cells: tile 15 groups of 165 cells, strip 240 groups of 2,640 |
+| PLL keep-out 25 um, no met1 to met4 signal over it | clear (closest cell 25.40 um, no shape) | clear (closest cell 25.40 um, no shape) | clear (closest cell 25.40 um, no shape) |clear (closest cell 25.40 um, no shape) |
+| Global-route overflow (R8) | 0 at both levels, no entry in the router's congestion report | 0 at both levels, no entry in the router's congestion report | 0 at both levels, no entry in the router's congestion report |0 at both levels; tile no entry, **strip 11 entries in the router's congestion report** |
+| DRC, LVS, antennas | clean at both levels | clean at both levels | clean at both levels |clean at both levels |
+| Scan shift through every chain, PLL unlocked (R2) | 8 chains shift in the routed strip, 1 in the tile | 8 chains shift in the routed strip (1,187 x 4, 730 x 3, 728 flops), 1 in the tile | 8 chains shift in the routed strip (1,187 x 4, 731, 730 x 2, 728 flops; the flag's flop in chain 4), 1 in the tile |8 chains shift in the routed strip (1,187 x 4, 730 x 3, 728 flops), 1 in the tile |
+| No control output unknown after `rst_n` (R3) | 45 signals known over 1,000 cycles (RTL) | 45 signals known over 1,000 cycles (RTL) | 45 signals known over 1,000 cycles (release 1.2's RTL) |45 signals known over 1,000 cycles (RTL); the clocks start from each of the 16 sequencer power-up states within 140 `ref_clk` periods |
+| Gate-level runs | tile 14 of 14; strip 24 of 24 | tile 14 of 14; strip 24 of 24 | tile 14 of 14; strip 24 of 24 (release 1.2's bench) |tile 14 of 14; strip 24 of 24 |
+| Mutants (26 of 30, 14 of 20 in control) | tile 100% of both; strip 90% of both | tile 100% of both; strip 96.7%, 95.0% in control | strip 96.7%, 95.0% in control (release 1.2's sources); the flag's 3 fault cases caught |tile 100% of both; strip 96.7%, 95.0% in control |
+| Coverage 90% of lines and branches | strip 94.8% lines, 92.0% branches; tile 100% of both | strip 95.0% lines, 92.4% branches; tile 100% of both | strip 95.0% lines, 92.5% branches |strip 94.3% lines, 91.6% branches; tile 100% of both |
 
 ## What is closed and what is open
 
@@ -124,14 +131,13 @@ Open, and known weaknesses:
   stops 125 to 250 ns after the fall (one `ref_clk` period ahead of `rst_n`'s path), where the Interface said 175 to
   300 ns, so the Interface was corrected. A write at R+1 after a relock and an access at the last edge before a stop
   cannot be reached from the ports.
-- Clock insertion delay: 5.944 ns at ss in release 1.1 and 5.945 ns in release 1.2 (limit 6.0 ns), where the review of release 1.0 aimed at
-  5.7 ns (finding 3; run 16 at 0dd2f0a: 5.524 ns). The head's tree read 5.297 ns in trial 9, and 0.698 ns of skew at ss
-  where release 2.0 aims at 0.5 ns; run 23 read 5.377 ns and 0.662 ns. The corrections by group that the balancer
-  takes came from trial 5 and were not applied in any routed build (a fault fixed at c8dd425). Inside the tile the
-  skew is 0.176 ns at ss in run 23 (aim 0.12 ns). With the drop counters' read-back selected beside them, global
-  route put the spine net from tile 3's spine inverter to tile 1's on met3 (run 16: met5); its loads then read over the
-  slew target, and the clock round's `clkbuf_16` repeater halfway along it adds about 0.42 ns to every column behind
-  it (`runs/eco-1.1.rst`, finding 3). Nothing holds the spine on met5.
+- Clock skew: the release 2.0 candidate (run 24) reads 0.955 ns at ss in the clock-tree check (limit 0.7 ns), from
+  `u_registers/shadow_mask[13]` at 4.302 ns to `u_queue3/write_pointer[1]` at 5.257 ns; tt and ff pass (0.543 and
+  0.332 ns). The balancer's estimate put the AXI gate's group at 4.882 ns with the correction that trial 5 gave it
+  (+0.246 ns), a trial of the tree before gates drove their leaves through buffers, and `PLL_CFG`'s gate sits one gate
+  and one leaf buffer below the AXI gate, in the same group as the registers it is balanced with. Corrections from
+  run 24 and a balance of that group on its earliest registers are not yet tried; release 1.2 read 0.524 ns. Inside
+  the tile the skew is 0.176 ns at ss (target 0.12 ns). Insertion is 5.257 ns at ss (target 5.5 ns, limit 6.0 ns).
 - The flow asks global route for met3 to met5 on clock nets, but clock nets still carry met1 (34.5 mm on the 1,041
   clock nets of release 1.1's final database, 130 of them with more than 100 um, in `flow/scripts/report_clock_layers.tcl`'s
   measure). The cause is traced on run 20's databases (`runs/clock-met1.rst`): the global router gives the clock range
@@ -147,13 +153,10 @@ Open, and known weaknesses:
   them, but its overflow figure is the weaker of its two measures. The check routes clock nets on met1 to met5; on run
   16's strip a session with the flow's clock layers (met3 to met5) gave the same two entries.
 - The SRAM gaps of banks 0, 1 and 2 read 100% of their vertical tracks in the congestion check of release 1.1, with no
-  gcell over. In run 16, 50 nets ran down bank 0's gap, most of them between the register file west of bank 0 and the
-  drop counters and relock sequencer east of it, and they left no met4 track for column 0's south clock feed, which
-  global route took round bank 0's west SRAM. At the head the gaps are 80.04 um wide and hold only the spare groups'
-  rows, the rest filled (`flow/csm_strip/sram_gaps.tcl`); run 23 read 87, 86, 95 and 83% a gap, and the router's
-  congestion report listed 4 entries along the SRAMs' edges and the gaps' mouths (2 to 15 in the trials), on which
-  the congestion check fails; a trial of the same gaps with release 1.2's tree listed none. The 80.04 um gaps leave
-  room for 240 spare groups where release 1.2 had 244.
+  gcell over. At the head the gaps are 80.04 um wide and hold only the spare groups' rows, the rest filled
+  (`flow/csm_strip/sram_gaps.tcl`), which leaves room for 240 spare groups where release 1.2 had 244. The congestion
+  check fails on the router's report entries in run 24 (11 entries on the final database, no overflow), as it did in
+  run 23 (8); their cause is not found (hot spots along the SRAMs' edges and the gaps' mouths).
 - The timing views of releases 1.0 to 1.2 carry sign-off's derates in their setup and hold arcs, measured for each input
   (`flow/scripts/model_derates.tcl`), but take each input with an ideal edge (the head takes a real edge). On run 15's strip the edge at a tile
   pin added about 0.09 ns inside the tile that the views do not show; in run 16 sign-off and flat timing read the
@@ -172,7 +175,16 @@ Open, and known weaknesses:
   3292e66 and ce13eaf. The router takes every wire out of the database when it starts, so the round goes on in a new
   session from a copy saved before the pass. Why the pins lose their access points is not known.
 - The ECO rounds of releases 1.1 and 1.2 make edits to the clock tree after its balancing, by rule (`runs/eco-1.1.rst`).
-  At the head no round changes a clock cell, and the clock-tree check counts any change after the balancing.
+  At the head no round changes a clock cell, and the clock-tree check counts any change after the balancing (run 24:
+  0 at both levels). The slow ECO round turns a cell that stands against its row's orientation back to it; in run 24's
+  final strip it turned none; in its first routed strip a clock delay stage stood against it.
+- The AXI reset simulation models the clock tree by a fixed table of delays (0 to 200 ps a flop), not by the built
+  tree; its gate latch has no set-up window and no metastability, and the reset reaches every clear pin at once. The
+  power-up simulation sets the sequencer's state, run level, applied value, open synchronizer and gate enables, and
+  leaves its other flops unknown, which Icarus takes one way each.
+- The Interface's table of first reads (register file) comes from the RTL's register stages; a throwaway RTL run,
+  not kept, watched FRAME, the drop counters, `STATUS.QUEUE_DROP`, `STATUS.CLEARING`, `COMMIT[0]` and
+  `ACTIVE_WINDOW`, but not `STATUS.OVERRUN` or `FRAME[20:16]` at a frame's last word.
 - The tile's abstract carries its pins' gate and diffusion areas, so the strip's antenna repair and check see the
   nets into the tiles. OpenROAD's checker reads no partial metal area, so the tile's own wire on those nets is not
   counted at the strip. Release 1.0 was built without these values.
