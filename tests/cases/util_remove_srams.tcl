@@ -5,6 +5,12 @@ set block [ord::get_db_block]
 set removed 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sky130_sram_1kbyte_1rw1r_32x256_8" && [regexp {u_bank[23]/} [$inst getName]]} {
+    # Release the held clock nets, which OpenDB will not disconnect
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+      }
+    }
     odb::dbInst_destroy $inst
     incr removed
   }
