@@ -430,7 +430,9 @@ reset simulation (150 and 150 points whole), the clock-cell check at both levels
 corner (func setup +0.482 ns at ss, hold +0.103 ns at ff; shift setup +4.898 ns at ss, hold +0.103 ns at ff), the
 PLL keep-out (25.40 um), utilization (50.86% and 45.89%), the spare checks and the tile's congestion check pass. Two
 fail: the clock-tree check at ss on skew (0.955 ns; insertion 5.257 ns passes), and the strip's congestion check (11
-entries in the router's report, no overflow).
+entries in the router's report, no overflow). Each check's ``-fails`` test failed its bad input, but the utilization test's generator stopped
+on the held clock nets (``ODB-0372``, OpenDB refuses to disconnect a dont_touch net); it now releases them, and its
+run on run 24's strip fails as it must (34.77% against the 40 to 50% band).
 
 The skew's earliest sinks are the AXI registers (``u_registers/shadow_mask[13]`` at 4.302 ns), its latest a queue
 register of bank 3 (5.257 ns). The balancer's estimate put the AXI gate's group at 4.882 ns, with trial 5's correction
