@@ -477,4 +477,5 @@ What failed or went unchecked
   LVS, DRC, electrical, clocks); run 23's shift hold miss is gone with the shift round's 0.1 ns margin (+0.103 ns).
 - The estimate-to-routed offsets came from one trial each; nothing shows how they move between builds beyond trials 5
   and 9 (up to 0.16 ns a group).
-- Run 24 is no single run from a clean checkout, and ``make views`` on it is recorded below if it ran.
+- Run 24 is no single run from a clean checkout. ``make views`` on it ended with exit status 0 (64 files, the pin
+  tables equal to the committed ones; ``handoff-summary-2.0-candidate.txt``).

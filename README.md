@@ -66,7 +66,8 @@ and muxes whose leaves lie far off drive them through buffers, and no clock cell
 Run 24 (`runs/respin-2.0.rst`), a build of both levels in one folder at `NUM_CORES=6 ROUTE_CORES=8 SIGNOFF_CORES=4`
 with the RTL and flow of commit c396ee8, gives SIGNOFF PASS for the tile (29 checks) and the strip (32 checks; setup
 +0.482 ns at ss, hold +0.103 ns at ff in func and in shift), and `signoff run --release` passes at both levels (tile
-29 checks, strip 33). It is no single run from a clean checkout: its first routed strip failed sign-off on four causes
+29 checks, strip 33); `make views` on it ended with exit status 0, the pin tables equal to the committed ones
+(`runs/handoff-summary-2.0-candidate.txt`). It is no single run from a clean checkout: its first routed strip failed sign-off on four causes
 (a flipped clock delay cell, the relock sequencer's 6.4 mm clock net, `PLL_CFG`'s gate driving its registers itself,
 a diode against a tie cell), each fixed in the flow, and the strip was built again from its spare cells on in the same
 folder. Every project check passes on it but two: the clock-tree check reads 0.955 ns of skew at ss (limit 0.7 ns; tt
