@@ -435,12 +435,13 @@ on the held clock nets (``ODB-0372``, OpenDB refuses to disconnect a dont_touch 
 run on run 24's strip fails as it must (34.77% against the 40 to 50% band).
 
 The skew's earliest sinks are the AXI registers (``u_registers/shadow_mask[13]`` at 4.302 ns), its latest a queue
-register of bank 3 (5.257 ns). The balancer's estimate put the AXI gate's group at 4.882 ns, with trial 5's correction
-of +0.246 ns for it; trial 5 had the tree before gates drove their leaves through buffers, so its corrections no longer
-describe gates whose branches changed. ``PLL_CFG``'s gate hangs one gate and one leaf buffer below the AXI gate, inside
-that group, and the group is balanced on its latest register. Neither cause was measured apart: the corrections script
-stopped on this build (``ORD-2010``, no technology read, when run outside the flow), and no build with new corrections
-was made.
+register of bank 3 (5.257 ns). ``flow/scripts/report_clock_corrections.tcl`` on run 24 (in ``sta``, at ss on
+sign-off's parasitics) gives each group's latest arrival against the estimate that balanced it: every group lies within
+-0.000 to +0.267 ns of its estimate, and the AXI gate's group within +0.154 ns (its latest at 5.036 ns). The miss
+therefore lies inside that group, whose registers span 4.302 to 5.036 ns, while the balancer balances each group on
+its latest register. ``PLL_CFG``'s gate hangs one gate and one leaf buffer below the AXI gate inside that group; which
+registers are the group's latest was not read. No build with new corrections or with that group balanced apart was
+made.
 
 Gaps, reset, views and loss of lock
 -----------------------------------

@@ -73,8 +73,7 @@ a diode against a tie cell), each fixed in the flow, and the strip was built aga
 folder. Every project check passes on it but two: the clock-tree check reads 0.955 ns of skew at ss (limit 0.7 ns; tt
 0.543, ff 0.332 ns), the AXI registers being the earliest sinks, and the congestion check fails on 11 entries of the
 router's report with no overflow. Release 2.0 is therefore not made; run 24 is its candidate, and the skew miss is
-traced in the record (the group corrections came from a trial of the tree before its gate buffers, and `PLL_CFG`'s
-gate sits one level deeper than the AXI registers it is balanced with).
+traced in the record to the spread inside the AXI gate's clock group (4.302 to 5.036 ns at ss).
 
 ## Targets and results
 
@@ -134,10 +133,11 @@ Open, and known weaknesses:
   cannot be reached from the ports.
 - Clock skew: the release 2.0 candidate (run 24) reads 0.955 ns at ss in the clock-tree check (limit 0.7 ns), from
   `u_registers/shadow_mask[13]` at 4.302 ns to `u_queue3/write_pointer[1]` at 5.257 ns; tt and ff pass (0.543 and
-  0.332 ns). The balancer's estimate put the AXI gate's group at 4.882 ns with the correction that trial 5 gave it
-  (+0.246 ns), a trial of the tree before gates drove their leaves through buffers, and `PLL_CFG`'s gate sits one gate
-  and one leaf buffer below the AXI gate, in the same group as the registers it is balanced with. Corrections from
-  run 24 and a balance of that group on its earliest registers are not yet tried; release 1.2 read 0.524 ns. Inside
+  0.332 ns). Every clock group's latest register lies within 0.27 ns of the balancer's estimate
+  (`flow/scripts/report_clock_corrections.tcl` on run 24), the AXI gate's group within 0.154 ns at 5.036 ns, so the
+  miss lies inside that group (4.302 to 5.036 ns), which is balanced on its latest register; `PLL_CFG`'s gate sits
+  one gate and one leaf buffer below the AXI gate inside it. A build with that group balanced apart is not yet
+  tried; release 1.2 read 0.524 ns. Inside
   the tile the skew is 0.176 ns at ss (target 0.12 ns). Insertion is 5.257 ns at ss (target 5.5 ns, limit 6.0 ns).
 - The flow asks global route for met3 to met5 on clock nets, but clock nets still carry met1 (34.5 mm on the 1,041
   clock nets of release 1.1's final database, 130 of them with more than 100 um, in `flow/scripts/report_clock_layers.tcl`'s
