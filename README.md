@@ -191,6 +191,9 @@ Open, and known weaknesses:
   counted at the strip. Release 1.0 was built without these values.
 - The strip bench repeats blocks of code: the `duplicates` tool lists 81 runs of six or more lines shared within
   `tb/csm_strip_tb.sv`. They are not folded into tasks in this release.
+- The RTL simulations in `tests/reset_sim`, `tests/lockloss` and `tests/axi_reset` each repeat the strip's port
+  declarations and their compile and run helpers (the `duplicates` tool pairs them, 80 lines of testbench and about
+  16 lines of driver a pair); they are not folded into shared files.
 - Spare cells sit in the gaps between a bank's two SRAMs, which the floorplan keeps for wires, because no other place
   reaches their middle rows within 150 um.
 
