@@ -403,7 +403,8 @@ clock cell: hold repair works around the tree, the ECO rounds after routing chan
 round's scan hold cells are ``dlygate4sd1_1``.
 
 Trunk nets (from the test mux to the tile ``clk`` pins, the SRAM pins' drivers and the ``fe_clk`` ports) carry a
-non-default rule of double spacing on met4 and met5. The global router takes the clock layer range only as a
+non-default rule of double spacing on met4; met5's own spacing (1.6 um) is over five times met4's, and doubled it took
+both met5 tracks of a gcell beside the supply straps. The global router takes the clock layer range only as a
 preference, so after global routing every guide of a trunk net away from its pins is moved to met5 where it runs east
 to west and to met4 where it runs north to south, and every other clock net's met1 guides away from its pins go to
 met3 (``hold_clock_guides`` in ``flow/scripts/clock_cells.tcl``). The spine has no wider rule: on met5 its wire

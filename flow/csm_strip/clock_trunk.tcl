@@ -455,8 +455,17 @@ proc span_clusters {items size span} {
 proc build_leaf_tree {net} {
   global leaf_tree_sinks leaf_tree_span leaf_tree_branch_leaves leaf_tree_cell
   set sinks {}
+  # A clock gate below the net is a branch of its own, balanced at its own clock pin, and hangs on the net's top
+  # level. Clustered with registers, PLL_CFG's gate shared an axi_clk leaf with four of them, which made that leaf
+  # an inner buffer that the leaf pass never balanced: its registers came 0.6 ns before the rest of the AXI gate's
+  # group, and the flat check read 0.955 ns of skew at ss (run 24).
+  set gates {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[is_clock_gate [$iterm getInst]]} {
+      lappend gates $iterm
       continue
     }
     set box [$iterm getBBox]
@@ -465,6 +474,9 @@ proc build_leaf_tree {net} {
   }
   set name [$net getName]
   regsub -all {[^A-Za-z0-9_]} $name _ name
+  if {![llength $sinks]} {
+    return
+  }
   set leaves [span_clusters $sinks $leaf_tree_sinks $leaf_tree_span]
   # A clock gate's own output stage drives no registers: ten queue entries on one gate saw 176.9 ps of clock slew at
   # tt in run 23 (limit 150)
@@ -507,9 +519,15 @@ proc build_leaf_tree {net} {
   # leaves over 700 um at 0.77 ns of slew at ss
   # So does the relock sequencer's mux: driving its six leaves itself, it saw 831 fF and the leaves 3.8 ns of slew
   # at ss (run 23)
+  foreach gate $gates {
+    if {$top_net ne $net} {
+      $gate disconnect
+      $gate connect $top_net
+    }
+  }
   set branch_leaves $leaf_tree_branch_leaves
   if {!$buffered} {
-    set branch_leaves $::leaf_tree_gate_loads
+    set branch_leaves [expr {max(1, $::leaf_tree_gate_loads - [llength $gates])}]
   }
   set branches [list $leaf_points]
   if {[llength $leaf_points] > $branch_leaves} {
@@ -995,6 +1013,28 @@ proc finish_clock_trunk {} {
   split_slow_clock_nets
 
   move_inner_loads
+
+  # No buffer of the tree drives registers beside another clock cell, since the leaf pass balances only the
+  # buffers that drive registers alone
+  set mixed {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] && ![string match clock_split* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || ![drives_clock_cell $net]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![is_clock_cell [$iterm getInst]]} {
+        lappend mixed [$inst getName]
+        break
+      }
+    }
+  }
+  if {[llength $mixed]} {
+    error "clock trunk: [llength $mixed] buffers drive registers beside clock cells: [join $mixed {, }]"
+  }
 }
 
 # Nets of clock buffers below the taps whose loads see more slew than the limit
@@ -1514,18 +1554,22 @@ proc trunk_nets {} {
   return [lmap name [lsort [array names nets]] {set nets($name)}]
 }
 
-# Double spacing on the trunk against coupling
-# Width buys no delay there: a 1.9 mm met5 segment has about 3 ps of RC against its inverter's drive.
+# Double spacing on the trunk's met4 against coupling
+# Width buys no delay there: a 1.9 mm met5 segment has about 3 ps of RC against its inverter's drive. met5 keeps its
+# own spacing of 1.6 um, over five times met4's 0.3 um. Doubled there too, each trunk wire took two of a gcell's two
+# met5 tracks beside the supply straps, and the congestion check's global route of run 24's final strip left 11
+# horizontal gcells one track over, each on a feed or delay net of the trunk along the SRAM row or the spine; with
+# the rule on met4 alone it left none.
 proc assign_trunk_rule {} {
   set block [ord::get_db_block]
   if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
-    create_ndr -name clock_trunk -spacing {met4 *2 met5 *2} -width {met1 *1 met2 *1 met3 *1 met4 *1 met5 *1}
+    create_ndr -name clock_trunk -spacing {met4 *2} -width {met1 *1 met2 *1 met3 *1 met4 *1 met5 *1}
   }
   set nets [trunk_nets]
   foreach net $nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
-  puts "clock trunk: [llength $nets] trunk nets with double spacing on met4 and met5"
+  puts "clock trunk: [llength $nets] trunk nets with double spacing on met4"
 }
 
 # Corrections of the estimate by clock group, from a routed strip
