@@ -505,9 +505,10 @@ Power-up and test mode
 
 At power-up, hold ``rst_n`` low for at least 8 ``ref_clk`` periods with ``ref_clk`` running. The sequencer leaves any
 start state, applies 0x34 and restarts the clocks after its lock, whether ``rst_n`` is still low then or not. With the
-PLL model's lock time the first restart comes within 140 ``ref_clk`` periods (7.0 us) of the first ``ref_clk`` edge,
-an estimate, and a PLL that locks later than ``HOLD_CYCLES`` periods delays it by the difference. Until that first
-restart ``fe_clk`` and ``s_axi_aclk`` carry no guaranteed edges.
+PLL model's lock time the first restart comes within 320 ``ref_clk`` periods (16.0 us) of the first ``ref_clk`` edge,
+an estimate, and a PLL that locks later than ``HOLD_CYCLES`` periods delays it by the difference. The latest start is
+HOLD with 0x34 already applied and its count just past ``HOLD_CYCLES - 1``, which counts through 255 and wraps
+before the hold ends. Until that first restart ``fe_clk`` and ``s_axi_aclk`` carry no guaranteed edges.
 
 In test mode the PLL receives 0x34 whatever the register and the sequencer hold. The sequencer runs on ``scan_clk``
 through its own clock mux, and ``rst_n`` resets it to IDLE with 0x34 applied and the run level high. ``test_mode``

@@ -104,7 +104,7 @@ they are estimates.
 | Global-route overflow (R8) | 0 at both levels, no entry in the router's congestion report | 0 at both levels, no entry in the router's congestion report | 0 at both levels, no entry in the router's congestion report |0 at both levels; tile no entry, **strip 11 entries in the router's congestion report** |
 | DRC, LVS, antennas | clean at both levels | clean at both levels | clean at both levels |clean at both levels |
 | Scan shift through every chain, PLL unlocked (R2) | 8 chains shift in the routed strip, 1 in the tile | 8 chains shift in the routed strip (1,187 x 4, 730 x 3, 728 flops), 1 in the tile | 8 chains shift in the routed strip (1,187 x 4, 731, 730 x 2, 728 flops; the flag's flop in chain 4), 1 in the tile |8 chains shift in the routed strip (1,187 x 4, 730 x 3, 728 flops), 1 in the tile |
-| No control output unknown after `rst_n` (R3) | 45 signals known over 1,000 cycles (RTL) | 45 signals known over 1,000 cycles (RTL) | 45 signals known over 1,000 cycles (release 1.2's RTL) |45 signals known over 1,000 cycles (RTL); the clocks start from each of the 16 sequencer power-up states within 140 `ref_clk` periods |
+| No control output unknown after `rst_n` (R3) | 45 signals known over 1,000 cycles (RTL) | 45 signals known over 1,000 cycles (RTL) | 45 signals known over 1,000 cycles (release 1.2's RTL) |45 signals known over 1,000 cycles (RTL); the clocks start within 140 `ref_clk` periods from each of the 16 power-up states that the simulation sets (state codes 0 to 7, each with run 0 and applied 0xC3 or 0x34; count, target and the other sequencer flops unknown) |
 | Gate-level runs | tile 14 of 14; strip 24 of 24 | tile 14 of 14; strip 24 of 24 | tile 14 of 14; strip 24 of 24 (release 1.2's bench) |tile 14 of 14; strip 24 of 24 |
 | Mutants (26 of 30, 14 of 20 in control) | tile 100% of both; strip 90% of both | tile 100% of both; strip 96.7%, 95.0% in control | strip 96.7%, 95.0% in control (release 1.2's sources); the flag's 3 fault cases caught |tile 100% of both; strip 96.7%, 95.0% in control |
 | Coverage 90% of lines and branches | strip 94.8% lines, 92.0% branches; tile 100% of both | strip 95.0% lines, 92.4% branches; tile 100% of both | strip 95.0% lines, 92.5% branches |strip 94.3% lines, 91.6% branches; tile 100% of both |
