@@ -443,6 +443,36 @@ its latest register. ``PLL_CFG``'s gate hangs one gate and one leaf buffer below
 registers are the group's latest was not read. No build with new corrections or with that group balanced apart was
 made.
 
+Causes of run 24's two misses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Skew. Every register clock pin of run 24 was read at ss on sign-off's parasitics (``sta``, the flat session of
+``flow/scripts/check_flat_timing.tcl``, a throwaway script not kept): 7,682 pins, 4 of them at 4.302 to 4.303 ns and
+the next at 4.747 ns, the latest at 5.257 ns. The four are ``u_registers/shadow_mask[13]``, ``[30]``, ``[58]`` and
+``commit_request``, all on ``clkbuf_axi_clk_leaf7``, whose input came at 3.988 ns while the other 16 leaves of
+``axi_clk`` had theirs at 4.598 to 4.750 ns. The leaf tree of ``axi_clk`` had clustered ``PLL_CFG``'s gate
+(``u_registers/u_config_gate``) into that leaf with the four registers, so the leaf drove a clock cell, and the leaf
+pass, which takes a buffer that drives another clock cell for an inner one, never balanced it: the tree stage's log
+lists the other 16 leaves with their stages and not leaf 7, and the routed clock path shows no stage ahead of it. The AXI
+gate's item, judged on its latest leaf (the config gate's leaf below it), needed no stage.
+
+The mend (commit 14d9013): ``build_leaf_tree`` leaves clock gates out of its leaves and connects them to the net's top
+level, after its drive buffers, so that each gate is a branch of its own, balanced at its clock pin; and the tree
+stage stops when any buffer of the tree drives registers beside another clock cell. On run 24's placed strip
+(``8_detail_place.odb``, the tree stage alone, 4 threads), the mended build balanced all 17 ``axi_clk`` leaves (4.718
+to 4.772 ns against 4.771 ns at placement, a stage each), and its target fell from 4.895 to 4.771 ns; the old leaf
+tree with the new stop ended the stage with "1 buffers drive registers beside clock cells: clkbuf_axi_clk_leaf7".
+
+Congestion. The check's 11 report entries on run 24's final strip were each one horizontal track over in a 6.9 um
+gcell (capacity 14 to 18), with no layer over capacity. Each held a trunk net: the SRAM feeds ``clock_sram0_net``,
+``clock_sram1_south_net`` and ``clock_sram2_south_net`` along the row's edges (8 entries), ``clock_fe1_net`` in the
+north channel (2) and two delay nets at the east end of the spine (1). The trunk's non-default rule doubled the
+spacing on met4 and met5; met5 has two tracks in a gcell (3.4 um pitch), so a double-spaced met5 wire took both. The
+flow's own global route runs before the rule is assigned, and saw no overflow. The check on copies of run 24's
+``final.odb`` (openroad, 2 and 4 threads): as built 11 entries; every rule removed, none; the rule on met4 alone, none.
+met5's minimum spacing (1.6 um) is over five times met4's (0.3 um), so the rule now doubles met4 alone (commit
+14d9013).
+
 Gaps, reset, views and loss of lock
 -----------------------------------
 
