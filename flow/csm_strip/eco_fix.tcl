@@ -9,12 +9,20 @@
 # u_clock_gen/u_sequencer/state[2] missed hold in shift by 0.242 ns at ss and 0.155 ns at ff. The delay is gone; the
 # sequencer's own paths and its ref_clk port skew do not depend on it, since it moved the whole branch.
 
+# The round's last slew pass works at 0.80 of the SDC's limit, in place of 0.85
+# This is the strip's last slow-corner round, and its slew pass reads the wires before the round's own route; the
+# routes of this round and the two fast-corner rounds after it can still change a net that no edit touched. In run 25
+# the readout net u_readout/net14650 (a buf_4 driving 0.09 pF) read 0.418 ns at ss at the pass, under 0.425 ns; this
+# round's route took its capacitance from 0.0859 to 0.0917 pF, the flow then read 0.442 ns, and sign-off 0.5086 ns
+# (limit 0.5). With a route adding 5.8% of slew and sign-off reading 1.151 times the flow, as on that pin, a pin
+# passed at 0.400 ns reads about 0.487 ns in sign-off.
+set slew_target_fraction 0.80
+
 # Buffer the nets whose driver is already at its cell's largest size and still too slow
 # The slew pass upsizes drivers and leaves a driver at its largest size as it is: in run 15's sign-off the settings'
 # apply pulse, a nor2_8 (u_settings/_15_), drove 582 um of wire at 0.674 ns of slew at ss (limit 0.5). Such a net
 # gets a buf_16 beside its driver, which takes over its loads. Buffers and inverters at their largest size, clock
-# nets, dont_touch cells and nets with a port are left out and listed. The threshold is the slew pass's, 0.85 of the
-# SDC's limit.
+# nets, dont_touch cells and nets with a port are left out and listed. The threshold is the round's slew pass's.
 set block [ord::get_db_block]
 set channel [open $sdc_file]
 set sdc_text [read $channel]
@@ -22,7 +30,7 @@ close $channel
 if {![regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} $sdc_text -> design_slew_limit]} {
   error "eco_fix: no set_max_transition on the design in $sdc_file"
 }
-set threshold [expr {0.85 * $design_slew_limit}]
+set threshold [expr {$slew_target_fraction * $design_slew_limit}]
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
 set candidates {}
 foreach net [$block getNets] {
