@@ -518,6 +518,27 @@ Runs
      - clean
      - strip 45.89%; skew 0.955 ns at ss (limit 0.7, missed)
      - ``respin-2.0.rst``
+   * - run 25, release 2.0 (237b4e6, strip from ``12_eco_fix`` at 4952855)
+     - ``csm_tile``, ``csm_strip``
+     - at 237b4e6: tile SIGNOFF PASS (28), strip SIGNOFF FAIL on electrical (one slew pin, 0.5086 ns); at 4952855:
+       tile PASS (28), strip PASS (32), every project check passes; ``--release`` tile PASS (29), strip not ended at this writing
+     - tile +0.348 ns, strip +0.525 ns
+     - 0
+     - tile +0.062 ns (ff); strip +0.102 ns (ff, func and shift)
+     - 0; no entry in the congestion report at either level
+     - clean
+     - strip 45.88%; skew 0.577 ns at ss, insertion 5.090 ns
+     - ``respin-2.0.rst``
+   * - run 26, clean checkout at 4952855
+     - ``csm_tile``
+     - stopped after the tile's detailed routing (time)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - ``respin-2.0.rst``
 
 Release 1.0 is closure run 3: both levels SIGNOFF PASS and ``signoff run --release`` PASS on its build, with the design
 and flow of commit 20270bb. It stays buildable from that commit. A single ``make -k -j2 signoff NUM_CORES=6

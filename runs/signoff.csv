@@ -3,19 +3,19 @@ csm_strip,bench_cycles,2823
 csm_strip,bench_mcounts_per_s,320
 csm_strip,bench_workload_end_ns,36775
 csm_strip,bench_workload_start_ns,14275
-csm_strip,cell_area_um2,275754
+csm_strip,cell_area_um2,275174
 csm_strip,core_area_um2,6.86132e+06
 csm_strip,die_area_um2,7.04762e+06
-csm_strip,excepted_endpoints,84
+csm_strip,excepted_endpoints,110
 csm_strip,exceptions,12
-csm_strip,hold_slack_ns,0.103151
+csm_strip,hold_slack_ns,0.102444
 csm_strip,max_delays_ns,10
 csm_strip,period_ns,50
-csm_strip,power_mw,135.108
-csm_strip,setup_slack_ns,0.482039
+csm_strip,power_mw,135
+csm_strip,setup_slack_ns,0.524542
 csm_strip,synth_cells,13299
-csm_strip,timed_endpoints,16953
-csm_strip,wire_length_um,2.34099e+06
+csm_strip,timed_endpoints,16966
+csm_strip,wire_length_um,2.33935e+06
 csm_strip-eco,bench_cycles,2823
 csm_strip-eco,bench_mcounts_per_s,320
 csm_strip-eco,bench_workload_end_ns,36775

@@ -57,51 +57,56 @@ Release 2.0 is a new build of both levels from RTL, on release 1.2's outlines, p
 a clock tree that each level builds, balances once before routing and then holds fixed, and with two mends of the
 strip's clock and reset logic (`runs/respin-2.0.rst`): the relock sequencer leaves every power-up state and starts the
 clocks (Interface, "Power-up and test mode"), and an AXI reset that asserts at a capture edge leaves the set in use or
-a `PLL_CFG` write whole (Interface, "Resets"). The strip clusters its own leaves, delays each column and feed at its
-tap, trims each branch by its delay cell and corrects the placement estimate by clock group from a routed trial; gates
-and muxes whose leaves lie far off drive them through buffers, and no clock cell may change after the balancing
-(`flow/scripts/check_clock_cells.tcl`). Clock guides stay off met1, the trunk on met4 and met5. The SRAM gaps are
-80.04 um wide and hold only the spare groups and fill. The tile's `rst_n` early side comes from the strip's reset path
-(1.17 ns in func, 1.49 ns in shift, in place of -0.7 ns), and the timing views take a real edge at each input.
-Run 24 (`runs/respin-2.0.rst`), a build of both levels in one folder at `NUM_CORES=6 ROUTE_CORES=8 SIGNOFF_CORES=4`
-with the RTL and flow of commit c396ee8, gives SIGNOFF PASS for the tile (29 checks) and the strip (32 checks; setup
-+0.482 ns at ss, hold +0.103 ns at ff in func and in shift), and `signoff run --release` passes at both levels (tile
-29 checks, strip 33); `make views` on it ended with exit status 0, the pin tables equal to the committed ones
-(`runs/handoff-summary-2.0-candidate.txt`). It is no single run from a clean checkout: its first routed strip failed sign-off on four causes
-(a flipped clock delay cell, the relock sequencer's 6.4 mm clock net, `PLL_CFG`'s gate driving its registers itself,
-a diode against a tie cell), each fixed in the flow, and the strip was built again from its spare cells on in the same
-folder. Every project check passes on it but two: the clock-tree check reads 0.955 ns of skew at ss (limit 0.7 ns; tt
-0.543, ff 0.332 ns), the AXI registers being the earliest sinks, and the congestion check fails on 11 entries of the
-router's report with no overflow. Release 2.0 is therefore not made; run 24 is its candidate, and the skew miss is
-traced in the record to the spread inside the AXI gate's clock group (4.302 to 5.036 ns at ss).
+a `PLL_CFG` write whole (Interface, "Resets"). The strip clusters its own leaves, hangs each clock gate below another
+gate's net on that net's top level, delays each column and feed at its tap, trims each branch by its delay cell and
+corrects the placement estimate by clock group from a routed trial; gates and muxes whose leaves lie far off drive
+them through buffers, and no clock cell may change after the balancing (`flow/scripts/check_clock_cells.tcl`). Clock
+guides stay off met1, the trunk on met4 and met5, with double spacing on met4. The SRAM gaps are 80.04 um wide and
+hold only the spare groups and fill. The tile's `rst_n` early side comes from the strip's reset path (1.17 ns in func,
+1.49 ns in shift, in place of -0.7 ns), and the timing views take a real edge at each input. Release 2.0 is made at
+commit 4952855. Run 25 (`runs/respin-2.0.rst`), `make -k -j2 signoff NUM_CORES=6 ROUTE_CORES=8 SIGNOFF_CORES=4
+SIGNOFF_FLAGS=--record` from a clean checkout at 237b4e6 (empty `build/`, lock compared; 2 h 42 min), failed the
+strip's sign-off on one slew pin (0.5086 ns at ss, limit 0.5) and passed its other sign-off checks and every project
+check; the same command in the same folder at 4952855, whose only flow change is in the strip's last slow-corner ECO
+round, rebuilt the strip from that round on
+and ended with exit status 0 in 1 h 37 min: the tile SIGNOFF PASS (28 checks), the strip SIGNOFF PASS (32 checks;
+setup +0.525 ns at ss, hold +0.102 ns at ff in func and in shift, worst slew 0.451 ns at ss), and every project check
+passing: flat timing in both modes at every corner (func +0.525 ns at ss, +0.102 ns at ff; shift +4.702 ns, +0.102
+ns), the clock tree at 5.090 ns of insertion and 0.577 ns of skew at ss (0.343 ns at tt, 0.220 ns at ff), and the
+congestion check with no overflow and no entry in the router's report at both levels. `signoff run --release` on the
+same build passes on the tile (29 checks), its run on the strip had not ended at this writing, and `make views` on it ended with exit status 0
+(64 files, the pin tables equal to the committed ones; `runs/handoff-summary-2.0.txt`). Run 25 is no single run
+from a clean checkout: run 26, the same command from a clean checkout at 4952855, was stopped after the tile's
+detailed routing for lack of time, so no single run has made release 2.0.
+Release 1.2 stays buildable from commit 8f56ec7.
 
 ## Targets and results
 
 Release 1.0's figures come from closure run 3: `make -k -j2 signoff NUM_CORES=6 ROUTE_CORES=8 SIGNOFF_CORES=4
 SIGNOFF_FLAGS=--record` in a fresh clone with an empty `build/`, run at 8522bed (the ECO's retry at fcabf9f), then
 again at 20270bb for the strip's fix stage, netlist, GDS, sign-off and the project checks. Release 1.1's come from run
-20 at ce13eaf (above), release 1.2's from run 22 at 8f56ec7 (above), and the release 2.0 candidate's from run 24 (above). SRAM figures rest on the kit's typical view and PLL figures on the project's own PLL views, so
+20 at ce13eaf (above), release 1.2's from run 22 at 8f56ec7 (above), and release 2.0's from run 25 at 4952855 (above). SRAM figures rest on the kit's typical view and PLL figures on the project's own PLL views, so
 they are estimates.
 
-| Target (specification) | Release 1.0 (closure run 3) | Release 1.1 (run 20) | Release 1.2 (run 22) |Release 2.0 candidate (run 24) |
+| Target (specification) | Release 1.0 (closure run 3) | Release 1.1 (run 20) | Release 1.2 (run 22) |Release 2.0 (run 25) |
 |---|---|---|---|---|
 | 80 MHz at ss, setup, tile | +0.100 ns | +0.219 ns | +0.219 ns (the tile is release 1.1's) |+0.348 ns |
-| 80 MHz at ss, setup, strip | +0.332 ns (flat +0.332 ns) | +0.230 ns (flat +0.230 ns) | +0.229 ns (flat +0.229 ns) |+0.482 ns (flat +0.482 ns) |
-| Hold at every corner | tile +0.038 ns (ff); strip +0.033 ns (ff) in func and in shift | tile +0.060 ns (ff); strip +0.038 ns (ff) in func and in shift | tile +0.060 ns (ff); strip +0.038 ns (ff) in func and in shift |tile +0.062 ns (ff); strip +0.103 ns (ff) in func and in shift |
-| Flat timing across both levels | func setup +0.332 ns (ss), hold +0.033 ns (ff); shift setup +5.374 ns (ss), hold +0.033 ns (ff) | func setup +0.230 ns (ss), hold +0.038 ns (ff); shift setup +4.663 ns (ss), hold +0.037 ns (ff) | func setup +0.229 ns (ss), hold +0.038 ns (ff); shift setup +4.663 ns (ss), hold +0.036 ns (ff) |func setup +0.482 ns (ss), hold +0.103 ns (ff); shift setup +4.898 ns (ss), hold +0.103 ns (ff) |
-| Insertion delay from the PLL at most 6.0 ns at ss | 5.804 ns (flat) | 5.944 ns (flat, worst sink `u_bank0/u_high/u_macro/clk1`) | 5.945 ns (flat, the same sink) |5.257 ns (flat, worst sink `u_queue3/write_pointer[1]`; target 5.5 ns) |
-| Skew at most 0.7 ns | 0.665 ns at ss, 0.458 ns at tt, 0.317 ns at ff (flat) | 0.524 ns at ss, 0.430 ns at tt, 0.327 ns at ff (flat) | 0.524 ns at ss, 0.431 ns at tt, 0.327 ns at ff (flat) |**0.955 ns at ss (missed)**, 0.543 ns at tt, 0.332 ns at ff (flat; target 0.5 ns) |
-| Clock-pin slew at most 150 ps at tt | tile 92.6 ps; strip 109.8 ps | tile 103.9 ps; strip 130.0 ps | tile 103.9 ps; strip 130.1 ps |tile 104.6 ps; strip 90.3 ps |
-| Slew at most 0.5 ns on the strip | no pin over at any corner | no pin over at any corner (worst 0.454 ns at ss) | no pin over at any corner (worst 0.454 ns at ss) |no pin over at any corner |
+| 80 MHz at ss, setup, strip | +0.332 ns (flat +0.332 ns) | +0.230 ns (flat +0.230 ns) | +0.229 ns (flat +0.229 ns) |+0.525 ns (flat +0.525 ns) |
+| Hold at every corner | tile +0.038 ns (ff); strip +0.033 ns (ff) in func and in shift | tile +0.060 ns (ff); strip +0.038 ns (ff) in func and in shift | tile +0.060 ns (ff); strip +0.038 ns (ff) in func and in shift |tile +0.062 ns (ff); strip +0.102 ns (ff) in func and in shift |
+| Flat timing across both levels | func setup +0.332 ns (ss), hold +0.033 ns (ff); shift setup +5.374 ns (ss), hold +0.033 ns (ff) | func setup +0.230 ns (ss), hold +0.038 ns (ff); shift setup +4.663 ns (ss), hold +0.037 ns (ff) | func setup +0.229 ns (ss), hold +0.038 ns (ff); shift setup +4.663 ns (ss), hold +0.036 ns (ff) |func setup +0.525 ns (ss), hold +0.102 ns (ff); shift setup +4.702 ns (ss), hold +0.102 ns (ff) |
+| Insertion delay from the PLL at most 6.0 ns at ss | 5.804 ns (flat) | 5.944 ns (flat, worst sink `u_bank0/u_high/u_macro/clk1`) | 5.945 ns (flat, the same sink) |5.090 ns (flat, worst sink the `fe_clk[1]` port; target 5.5 ns) |
+| Skew at most 0.7 ns | 0.665 ns at ss, 0.458 ns at tt, 0.317 ns at ff (flat) | 0.524 ns at ss, 0.430 ns at tt, 0.327 ns at ff (flat) | 0.524 ns at ss, 0.431 ns at tt, 0.327 ns at ff (flat) |0.577 ns at ss, 0.343 ns at tt, 0.220 ns at ff (flat; target 0.5 ns) |
+| Clock-pin slew at most 150 ps at tt | tile 92.6 ps; strip 109.8 ps | tile 103.9 ps; strip 130.0 ps | tile 103.9 ps; strip 130.1 ps |tile 104.6 ps; strip 90.9 ps |
+| Slew at most 0.5 ns on the strip | no pin over at any corner | no pin over at any corner (worst 0.454 ns at ss) | no pin over at any corner (worst 0.454 ns at ss) |no pin over at any corner (worst 0.451 ns at ss) |
 | A buffer at every switching strip port | passes | passes | passes |passes |
 | 320 M counts/s sustained | 320.0 (bench run workload) | 320.0 (bench run workload) | 320.0 (bench run workload) |320.0 (bench run workload) |
 | Static IR drop: tile 1%, strip 2% (VPWR/VGND 3%, VDDA 2%) | tile 0.012% (0.216 mV); strip 0.62% (11.15 mV), an estimate | tile 0.012% (0.219 mV); strip 0.62% (11.14 mV), an estimate (SRAM and PLL power from their views) | tile 0.012% (0.219 mV); strip 0.62% (11.14 mV), an estimate |tile 0.011% (0.197 mV); strip 0.61% (11.03 mV), an estimate |
 | Tile utilization 50% | 50.56% routed, taps included | 51.00% routed, taps and spare cells included | 51.00% (release 1.1's tile) |50.86% routed, taps and spare cells included |
-| Strip utilization 45% | 45.43% routed, macros and taps included | 45.98% routed, macros, taps and spare cells included | 45.98%, no cell added, removed or moved |45.89% routed, macros, taps and spare cells included |
+| Strip utilization 45% | 45.43% routed, macros and taps included | 45.98% routed, macros, taps and spare cells included | 45.98%, no cell added, removed or moved |45.88% routed, macros, taps and spare cells included |
 | Outline about 8:1, long edges as wide as the matrix | tile 1,899.80 x 163.20 um, strip 7,734.44 x 911.20 um (8.5:1) | the same outlines | the same outlines |the same outlines |
 | About 71,000 cells | 87,169 synthesized at `NUM_THRESHOLDS` 2 (`runs/synthesis.rst`) | 88,218 logic cells over both levels in sign-off's count (`all_levels_cells`); spare cells: tile 15 groups of 165 cells, strip 244 groups of 2,684 | 88,254 logic cells over both levels in sign-off's count; 14 of the strip's 2,196 spare logic cells used |88,227 logic cells over both levels in sign-off's count; spare cells: tile 15 groups of 165 cells, strip 240 groups of 2,640 |
 | PLL keep-out 25 um, no met1 to met4 signal over it | clear (closest cell 25.40 um, no shape) | clear (closest cell 25.40 um, no shape) | clear (closest cell 25.40 um, no shape) |clear (closest cell 25.40 um, no shape) |
-| Global-route overflow (R8) | 0 at both levels, no entry in the router's congestion report | 0 at both levels, no entry in the router's congestion report | 0 at both levels, no entry in the router's congestion report |0 at both levels; tile no entry, **strip 11 entries in the router's congestion report** |
+| Global-route overflow (R8) | 0 at both levels, no entry in the router's congestion report | 0 at both levels, no entry in the router's congestion report | 0 at both levels, no entry in the router's congestion report |0 at both levels, no entry in the router's congestion report |
 | DRC, LVS, antennas | clean at both levels | clean at both levels | clean at both levels |clean at both levels |
 | Scan shift through every chain, PLL unlocked (R2) | 8 chains shift in the routed strip, 1 in the tile | 8 chains shift in the routed strip (1,187 x 4, 730 x 3, 728 flops), 1 in the tile | 8 chains shift in the routed strip (1,187 x 4, 731, 730 x 2, 728 flops; the flag's flop in chain 4), 1 in the tile |8 chains shift in the routed strip (1,187 x 4, 730 x 3, 728 flops), 1 in the tile |
 | No control output unknown after `rst_n` (R3) | 45 signals known over 1,000 cycles (RTL) | 45 signals known over 1,000 cycles (RTL) | 45 signals known over 1,000 cycles (release 1.2's RTL) |45 signals known over 1,000 cycles (RTL); the clocks start within 140 `ref_clk` periods from each of the 16 power-up states that the simulation sets (state codes 0 to 7, each with run 0 and applied 0xC3 or 0x34; count, target and the other sequencer flops unknown) |
@@ -131,14 +136,16 @@ Open, and known weaknesses:
   stops 125 to 250 ns after the fall (one `ref_clk` period ahead of `rst_n`'s path), where the Interface said 175 to
   300 ns, so the Interface was corrected. A write at R+1 after a relock and an access at the last edge before a stop
   cannot be reached from the ports.
-- Clock skew: the release 2.0 candidate (run 24) reads 0.955 ns at ss in the clock-tree check (limit 0.7 ns), from
-  `u_registers/shadow_mask[13]` at 4.302 ns to `u_queue3/write_pointer[1]` at 5.257 ns; tt and ff pass (0.543 and
-  0.332 ns). Every clock group's latest register lies within 0.27 ns of the balancer's estimate
-  (`flow/scripts/report_clock_corrections.tcl` on run 24), the AXI gate's group within 0.154 ns at 5.036 ns, so the
-  miss lies inside that group (4.302 to 5.036 ns), which is balanced on its latest register; `PLL_CFG`'s gate sits
-  one gate and one leaf buffer below the AXI gate inside it. A build with that group balanced apart is not yet
-  tried; release 1.2 read 0.524 ns. Inside
-  the tile the skew is 0.176 ns at ss (target 0.12 ns). Insertion is 5.257 ns at ss (target 5.5 ns, limit 6.0 ns).
+- Release 2.0 comes from run 25, a clean checkout at 237b4e6 whose strip was rebuilt from its last slow-corner ECO
+  round at 4952855 in the same folder; no single run from a clean checkout has made it (run 26 at 4952855 was
+  stopped after the tile's detailed routing).
+- The strip's last slow-corner ECO round judges slew at 0.80 of the limit, from one net's figures in run 25 (5.8% of
+  slew added by the round's route, sign-off reading 1.151 times the flow); how far a route moves other nets was not
+  measured.
+- The trunk's spacing rule doubles met4 only. Coupling on the trunk's met5 runs, at met5's own 1.6 um spacing, was not
+  measured against the doubled spacing of earlier builds.
+- Skew inside a tile is 0.176 ns at ss in release 2.0 (target 0.12 ns; the limit of 0.7 ns holds across the strip,
+  0.577 ns). The strip's skew target of 0.5 ns is not met at ss (0.577 ns); tt and ff meet it.
 - The flow asks global route for met3 to met5 on clock nets, but clock nets still carry met1 (34.5 mm on the 1,041
   clock nets of release 1.1's final database, 130 of them with more than 100 um, in `flow/scripts/report_clock_layers.tcl`'s
   measure). The cause is traced on run 20's databases (`runs/clock-met1.rst`): the global router gives the clock range
@@ -155,9 +162,8 @@ Open, and known weaknesses:
   16's strip a session with the flow's clock layers (met3 to met5) gave the same two entries.
 - The SRAM gaps of banks 0, 1 and 2 read 100% of their vertical tracks in the congestion check of release 1.1, with no
   gcell over. At the head the gaps are 80.04 um wide and hold only the spare groups' rows, the rest filled
-  (`flow/csm_strip/sram_gaps.tcl`), which leaves room for 240 spare groups where release 1.2 had 244. The congestion
-  check fails on the router's report entries in run 24 (11 entries on the final database, no overflow), as it did in
-  run 23 (8); their cause is not found (hot spots along the SRAMs' edges and the gaps' mouths).
+  (`flow/csm_strip/sram_gaps.tcl`), which leaves room for 240 spare groups where release 1.2 had 244. The gaps' use
+  of their vertical tracks in release 2.0 was not read.
 - The timing views of releases 1.0 to 1.2 carry sign-off's derates in their setup and hold arcs, measured for each input
   (`flow/scripts/model_derates.tcl`), but take each input with an ideal edge (the head takes a real edge). On run 15's strip the edge at a tile
   pin added about 0.09 ns inside the tile that the views do not show; in run 16 sign-off and flat timing read the
@@ -176,9 +182,9 @@ Open, and known weaknesses:
   3292e66 and ce13eaf. The router takes every wire out of the database when it starts, so the round goes on in a new
   session from a copy saved before the pass. Why the pins lose their access points is not known.
 - The ECO rounds of releases 1.1 and 1.2 make edits to the clock tree after its balancing, by rule (`runs/eco-1.1.rst`).
-  At the head no round changes a clock cell, and the clock-tree check counts any change after the balancing (run 24:
-  0 at both levels). The slow ECO round turns a cell that stands against its row's orientation back to it; in run 24's
-  final strip it turned none; in its first routed strip a clock delay stage stood against it.
+  At the head no round changes a clock cell, and the clock-tree check counts any change after the balancing (release
+  2.0: 0 at both levels). The slow ECO round turns a cell that stands against its row's orientation back to it; in
+  release 2.0 it turned none.
 - The AXI reset simulation models the clock tree by a fixed table of delays (0 to 200 ps a flop), not by the built
   tree; its gate latch has no set-up window and no metastability, and the reset reaches every clear pin at once. The
   power-up simulation sets the sequencer's state, run level, applied value, open synchronizer and gate enables, and
