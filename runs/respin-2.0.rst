@@ -502,7 +502,7 @@ check, in 1 h 37 min with exit status 0:
      - Target
    * - Sign-off
      - tile PASS (29), strip PASS (34)
-     - tile PASS (28), strip PASS (32); ``--release`` tile PASS (29), strip not ended at this writing
+     - tile PASS (28), strip PASS (32); ``--release`` tile PASS (29), strip PASS (33)
      -
    * - Setup at ss, tile and strip
      - +0.219, +0.229 ns
@@ -556,7 +556,7 @@ levels, flat timing in both modes at every corner (func setup +0.525 ns at ss, h
 +4.702 ns at ss, hold +0.102 ns at ff), the clock tree, the PLL keep-out (25.40 um), utilization (50.86% and
 45.88%), the spare checks (tile 15 groups, strip 240) and the congestion check at both levels; each ``-fails`` test
 failed its bad input. ``signoff run --release`` on the same build: tile PASS (29 checks, on the tile of the first
-invocation, which the second left unchanged), strip not ended at this writing.
+invocation, which the second left unchanged), strip PASS (33).
 ``make views`` on the same build ended with exit status 0: 64 files, the pin tables equal to the committed ones, the
 summary in ``handoff-summary-2.0.txt``.
 

@@ -521,7 +521,7 @@ Runs
    * - run 25, release 2.0 (237b4e6, strip from ``12_eco_fix`` at 4952855)
      - ``csm_tile``, ``csm_strip``
      - at 237b4e6: tile SIGNOFF PASS (28), strip SIGNOFF FAIL on electrical (one slew pin, 0.5086 ns); at 4952855:
-       tile PASS (28), strip PASS (32), every project check passes; ``--release`` tile PASS (29), strip not ended at this writing
+       tile PASS (28), strip PASS (32), every project check passes; ``--release`` tile PASS (29), strip PASS (33)
      - tile +0.348 ns, strip +0.525 ns
      - 0
      - tile +0.062 ns (ff); strip +0.102 ns (ff, func and shift)

@@ -74,7 +74,7 @@ setup +0.525 ns at ss, hold +0.102 ns at ff in func and in shift, worst slew 0.4
 passing: flat timing in both modes at every corner (func +0.525 ns at ss, +0.102 ns at ff; shift +4.702 ns, +0.102
 ns), the clock tree at 5.090 ns of insertion and 0.577 ns of skew at ss (0.343 ns at tt, 0.220 ns at ff), and the
 congestion check with no overflow and no entry in the router's report at both levels. `signoff run --release` on the
-same build passes on the tile (29 checks), its run on the strip had not ended at this writing, and `make views` on it ended with exit status 0
+same build passes at both levels (tile 29 checks, strip 33), and `make views` on it ended with exit status 0
 (64 files, the pin tables equal to the committed ones; `runs/handoff-summary-2.0.txt`). Run 25 is no single run
 from a clean checkout: run 26, the same command from a clean checkout at 4952855, was stopped after the tile's
 detailed routing for lack of time, so no single run has made release 2.0.
