@@ -17,11 +17,11 @@ both long edges stay those of release 1.0. The figures in this guide are release
 slack and clock figure of their summary lies within 0.006 ns of release 1.1's (``runs/handoff-summary-1.2.txt``). A figure that rests on the SRAMs' typical-only Liberty or on the project's own PLL
 views is marked as an estimate.
 
-Release 2.0, made at commit 4952855 (run 25, ``runs/respin-2.0.rst``), is a new build of both levels from RTL with
+Release 2.0, made at commit 4952855 (run 27, ``runs/respin-2.0.rst``), is a new build of both levels from RTL with
 release 1.2's register map (``ID`` 0x03), ports and pin tables, and two mends of the strip's clock and reset logic: the
 relock sequencer leaves every power-up state and starts the clocks (Interface, "Power-up and test mode"), and an AXI
 reset at a capture edge leaves the set in use and a ``PLL_CFG`` write whole (Interface, "Resets"). Its views come from
-``make views`` on run 25 (``runs/handoff-summary-2.0.txt``); the pin tables are equal to the committed ones. The
+``make views`` on run 27 (``runs/handoff-summary-2.0.txt``); the pin tables are equal to the committed ones. The
 figures below are release 1.1's where no other release is named.
 
 Release 1.2 is built from release 1.1's sources. ``make`` applies the patches in ``eco/`` in order to a copy under

@@ -561,9 +561,26 @@ invocation, which the second left unchanged), strip PASS (33).
 summary in ``handoff-summary-2.0.txt``.
 
 Run 26, the same command from a clean checkout at 4952855 in a folder of its own, was stopped after the tile's
-detailed routing, since it could not end before this record; no single run from a clean checkout has made release
-2.0. With the thread counts fixed, run 25's stages before ``12_eco_fix`` gave the same tree-stage and global-route
-figures as the trial on run 24's placement, but no comparison of a complete second build was made.
+detailed routing, since it could not end before this record.
+
+Run 27: release 2.0 from one clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 27 is the same command from a clean checkout at 3bee214 (the design and flow of 4952855, with run 25's records),
+with ``../shared`` beside it and an empty ``build/`` linked to a new folder. It ran in 2 h 36 min with exit status 0:
+the tile SIGNOFF PASS (28 checks), the strip SIGNOFF PASS (32 checks), and every project check of ``make signoff``
+passing, each ``-fails`` test failing its bad input. ``signoff run --release`` on the same build: tile PASS (29 checks,
+started after the tile's sign-off while the strip's flow ran), strip PASS (33). ``make views NUM_CORES=6 ROUTE_CORES=8
+SIGNOFF_CORES=4``, started after the project's checks ended, exited 0 with 64 files; the pin tables are equal to the
+committed ones and the summary to ``handoff-summary-2.0.txt``.
+
+Compared with run 25's folder: ``final.def`` and ``final.v`` of both levels are equal byte for byte; the GDS files
+(the levels' and the hand-off's) hold the same records apart from the library and structure date stamps, and each
+SPEF differs only in its ``*DATE`` line. The figures lines of both sign-off runs and of both ``--release`` runs are
+equal at both levels, and the project's clock-tree and flat-timing logs are equal once the folder paths are set
+aside (all nine logs of ``make signoff`` and the nine of the hand-off). Every figure of run 25 in the table above
+is therefore also run 27's, and the routed picture (``csm_strip_routed.png``, drawn from run 25's database) is of the
+same layout.
 
 Gaps, reset, views and loss of lock
 -----------------------------------
@@ -590,8 +607,6 @@ that halves the sequencer's hold (a stop of 97.25 periods).
 What failed or went unchecked
 -----------------------------
 
-- Release 2.0 is made by run 25, a clean checkout whose strip was rebuilt from its last slow-corner ECO round at a
-  later commit in the same folder; run 26, the single run from a clean checkout at that commit, was stopped.
 - Skew at ss is 0.577 ns in release 2.0: the limit of 0.7 ns is met, the target of 0.5 ns is not; skew inside the
   tile misses 0.12 ns at ss (0.176 ns). No corrections were made from run 25.
 - The fix round's slew fraction of 0.80 rests on one net's figures; the growth of slew by the round's route was read

@@ -539,6 +539,17 @@ Runs
      - not run
      - not read
      - ``respin-2.0.rst``
+   * - run 27, release 2.0 (clean checkout at 3bee214, the design and flow of 4952855)
+     - ``csm_tile``, ``csm_strip``
+     - tile SIGNOFF PASS (28), strip SIGNOFF PASS (32), every project check passes; ``--release`` tile PASS (29),
+       strip PASS (33); DEF and netlist equal to run 25's at both levels
+     - tile +0.348 ns, strip +0.525 ns
+     - 0
+     - tile +0.062 ns (ff); strip +0.102 ns (ff, func and shift)
+     - 0; no entry in the congestion report at either level
+     - clean
+     - strip 45.88%; skew 0.577 ns at ss, insertion 5.090 ns
+     - ``respin-2.0.rst``
 
 Release 1.0 is closure run 3: both levels SIGNOFF PASS and ``signoff run --release`` PASS on its build, with the design
 and flow of commit 20270bb. It stays buildable from that commit. A single ``make -k -j2 signoff NUM_CORES=6
@@ -558,7 +569,12 @@ NUM_CORES=6 ROUTE_CORES=8 SIGNOFF_CORES=4`` from a clean checkout at that commit
 and gives SIGNOFF PASS for the tile (29 checks), for release 1.1's strip (33, its figures equal to run 20's) and for the
 ECO's strip (34, ``frozen`` passing), with every project check passing on the ECO's strip; ``signoff run --release`` passes on the tile (29 checks) and on
 the ECO's strip (34), and ``make views`` from the ECO's strip ends with exit status 0, the pin tables equal to release
-1.0's (``eco-1.2.rst``).
+1.0's (``eco-1.2.rst``). Release 2.0 (the relock sequencer and AXI reset mends, a new build of
+both levels from RTL) is made at commit 4952855: run 27, a single ``make -k -j2 signoff NUM_CORES=6 ROUTE_CORES=8
+SIGNOFF_CORES=4 SIGNOFF_FLAGS=--record`` from a clean checkout at 3bee214 (the same design and flow, with run 25's
+records), ran in 2 h 36 min with exit status 0 and gives SIGNOFF PASS for the tile (28 checks) and the strip (32) with
+every project check passing; ``signoff run --release`` passes at both levels (29, 33) and ``make views`` ends with exit
+status 0 (``respin-2.0.rst``).
 
 Slack figures of the placement runs are at placement, with ideal clocks and placement parasitics, and overflow is the
 global route that the detailed-placement stage runs for its congestion report. Figures of the routed runs are

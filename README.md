@@ -64,20 +64,17 @@ them through buffers, and no clock cell may change after the balancing (`flow/sc
 guides stay off met1, the trunk on met4 and met5, with double spacing on met4. The SRAM gaps are 80.04 um wide and
 hold only the spare groups and fill. The tile's `rst_n` early side comes from the strip's reset path (1.17 ns in func,
 1.49 ns in shift, in place of -0.7 ns), and the timing views take a real edge at each input. Release 2.0 is made at
-commit 4952855. Run 25 (`runs/respin-2.0.rst`), `make -k -j2 signoff NUM_CORES=6 ROUTE_CORES=8 SIGNOFF_CORES=4
-SIGNOFF_FLAGS=--record` from a clean checkout at 237b4e6 (empty `build/`, lock compared; 2 h 42 min), failed the
-strip's sign-off on one slew pin (0.5086 ns at ss, limit 0.5) and passed its other sign-off checks and every project
-check; the same command in the same folder at 4952855, whose only flow change is in the strip's last slow-corner ECO
-round, rebuilt the strip from that round on
-and ended with exit status 0 in 1 h 37 min: the tile SIGNOFF PASS (28 checks), the strip SIGNOFF PASS (32 checks;
-setup +0.525 ns at ss, hold +0.102 ns at ff in func and in shift, worst slew 0.451 ns at ss), and every project check
-passing: flat timing in both modes at every corner (func +0.525 ns at ss, +0.102 ns at ff; shift +4.702 ns, +0.102
-ns), the clock tree at 5.090 ns of insertion and 0.577 ns of skew at ss (0.343 ns at tt, 0.220 ns at ff), and the
-congestion check with no overflow and no entry in the router's report at both levels. `signoff run --release` on the
-same build passes at both levels (tile 29 checks, strip 33), and `make views` on it ended with exit status 0
-(64 files, the pin tables equal to the committed ones; `runs/handoff-summary-2.0.txt`). Run 25 is no single run
-from a clean checkout: run 26, the same command from a clean checkout at 4952855, was stopped after the tile's
-detailed routing for lack of time, so no single run has made release 2.0.
+commit 4952855. Run 27 (`runs/respin-2.0.rst`), a single `make -k -j2 signoff NUM_CORES=6 ROUTE_CORES=8
+SIGNOFF_CORES=4 SIGNOFF_FLAGS=--record` from a clean checkout at 3bee214 (the same design and flow, with the records of
+run 25; empty `build/`, lock compared), ended with exit status 0 in 2 h 36 min: the tile SIGNOFF PASS (28 checks), the
+strip SIGNOFF PASS (32 checks; setup +0.525 ns at ss, hold +0.102 ns at ff in func and in shift, worst slew 0.451 ns at
+ss), and every project check passing: flat timing in both modes at every corner (func +0.525 ns at ss, +0.102 ns at ff;
+shift +4.702 ns, +0.102 ns), the clock tree at 5.090 ns of insertion and 0.577 ns of skew at ss (0.343 ns at tt, 0.220
+ns at ff), and the congestion check with no overflow and no entry in the router's report at both levels. `signoff run
+--release` on the same build passes at both levels (tile 29 checks, strip 33), and `make views` on it ended with exit
+status 0 (64 files, the pin tables equal to the committed ones; `runs/handoff-summary-2.0.txt`). Its DEF and netlist at
+both levels are byte for byte those of run 25, the first build of release 2.0, and its GDS and SPEF differ from run
+25's only in their date stamps.
 Release 1.2 stays buildable from commit 8f56ec7.
 
 ## Targets and results
@@ -85,10 +82,10 @@ Release 1.2 stays buildable from commit 8f56ec7.
 Release 1.0's figures come from closure run 3: `make -k -j2 signoff NUM_CORES=6 ROUTE_CORES=8 SIGNOFF_CORES=4
 SIGNOFF_FLAGS=--record` in a fresh clone with an empty `build/`, run at 8522bed (the ECO's retry at fcabf9f), then
 again at 20270bb for the strip's fix stage, netlist, GDS, sign-off and the project checks. Release 1.1's come from run
-20 at ce13eaf (above), release 1.2's from run 22 at 8f56ec7 (above), and release 2.0's from run 25 at 4952855 (above). SRAM figures rest on the kit's typical view and PLL figures on the project's own PLL views, so
+20 at ce13eaf (above), release 1.2's from run 22 at 8f56ec7 (above), and release 2.0's from run 27 at 3bee214 (the design and flow of 4952855; above). SRAM figures rest on the kit's typical view and PLL figures on the project's own PLL views, so
 they are estimates.
 
-| Target (specification) | Release 1.0 (closure run 3) | Release 1.1 (run 20) | Release 1.2 (run 22) |Release 2.0 (run 25) |
+| Target (specification) | Release 1.0 (closure run 3) | Release 1.1 (run 20) | Release 1.2 (run 22) |Release 2.0 (run 27) |
 |---|---|---|---|---|
 | 80 MHz at ss, setup, tile | +0.100 ns | +0.219 ns | +0.219 ns (the tile is release 1.1's) |+0.348 ns |
 | 80 MHz at ss, setup, strip | +0.332 ns (flat +0.332 ns) | +0.230 ns (flat +0.230 ns) | +0.229 ns (flat +0.229 ns) |+0.525 ns (flat +0.525 ns) |
@@ -136,9 +133,6 @@ Open, and known weaknesses:
   stops 125 to 250 ns after the fall (one `ref_clk` period ahead of `rst_n`'s path), where the Interface said 175 to
   300 ns, so the Interface was corrected. A write at R+1 after a relock and an access at the last edge before a stop
   cannot be reached from the ports.
-- Release 2.0 comes from run 25, a clean checkout at 237b4e6 whose strip was rebuilt from its last slow-corner ECO
-  round at 4952855 in the same folder; no single run from a clean checkout has made it (run 26 at 4952855 was
-  stopped after the tile's detailed routing).
 - The strip's last slow-corner ECO round judges slew at 0.80 of the limit, from one net's figures in run 25 (5.8% of
   slew added by the round's route, sign-off reading 1.151 times the flow); how far a route moves other nets was not
   measured.
