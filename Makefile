@@ -18,7 +18,7 @@ PLATFORM_FILES := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
                   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
                   $(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
                   $(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
-STAGE_SCRIPTS := flow/scripts/load.tcl flow/scripts/pins.tcl flow/scripts/layout_image.py
+STAGE_SCRIPTS := flow/scripts/load.tcl flow/scripts/pins.tcl flow/scripts/layout_image.py flow/scripts/port_diodes.tcl
 CLOCK_SCRIPTS := flow/scripts/clock_cells.tcl flow/scripts/tile_trunk.tcl
 STRIP_CLOCK_SCRIPTS := $(CLOCK_SCRIPTS) flow/scripts/clock_groups.tcl flow/csm_strip/clock_trunk.tcl
 

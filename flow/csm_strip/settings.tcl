@@ -63,6 +63,7 @@ set routing_adjustments {met1 0.2 met2 0.2 met3 0.2 met4 0.2 met5 0.2}
 # Placement
 set place_density 0.55
 set buffer_ports 0
+set port_diodes 0
 
 # Port buffers
 # Every port that switches gets a buffer of its own. The pixel inputs' stand in rows of their own above the

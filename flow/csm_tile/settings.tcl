@@ -36,6 +36,10 @@ set place_routability_driven 1
 set buffer_ports 1
 set fanout_tree_nets {scan_en rst_n}
 
+# Antenna diodes beside the input pins (port_diodes.tcl)
+# The strip's antenna check sees the tile's inputs only through the abstract, without the tile's wire on them.
+set port_diodes 1
+
 # Pictures
 # One band a column, stacked west on top
 set picture_bands 4

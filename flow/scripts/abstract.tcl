@@ -34,14 +34,17 @@ if {$view eq "lef"} {
   close $channel
 
   # Sum the areas behind each pin of the block
-  # Gate area counts every cell input on the pin's net, and diffusion every cell output. The diodes that the
-  # block's own repair placed are left out: they stand by the gates they protect and may join the pin only
-  # through the block's upper metal, where OpenROAD applies a pin's diffusion to every layer.
+  # Gate area counts every cell input on the pin's net, and diffusion every cell output and the diode beside an
+  # input pin (port_diodes.tcl). The diodes that the block's own repair placed are left out: they stand by the
+  # gates they protect and may join the pin only through the block's upper metal, where OpenROAD applies a pin's
+  # diffusion to every layer.
   set pin_areas {}
   set unloaded {}
+  set port_diodes_found 0
   foreach bterm [[ord::get_db_block] getBTerms] {
     set gate 0.0
     set diffusion 0.0
+    set port_diode 0
     set net [$bterm getNet]
     if {$net ne "NULL" && [$bterm getSigType] ni {POWER GROUND}} {
       foreach iterm [$net getITerms] {
@@ -49,6 +52,15 @@ if {$view eq "lef"} {
         set master [$mterm getMaster]
         set key [$master getName]/[$mterm getName]
         if {[$master getType] eq "CORE_ANTENNACELL"} {
+          set property [odb::dbStringProperty_find [$iterm getInst] port_pin]
+          if {$property ne "NULL" && [$property getValue] eq [$bterm getName]} {
+            if {![dict exists $cell_areas $key ANTENNADIFFAREA]} {
+              error "abstract: $key on pin [$bterm getName] has no ANTENNADIFFAREA in $cell_lef"
+            }
+            set diffusion [expr {$diffusion + [dict get $cell_areas $key ANTENNADIFFAREA]}]
+            set port_diode 1
+            incr port_diodes_found
+          }
           continue
         }
         if {[$mterm getIoType] eq "INPUT"} {
@@ -63,6 +75,14 @@ if {$view eq "lef"} {
       if {[$bterm getIoType] eq "INPUT" && $gate == 0.0} {
         lappend unloaded [$bterm getName]
       }
+      if {$port_diodes && [$bterm getIoType] eq "INPUT" && !$port_diode} {
+        error "abstract: input [$bterm getName] has no diode of its own on its net"
+      }
+    }
+    # An input that reaches no gate inside the block gets the gate area that the kit's macros are given
+    # (sram_views.tcl), so that the top's check and repair still treat its wire.
+    if {[$bterm getIoType] eq "INPUT" && $gate == 0.0 && [$bterm getSigType] ni {POWER GROUND}} {
+      set gate 0.06
     }
     dict set pin_areas [$bterm getName] [list $gate $diffusion]
   }
@@ -76,7 +96,8 @@ if {$view eq "lef"} {
   # Write the areas into the abstract's pins
   # The block's own wire on each net (ANTENNAPARTIALMETALSIDEAREA) is left out, since OpenROAD's antenna checker,
   # which the router's repair and sign-off use, reads only gate and diffusion areas. The top's check thus misses
-  # that wire, up to 0.68 of the side-area ratio limit on met3 at the routed tile's inputs.
+  # that wire; the diode beside each input pin (port_diodes.tcl) holds it and the top's wire at the pin to its
+  # diffusion.
   set channel [open $bare_file]
   set lines [split [read $channel] \n]
   close $channel
@@ -110,7 +131,8 @@ if {$view eq "lef"} {
   puts -nonewline $channel [join $edited \n]
   close $channel
   puts "abstract: gate area on $gated pins, diffusion on $diffused of [llength $written]"
-  puts "abstract: [llength $unloaded] inputs reach no gate inside the block: [lsort -dictionary $unloaded]"
+  puts "abstract: [llength $unloaded] inputs reach no gate inside the block (gate area 0.06 written): [lsort -dictionary $unloaded]"
+  puts "abstract: $port_diodes_found input pins with a diode of their own"
   puts "wrote $lef_file"
 } else {
   # Write the timing model of one corner

@@ -27,6 +27,12 @@ source [file join $level_dir floorplan.tcl]
 # The kit's rule is a tap within 15 um along each well, so taps stand 14 um apart in a checkerboard.
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 
+# Place a diode beside each input pin of a hardened block (port_diodes.tcl)
+if {$port_diodes} {
+  source [file join [file dirname [info script]] port_diodes.tcl]
+  place_port_diodes
+}
+
 # Report the outline
 set block [ord::get_db_block]
 set core [$block getCoreArea]

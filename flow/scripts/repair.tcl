@@ -97,6 +97,12 @@ if {[info exists port_buffer_script]} {
   buffer_ports -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 }
 
+# Join the input pins' diodes, now that each input net runs from its pin to its buffer (port_diodes.tcl)
+if {$port_diodes} {
+  source [file join [file dirname [info script]] port_diodes.tcl]
+  connect_port_diodes
+}
+
 # Spread the tie cells to their loads
 foreach port {HI LO} {
   repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/$port
