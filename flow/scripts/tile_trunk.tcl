@@ -77,9 +77,10 @@ proc build_tile_clock_tree {} {
   set core_bottom [microns [[$block getCoreArea] yMin]]
 
   # Take the registers off the port's net
+  # The pin's antenna diode (port_diodes.tcl) stays on it.
   set sinks {}
   foreach iterm [$clock_net getITerms] {
-    if {![$iterm isInputSignal]} {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
       continue
     }
     set box [[$iterm getInst] getBBox]
