@@ -89,7 +89,7 @@ tile-route: tile-cts
 # Detailed routing left two pins at 0.81 ns of slew at ss (limit 0.75) and one net over the antenna ratio
 # in the clean-checkout run at b737f12.
 tile-eco: tile-route
-	$(call openroad_stage,csm_tile,$(TILE_SDC),12_eco,eco.tcl,build/csm_tile/11_detail_route.odb,flow/scripts/extract.tcl $(CLOCK_SCRIPTS),$(ROUTE_CORES),ECO_CORNER=ss_100C_1v60 ECO_INPUT=11_detail_route ECO_OUTPUT=12_eco)
+	$(call openroad_stage,csm_tile,$(TILE_SDC),12_eco,eco.tcl,build/csm_tile/11_detail_route.odb,flow/scripts/extract.tcl $(CLOCK_SCRIPTS) flow/scripts/eco_ties.tcl,$(ROUTE_CORES),ECO_CORNER=ss_100C_1v60 ECO_SCRIPT=flow/scripts/eco_ties.tcl ECO_INPUT=11_detail_route ECO_OUTPUT=12_eco)
 
 tile-final: tile-eco
 	$(RUN) -name csm_tile-final -stamp build/csm_tile/stamps/final -log build/csm_tile/logs/final.log \
@@ -157,7 +157,7 @@ strip-route: strip-cts
 # The clock tree is fixed from its balancing on, so no round changes a clock cell. The fix round repairs setup to
 # 0.45 ns at ss with the tile's Liberty.
 strip-eco: strip-route
-	$(call openroad_stage,csm_strip,$(STRIP_SDC),12_eco_slow,eco.tcl,build/csm_strip/11_detail_route.odb,$(STRIP_MACROS) flow/scripts/extract.tcl $(STRIP_CLOCK_SCRIPTS) flow/csm_strip/eco_ties.tcl,$(ROUTE_CORES),ECO_CORNER=ss_100C_1v60 ECO_SCRIPT=flow/csm_strip/eco_ties.tcl ECO_INPUT=11_detail_route ECO_OUTPUT=12_eco_slow)
+	$(call openroad_stage,csm_strip,$(STRIP_SDC),12_eco_slow,eco.tcl,build/csm_strip/11_detail_route.odb,$(STRIP_MACROS) flow/scripts/extract.tcl $(STRIP_CLOCK_SCRIPTS) flow/scripts/eco_ties.tcl,$(ROUTE_CORES),ECO_CORNER=ss_100C_1v60 ECO_SCRIPT=flow/scripts/eco_ties.tcl ECO_INPUT=11_detail_route ECO_OUTPUT=12_eco_slow)
 	$(call openroad_stage,csm_strip,$(STRIP_SDC),12_eco,eco.tcl,build/csm_strip/12_eco_slow.odb,$(STRIP_MACROS) flow/scripts/extract.tcl $(STRIP_CLOCK_SCRIPTS),$(ROUTE_CORES),ECO_CORNER=ff_n40C_1v95 ECO_INPUT=12_eco_slow ECO_OUTPUT=12_eco)
 	$(call openroad_stage,csm_strip,$(STRIP_SDC),12_eco_fix,eco.tcl,build/csm_strip/12_eco.odb,$(STRIP_MACROS) flow/scripts/extract.tcl $(STRIP_CLOCK_SCRIPTS) flow/csm_strip/eco_fix.tcl,$(ROUTE_CORES),ECO_CORNER=ss_100C_1v60 ECO_SETUP=0.45 ECO_SCRIPT=flow/csm_strip/eco_fix.tcl ECO_INPUT=12_eco ECO_OUTPUT=12_eco_fix)
 	$(call openroad_stage,csm_strip,$(STRIP_SDC),12_eco_hold,eco.tcl,build/csm_strip/12_eco_fix.odb,$(STRIP_MACROS) flow/scripts/extract.tcl $(STRIP_CLOCK_SCRIPTS),$(ROUTE_CORES),ECO_CORNER=ff_n40C_1v95 ECO_INPUT=12_eco_fix ECO_OUTPUT=12_eco_hold)

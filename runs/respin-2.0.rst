@@ -356,7 +356,7 @@ each fixed at commits 2485349 and c396ee8, and the strip was built again from it
 
 - a FIRM clock delay stage (``clock_delay286``) stood as MX in an R0 row, so VPWR and VGND each came in two pieces and
   shorted (grid, LVS, routing, IR, and 15 DRC markers, all at that cell); the slow ECO round now gives every cell its
-  row's orientation (``flow/csm_strip/eco_ties.tcl``);
+  row's orientation (``flow/scripts/eco_ties.tcl``);
 - the relock sequencer's mux drove its leaves 6.4 mm away (772 fF, 3.549 ns of slew at ss); a gate or mux whose leaves
   span more than 150 um now drives them through a ``clkbuf_16``, with repeaters every 1,000 um (seven on that net);
 - ``PLL_CFG``'s clock gate drove its nine registers itself (153.4 ps of clock slew at tt, limit 150); it now has a

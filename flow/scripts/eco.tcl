@@ -202,38 +202,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $locked] unchanged cells locked for legalisation"
 detailed_placement
-
-# Free the tie cells that a moved cell now stands against
-# The legaliser keeps a moving cell's own padding but not a locked neighbour's, and in the tile's ECO round after
-# the input pins' diodes came in, two upsized cells landed against tie cells inside their one-site padding
-# (DPL-0011). Those tie cells are unlocked and legalised again.
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set moved {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
-    lappend moved $inst
-  }
-}
-set freed 0
-foreach inst $locked {
-  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach other $moved {
-    set other_box [$other getBBox]
-    if {[$other_box yMin] == [$box yMin] && [$other_box xMin] < [$box xMax] + $site_width &&
-        [$other_box xMax] > [$box xMin] - $site_width} {
-      $inst setPlacementStatus PLACED
-      incr freed
-      break
-    }
-  }
-}
-if {$freed} {
-  puts "eco: $freed tie cells against moved cells legalised again"
-  detailed_placement
-}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

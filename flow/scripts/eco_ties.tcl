@@ -1,7 +1,8 @@
-# Strip edits of the slow ECO round: antenna diodes off the tie cells
+# Edits of the slow ECO round at both levels: antenna diodes off the tie cells
 
 # The routed stage's antenna repair places its diodes without the tie cells' padding, and in run 24 it put
-# ANTENNA_2588 against u_bank1/u_low/u_macro_16617, which stopped the round's placement check (DPL-0033). Each such
+# ANTENNA_2588 against u_bank1/u_low/u_macro_16617 in the strip, and in run 28 ANTENNA_560 between two tie cells of
+# g_column[2].g_row[3].u_decision in the tile, which stopped the round's placement check (DPL-0033). Each such
 # diode is moved a site away from its tie cell, so that the round leaves it unlocked, the legaliser places it with
 # the padding kept, and its net is routed again.
 set block [ord::get_db_block]
