@@ -1,10 +1,12 @@
-# Flat timing, clock tree, keep-out, utilization and congestion checks
+# Flat timing, clock tree, keep-out, utilization, congestion and tile-boundary antenna checks
 
 CHECKS_TIMING_DIR := build/checks_timing
 FLAT_STRIP_OUT ?= build/signoff/csm_strip
 FLAT_TILE_OUT ?= build/signoff/csm_tile
 CHECK_TILE_DB ?= build/csm_tile/final.odb
 CHECK_STRIP_DB ?= build/csm_strip/final.odb
+CHECK_TILE_DEF ?= build/csm_tile/final.def
+CHECK_STRIP_DEF ?= build/csm_strip/final.def
 SPARES_USED ?=
 UTILIZATION_BAND ?= 5.0
 ALLOW_UNROUTED ?= 0
@@ -21,12 +23,14 @@ STANDIN_STRIP_DB ?= build/csm_strip/8_detail_place.odb
 .PHONY: checks-timing checks-timing-fails checks-timing-views checks-timing-placed \
         check-clock-tree check-clock-tree-fails check-flat-timing check-flat-timing-fails \
         check-pll-keepout check-pll-keepout-fails check-utilization check-utilization-fails \
-        check-congestion check-congestion-fails check-spares check-spares-fails
+        check-congestion check-congestion-fails check-spares check-spares-fails \
+        check-tile-antenna check-tile-antenna-fails
 
-checks-timing: check-clock-tree check-flat-timing check-pll-keepout check-utilization check-congestion check-spares
+checks-timing: check-clock-tree check-flat-timing check-pll-keepout check-utilization check-congestion check-spares \
+               check-tile-antenna
 
 checks-timing-fails: check-clock-tree-fails check-flat-timing-fails check-pll-keepout-fails check-utilization-fails \
-                     check-congestion-fails check-spares-fails
+                     check-congestion-fails check-spares-fails check-tile-antenna-fails
 
 # One flat session per corner or mode, all run before the verdict
 # The SPEF reader's warnings stay in the session's log and are only counted on the console.
@@ -66,6 +70,22 @@ check-flat-timing:
 
 check-flat-timing-fails:
 	env STRIP_OUT=$(FLAT_STRIP_OUT) TILE_OUT=$(FLAT_TILE_OUT) STA="$(CHECK_STA)" sh tests/check_flat_timing_fails.sh
+
+# Antenna ratios across the tile boundary
+# The strip's antenna check sees the tiles only through their abstracts; this one adds the tile's own wire and
+# gates behind each pin (scripts/check_tile_antenna.py).
+TILE_ANTENNA_LEFS := --tech $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --lef build/csm_tile/abstract/csm_tile.lef \
+  --lef build/views/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef --lef views/csm_pll/csm_pll.lef
+
+check-tile-antenna:
+	@mkdir -p $(CHECKS_TIMING_DIR)
+	timeout $(CHECK_TIMEOUT) python3 scripts/check_tile_antenna.py $(TILE_ANTENNA_LEFS) --strip $(CHECK_STRIP_DEF) \
+	  --tile $(CHECK_TILE_DEF) --report $(CHECKS_TIMING_DIR)/tile_antenna.txt \
+	  $(foreach bit,13 14 29 30 45 46,--show 'eastbound_state[$(bit)]')
+
+check-tile-antenna-fails:
+	env CHECK_TILE_ANTENNA="timeout $(CHECK_TIMEOUT) python3 scripts/check_tile_antenna.py" sh tests/check_tile_antenna_fails.sh
 
 # PLL keep-out on the strip database
 check-pll-keepout:
