@@ -187,8 +187,15 @@ Open, and known weaknesses:
   not kept, watched FRAME, the drop counters, `STATUS.QUEUE_DROP`, `STATUS.CLEARING`, `COMMIT[0]` and
   `ACTIVE_WINDOW`, but not `STATUS.OVERRUN` or `FRAME[20:16]` at a frame's last word.
 - The tile's abstract carries its pins' gate and diffusion areas, so the strip's antenna repair and check see the
-  nets into the tiles. OpenROAD's checker reads no partial metal area, so the tile's own wire on those nets is not
-  counted at the strip. Release 1.0 was built without these values.
+  nets into the tiles, but OpenROAD's checker reads no partial metal area, so the tile's own wire on those nets is not
+  counted there. Release 1.0 was built without these values. Releases 1.0 to 2.0 have no diode at the tile's inputs.
+  At the head a diode stands beside each of the tile's 292 input pins (`flow/scripts/port_diodes.tcl`), and
+  `make check-tile-antenna` adds the tile's wire, gates and diodes behind each pin to every strip net into a tile.
+  That check counts no wire inside the SRAMs or the PLL (their LEFs give none), no via enclosure and no cut layer's
+  area ratio, and takes each wire segment's perimeter as its side.
+- The strip's hand-off LEF carries no antenna gate or diffusion area on its pins, and the strip's own inputs have no
+  diode of their own, so a chip-level antenna check does not see the strip's wire and gates behind its pins. Not
+  changed in this build.
 - The strip bench repeats blocks of code: the `duplicates` tool lists 81 runs of six or more lines shared within
   `tb/csm_strip_tb.sv`. They are not folded into tasks in this release.
 - The RTL simulations in `tests/reset_sim`, `tests/lockloss` and `tests/axi_reset` each repeat the strip's port
