@@ -74,42 +74,58 @@ ns at ff), and the congestion check with no overflow and no entry in the router'
 --release` on the same build passes at both levels (tile 29 checks, strip 33), and `make views` on it ended with exit
 status 0 (64 files, the pin tables equal to the committed ones; `runs/handoff-summary-2.0.txt`). Its DEF and netlist at
 both levels are byte for byte those of run 25, the first build of release 2.0, and its GDS and SPEF differ from run
-25's only in their date stamps.
+25's only in their date stamps. Release 2.0's tiles have no diode at their inputs, and six of its nets into tiles 1
+to 3 (`eastbound_state[13]`, `[14]`, `[29]`, `[30]`, `[45]` and `[46]`) are over the met3 side-area ratio once the
+tiles' own wire is counted (661 and 637 against 400, measured on its GDS outside this project's checks), which the
+strip's antenna check, reading the tile's abstract, does not see.
 Release 1.2 stays buildable from commit 8f56ec7.
+
+The head puts an antenna diode beside each of the tile's 292 input pins, placed with the floorplan and joined to the
+pin's net once the inputs are buffered (`flow/scripts/port_diodes.tcl`); the tile's abstract gives each input its
+diode's diffusion area and the four inputs that reach no gate a gate area of 0.06 um2. `make check-tile-antenna`
+(`scripts/check_tile_antenna.py`) adds, on every strip net into a tile, the tile's own wire, gates and diodes behind
+each pin, layer by layer as the metal is made. Run 28, a single `make -k -j2 signoff NUM_CORES=6 ROUTE_CORES=8
+SIGNOFF_CORES=4 SIGNOFF_FLAGS=--record` in the main checkout (empty `build/`, lock compared) on the design and flow of
+commit 11d8b8e, ended with exit status 0 in 2 h 8 min: the tile SIGNOFF PASS (28 checks; setup +0.235 ns at ss, hold
++0.080 ns at ff), the strip SIGNOFF PASS (32 checks; setup +0.351 ns at ss, hold +0.104 ns at ff in func and in shift),
+and every project check passing, the boundary antenna check among them: 1,284 strip nets into the tiles, 4,611 parts
+checked, worst 5,877 against 6,460 (0.91 of the limit, `u_tile2/cfg_mask[9]` on met3); the six nets above read 430.7
+and 343.4 on met3 against 3,130 with the pin diodes. `signoff run --release` and `make views` were not run on it, so
+the head is no release (`runs/tile-antenna.rst`).
 
 ## Targets and results
 
 Release 1.0's figures come from closure run 3: `make -k -j2 signoff NUM_CORES=6 ROUTE_CORES=8 SIGNOFF_CORES=4
 SIGNOFF_FLAGS=--record` in a fresh clone with an empty `build/`, run at 8522bed (the ECO's retry at fcabf9f), then
 again at 20270bb for the strip's fix stage, netlist, GDS, sign-off and the project checks. Release 1.1's come from run
-20 at ce13eaf (above), release 1.2's from run 22 at 8f56ec7 (above), and release 2.0's from run 27 at 3bee214 (the design and flow of 4952855; above). SRAM figures rest on the kit's typical view and PLL figures on the project's own PLL views, so
+20 at ce13eaf (above), release 1.2's from run 22 at 8f56ec7 (above), and release 2.0's from run 27 at 3bee214 (the design and flow of 4952855; above); the head's from run 28 (above). SRAM figures rest on the kit's typical view and PLL figures on the project's own PLL views, so
 they are estimates.
 
-| Target (specification) | Release 1.0 (closure run 3) | Release 1.1 (run 20) | Release 1.2 (run 22) |Release 2.0 (run 27) |
-|---|---|---|---|---|
-| 80 MHz at ss, setup, tile | +0.100 ns | +0.219 ns | +0.219 ns (the tile is release 1.1's) |+0.348 ns |
-| 80 MHz at ss, setup, strip | +0.332 ns (flat +0.332 ns) | +0.230 ns (flat +0.230 ns) | +0.229 ns (flat +0.229 ns) |+0.525 ns (flat +0.525 ns) |
-| Hold at every corner | tile +0.038 ns (ff); strip +0.033 ns (ff) in func and in shift | tile +0.060 ns (ff); strip +0.038 ns (ff) in func and in shift | tile +0.060 ns (ff); strip +0.038 ns (ff) in func and in shift |tile +0.062 ns (ff); strip +0.102 ns (ff) in func and in shift |
-| Flat timing across both levels | func setup +0.332 ns (ss), hold +0.033 ns (ff); shift setup +5.374 ns (ss), hold +0.033 ns (ff) | func setup +0.230 ns (ss), hold +0.038 ns (ff); shift setup +4.663 ns (ss), hold +0.037 ns (ff) | func setup +0.229 ns (ss), hold +0.038 ns (ff); shift setup +4.663 ns (ss), hold +0.036 ns (ff) |func setup +0.525 ns (ss), hold +0.102 ns (ff); shift setup +4.702 ns (ss), hold +0.102 ns (ff) |
-| Insertion delay from the PLL at most 6.0 ns at ss | 5.804 ns (flat) | 5.944 ns (flat, worst sink `u_bank0/u_high/u_macro/clk1`) | 5.945 ns (flat, the same sink) |5.090 ns (flat, worst sink the `fe_clk[1]` port; target 5.5 ns) |
-| Skew at most 0.7 ns | 0.665 ns at ss, 0.458 ns at tt, 0.317 ns at ff (flat) | 0.524 ns at ss, 0.430 ns at tt, 0.327 ns at ff (flat) | 0.524 ns at ss, 0.431 ns at tt, 0.327 ns at ff (flat) |0.577 ns at ss, 0.343 ns at tt, 0.220 ns at ff (flat; target 0.5 ns) |
-| Clock-pin slew at most 150 ps at tt | tile 92.6 ps; strip 109.8 ps | tile 103.9 ps; strip 130.0 ps | tile 103.9 ps; strip 130.1 ps |tile 104.6 ps; strip 90.9 ps |
-| Slew at most 0.5 ns on the strip | no pin over at any corner | no pin over at any corner (worst 0.454 ns at ss) | no pin over at any corner (worst 0.454 ns at ss) |no pin over at any corner (worst 0.451 ns at ss) |
-| A buffer at every switching strip port | passes | passes | passes |passes |
-| 320 M counts/s sustained | 320.0 (bench run workload) | 320.0 (bench run workload) | 320.0 (bench run workload) |320.0 (bench run workload) |
-| Static IR drop: tile 1%, strip 2% (VPWR/VGND 3%, VDDA 2%) | tile 0.012% (0.216 mV); strip 0.62% (11.15 mV), an estimate | tile 0.012% (0.219 mV); strip 0.62% (11.14 mV), an estimate (SRAM and PLL power from their views) | tile 0.012% (0.219 mV); strip 0.62% (11.14 mV), an estimate |tile 0.011% (0.197 mV); strip 0.61% (11.03 mV), an estimate |
-| Tile utilization 50% | 50.56% routed, taps included | 51.00% routed, taps and spare cells included | 51.00% (release 1.1's tile) |50.86% routed, taps and spare cells included |
-| Strip utilization 45% | 45.43% routed, macros and taps included | 45.98% routed, macros, taps and spare cells included | 45.98%, no cell added, removed or moved |45.88% routed, macros, taps and spare cells included |
-| Outline about 8:1, long edges as wide as the matrix | tile 1,899.80 x 163.20 um, strip 7,734.44 x 911.20 um (8.5:1) | the same outlines | the same outlines |the same outlines |
-| About 71,000 cells | 87,169 synthesized at `NUM_THRESHOLDS` 2 (`runs/synthesis.rst`) | 88,218 logic cells over both levels in sign-off's count (`all_levels_cells`); spare cells: tile 15 groups of 165 cells, strip 244 groups of 2,684 | 88,254 logic cells over both levels in sign-off's count; 14 of the strip's 2,196 spare logic cells used |88,227 logic cells over both levels in sign-off's count; spare cells: tile 15 groups of 165 cells, strip 240 groups of 2,640 |
-| PLL keep-out 25 um, no met1 to met4 signal over it | clear (closest cell 25.40 um, no shape) | clear (closest cell 25.40 um, no shape) | clear (closest cell 25.40 um, no shape) |clear (closest cell 25.40 um, no shape) |
-| Global-route overflow (R8) | 0 at both levels, no entry in the router's congestion report | 0 at both levels, no entry in the router's congestion report | 0 at both levels, no entry in the router's congestion report |0 at both levels, no entry in the router's congestion report |
-| DRC, LVS, antennas | clean at both levels | clean at both levels | clean at both levels |clean at both levels |
-| Scan shift through every chain, PLL unlocked (R2) | 8 chains shift in the routed strip, 1 in the tile | 8 chains shift in the routed strip (1,187 x 4, 730 x 3, 728 flops), 1 in the tile | 8 chains shift in the routed strip (1,187 x 4, 731, 730 x 2, 728 flops; the flag's flop in chain 4), 1 in the tile |8 chains shift in the routed strip (1,187 x 4, 730 x 3, 728 flops), 1 in the tile |
-| No control output unknown after `rst_n` (R3) | 45 signals known over 1,000 cycles (RTL) | 45 signals known over 1,000 cycles (RTL) | 45 signals known over 1,000 cycles (release 1.2's RTL) |45 signals known over 1,000 cycles (RTL); the clocks start within 140 `ref_clk` periods from each of the 16 power-up states that the simulation sets (state codes 0 to 7, each with run 0 and applied 0xC3 or 0x34; count, target and the other sequencer flops unknown) |
-| Gate-level runs | tile 14 of 14; strip 24 of 24 | tile 14 of 14; strip 24 of 24 | tile 14 of 14; strip 24 of 24 (release 1.2's bench) |tile 14 of 14; strip 24 of 24 |
-| Mutants (26 of 30, 14 of 20 in control) | tile 100% of both; strip 90% of both | tile 100% of both; strip 96.7%, 95.0% in control | strip 96.7%, 95.0% in control (release 1.2's sources); the flag's 3 fault cases caught |tile 100% of both; strip 96.7%, 95.0% in control |
-| Coverage 90% of lines and branches | strip 94.8% lines, 92.0% branches; tile 100% of both | strip 95.0% lines, 92.4% branches; tile 100% of both | strip 95.0% lines, 92.5% branches |strip 94.3% lines, 91.6% branches; tile 100% of both |
+| Target (specification) | Release 1.0 (closure run 3) | Release 1.1 (run 20) | Release 1.2 (run 22) |Release 2.0 (run 27) |Head (run 28) |
+|---|---|---|---|---|---|
+| 80 MHz at ss, setup, tile | +0.100 ns | +0.219 ns | +0.219 ns (the tile is release 1.1's) |+0.348 ns |+0.235 ns |
+| 80 MHz at ss, setup, strip | +0.332 ns (flat +0.332 ns) | +0.230 ns (flat +0.230 ns) | +0.229 ns (flat +0.229 ns) |+0.525 ns (flat +0.525 ns) |+0.351 ns (flat +0.351 ns) |
+| Hold at every corner | tile +0.038 ns (ff); strip +0.033 ns (ff) in func and in shift | tile +0.060 ns (ff); strip +0.038 ns (ff) in func and in shift | tile +0.060 ns (ff); strip +0.038 ns (ff) in func and in shift |tile +0.062 ns (ff); strip +0.102 ns (ff) in func and in shift |tile +0.080 ns (ff); strip +0.104 ns (ff) in func and in shift |
+| Flat timing across both levels | func setup +0.332 ns (ss), hold +0.033 ns (ff); shift setup +5.374 ns (ss), hold +0.033 ns (ff) | func setup +0.230 ns (ss), hold +0.038 ns (ff); shift setup +4.663 ns (ss), hold +0.037 ns (ff) | func setup +0.229 ns (ss), hold +0.038 ns (ff); shift setup +4.663 ns (ss), hold +0.036 ns (ff) |func setup +0.525 ns (ss), hold +0.102 ns (ff); shift setup +4.702 ns (ss), hold +0.102 ns (ff) |func setup +0.351 ns (ss), hold +0.104 ns (ff); shift setup +4.741 ns (ss), hold +0.104 ns (ff) |
+| Insertion delay from the PLL at most 6.0 ns at ss | 5.804 ns (flat) | 5.944 ns (flat, worst sink `u_bank0/u_high/u_macro/clk1`) | 5.945 ns (flat, the same sink) |5.090 ns (flat, worst sink the `fe_clk[1]` port; target 5.5 ns) |5.069 ns (flat, worst sink `u_frame_control/frame_number[11]`; target 5.5 ns) |
+| Skew at most 0.7 ns | 0.665 ns at ss, 0.458 ns at tt, 0.317 ns at ff (flat) | 0.524 ns at ss, 0.430 ns at tt, 0.327 ns at ff (flat) | 0.524 ns at ss, 0.431 ns at tt, 0.327 ns at ff (flat) |0.577 ns at ss, 0.343 ns at tt, 0.220 ns at ff (flat; target 0.5 ns) |0.545 ns at ss, 0.323 ns at tt, 0.201 ns at ff (flat; target 0.5 ns) |
+| Clock-pin slew at most 150 ps at tt | tile 92.6 ps; strip 109.8 ps | tile 103.9 ps; strip 130.0 ps | tile 103.9 ps; strip 130.1 ps |tile 104.6 ps; strip 90.9 ps |tile 108.1 ps; strip 94.1 ps |
+| Slew at most 0.5 ns on the strip | no pin over at any corner | no pin over at any corner (worst 0.454 ns at ss) | no pin over at any corner (worst 0.454 ns at ss) |no pin over at any corner (worst 0.451 ns at ss) |no pin over at any corner (worst 0.452 ns at ss) |
+| A buffer at every switching strip port | passes | passes | passes |passes |passes |
+| 320 M counts/s sustained | 320.0 (bench run workload) | 320.0 (bench run workload) | 320.0 (bench run workload) |320.0 (bench run workload) |320.0 (bench run workload) |
+| Static IR drop: tile 1%, strip 2% (VPWR/VGND 3%, VDDA 2%) | tile 0.012% (0.216 mV); strip 0.62% (11.15 mV), an estimate | tile 0.012% (0.219 mV); strip 0.62% (11.14 mV), an estimate (SRAM and PLL power from their views) | tile 0.012% (0.219 mV); strip 0.62% (11.14 mV), an estimate |tile 0.011% (0.197 mV); strip 0.61% (11.03 mV), an estimate |tile 0.009% (0.167 mV); strip 0.62% (11.10 mV), an estimate |
+| Tile utilization 50% | 50.56% routed, taps included | 51.00% routed, taps and spare cells included | 51.00% (release 1.1's tile) |50.86% routed, taps and spare cells included |51.55% routed, taps, spare cells and input diodes included |
+| Strip utilization 45% | 45.43% routed, macros and taps included | 45.98% routed, macros, taps and spare cells included | 45.98%, no cell added, removed or moved |45.88% routed, macros, taps and spare cells included |45.91% routed, macros, taps and spare cells included |
+| Outline about 8:1, long edges as wide as the matrix | tile 1,899.80 x 163.20 um, strip 7,734.44 x 911.20 um (8.5:1) | the same outlines | the same outlines |the same outlines |the same outlines |
+| About 71,000 cells | 87,169 synthesized at `NUM_THRESHOLDS` 2 (`runs/synthesis.rst`) | 88,218 logic cells over both levels in sign-off's count (`all_levels_cells`); spare cells: tile 15 groups of 165 cells, strip 244 groups of 2,684 | 88,254 logic cells over both levels in sign-off's count; 14 of the strip's 2,196 spare logic cells used |88,227 logic cells over both levels in sign-off's count; spare cells: tile 15 groups of 165 cells, strip 240 groups of 2,640 |sign-off's size check: tile 18,862 cells, strip 12,779 (buffers and ties aside); spare cells as in release 2.0 |
+| PLL keep-out 25 um, no met1 to met4 signal over it | clear (closest cell 25.40 um, no shape) | clear (closest cell 25.40 um, no shape) | clear (closest cell 25.40 um, no shape) |clear (closest cell 25.40 um, no shape) |clear (closest cell 25.40 um, no shape) |
+| Global-route overflow (R8) | 0 at both levels, no entry in the router's congestion report | 0 at both levels, no entry in the router's congestion report | 0 at both levels, no entry in the router's congestion report |0 at both levels, no entry in the router's congestion report |0 at both levels, no entry in the router's congestion report |
+| DRC, LVS, antennas | clean in sign-off's checks at both levels; antennas across the tile boundary not measured | clean in sign-off's checks at both levels; antennas across the tile boundary not measured | clean in sign-off's checks at both levels; antennas across the tile boundary not measured |clean in sign-off's checks at both levels; 6 nets into tiles 1 to 3 over the met3 side-area ratio once the tiles' own wire is counted (661 and 637 against 400, measured on its GDS outside this project's checks) |clean at both levels; across the tile boundary worst 5,877 against 6,460 (0.91 of the limit, `make check-tile-antenna`) |
+| Scan shift through every chain, PLL unlocked (R2) | 8 chains shift in the routed strip, 1 in the tile | 8 chains shift in the routed strip (1,187 x 4, 730 x 3, 728 flops), 1 in the tile | 8 chains shift in the routed strip (1,187 x 4, 731, 730 x 2, 728 flops; the flag's flop in chain 4), 1 in the tile |8 chains shift in the routed strip (1,187 x 4, 730 x 3, 728 flops), 1 in the tile |8 chains shift in the routed strip (1,187 x 4, 730 x 3, 728 flops), 1 in the tile |
+| No control output unknown after `rst_n` (R3) | 45 signals known over 1,000 cycles (RTL) | 45 signals known over 1,000 cycles (RTL) | 45 signals known over 1,000 cycles (release 1.2's RTL) |45 signals known over 1,000 cycles (RTL); the clocks start within 140 `ref_clk` periods from each of the 16 power-up states that the simulation sets (state codes 0 to 7, each with run 0 and applied 0xC3 or 0x34; count, target and the other sequencer flops unknown) |45 signals known over 1,000 cycles (RTL); the clocks start within 140 `ref_clk` periods from each of the 16 power-up states (latest 133) |
+| Gate-level runs | tile 14 of 14; strip 24 of 24 | tile 14 of 14; strip 24 of 24 | tile 14 of 14; strip 24 of 24 (release 1.2's bench) |tile 14 of 14; strip 24 of 24 |tile 14 of 14; strip 24 of 24 |
+| Mutants (26 of 30, 14 of 20 in control) | tile 100% of both; strip 90% of both | tile 100% of both; strip 96.7%, 95.0% in control | strip 96.7%, 95.0% in control (release 1.2's sources); the flag's 3 fault cases caught |tile 100% of both; strip 96.7%, 95.0% in control |tile 100% of both; strip 96.7%, 95.0% in control |
+| Coverage 90% of lines and branches | strip 94.8% lines, 92.0% branches; tile 100% of both | strip 95.0% lines, 92.4% branches; tile 100% of both | strip 95.0% lines, 92.5% branches |strip 94.3% lines, 91.6% branches; tile 100% of both |strip 94.3% lines, 91.6% branches; tile 100% of both |
 
 ## What is closed and what is open
 
@@ -138,8 +154,9 @@ Open, and known weaknesses:
   measured.
 - The trunk's spacing rule doubles met4 only. Coupling on the trunk's met5 runs, at met5's own 1.6 um spacing, was not
   measured against the doubled spacing of earlier builds.
-- Skew inside a tile is 0.176 ns at ss in release 2.0 (target 0.12 ns; the limit of 0.7 ns holds across the strip,
-  0.577 ns). The strip's skew target of 0.5 ns is not met at ss (0.577 ns); tt and ff meet it.
+- Skew inside a tile is 0.176 ns at ss in release 2.0 and 0.238 ns in run 28 at the head (target 0.12 ns; the limit
+  of 0.7 ns holds across the strip, 0.577 and 0.545 ns). The strip's skew target of 0.5 ns is not met at ss (0.577 ns
+  in release 2.0, 0.545 ns in run 28); tt and ff meet it. Why the tile's inside skew grew in run 28 was not traced.
 - The flow asks global route for met3 to met5 on clock nets, but clock nets still carry met1 (34.5 mm on the 1,041
   clock nets of release 1.1's final database, 130 of them with more than 100 um, in `flow/scripts/report_clock_layers.tcl`'s
   measure). The cause is traced on run 20's databases (`runs/clock-met1.rst`): the global router gives the clock range
@@ -211,7 +228,7 @@ Open, and known weaknesses:
 | `make ci` | the test command: function checks, coverage and mutants of both levels, the strip's fault cases (one-bit bugs of the mask logic and of the core-reset flag, each must fail the bench), the RTL simulations of reset and power-up, loss of lock and the AXI reset at the capture edges (each also run on patched RTL), the tile's flow through placement with its flow and floorplan checks (each also run once on a bad input), and the early sign-off of both levels |
 | `make signoff` | both levels from synthesis to GDS, `signoff run` on the tile and on the strip, and the project's own checks on both; `make -j2` runs the tile's sign-off beside the strip's flow (about three hours; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`) |
 | `make place`, `make tile-final`, `make strip-final` | the flow up to placement, or to the routed and filled database, netlist, SPEF and GDS of a level (the strip's hold stages at ss and ff in func and shift, and the ECO stages after routing of both levels, included) |
-| `make scan-shift-strip`, `make reset-sim`, `make lockloss-sim`, `make axi-reset-sim`, `make checks-timing` | the project's own checks (`checks-timing` includes the clock-tree check with its count of clock cells changed after the balancing); each has a `-fails` target that runs it on a bad input |
+| `make scan-shift-strip`, `make reset-sim`, `make lockloss-sim`, `make axi-reset-sim`, `make checks-timing` | the project's own checks (`checks-timing` includes the clock-tree check with its count of clock cells changed after the balancing, and `check-tile-antenna`, the antenna ratios across the tile boundary); each has a `-fails` target that runs it on a bad input |
 | `make views` | the hand-off views in `build/handoff` after `make signoff`: GDS, LEF, Liberty at three corners, netlists, SPEF, the integration SDC of both modes, the PLL views, the pin tables and the reports (`doc/integration.rst`); `make views-fails` runs each of its checks on a bad input |
 | `make pictures` | pictures of the routed levels in `build/LEVEL/images` |
 | `make model` | the Murphi models, outside CI (about four minutes) |
