@@ -550,6 +550,17 @@ Runs
      - clean
      - strip 45.88%; skew 0.577 ns at ss, insertion 5.090 ns
      - ``respin-2.0.rst``
+   * - run 28, antenna diodes at the tile's inputs (main checkout, design and flow of 11d8b8e)
+     - ``csm_tile``, ``csm_strip``
+     - tile SIGNOFF PASS (28), strip SIGNOFF PASS (32), every project check passes, the antenna check across the tile
+       boundary among them (worst 0.91 of the limit); ``--release`` and views not run
+     - tile +0.235 ns, strip +0.351 ns
+     - 0
+     - tile +0.080 ns (ff); strip +0.104 ns (ff, func and shift)
+     - 0; no entry in the congestion report at either level
+     - clean
+     - strip 45.91%; skew 0.545 ns at ss, insertion 5.069 ns
+     - ``tile-antenna.rst``
 
 Release 1.0 is closure run 3: both levels SIGNOFF PASS and ``signoff run --release`` PASS on its build, with the design
 and flow of commit 20270bb. It stays buildable from that commit. A single ``make -k -j2 signoff NUM_CORES=6
