@@ -449,7 +449,10 @@ a bad input. The sizes below are those of the views built at ce13eaf.
      - 120 kB, 86 kB
      - The strip's outline, 736 signal pins (580 north and 56 south on met2, 100 west on met3), ``VPWR`` and ``VGND`` on
        their met5 straps, ``VDDA`` and ``VSSA`` at their south pins, and obstructions on li1 and met1 to met5 over the
-       whole outline. The tile's abstract is the one the strip was built with.
+       whole outline. The strip's LEF carries no antenna gate or diffusion area on its pins, and the strip's inputs
+       have no diode of their own, so your antenna check does not see the strip's wire and gates behind its pins.
+       The tile's abstract is the one the strip was built with; from run 28 on it gives each pin the gate and
+       diffusion areas behind it, each input's own diode included, and no wire area.
    * - Liberty
      - ``lib/csm_strip_CORNER.lib``, ``lib/csm_tile_CORNER.lib``
      - 452 kB, 300 kB each
