@@ -147,6 +147,15 @@ if {$view eq "lef"} {
     # The placed block has no tree yet, and its one clock net of over a thousand sinks would read as a
     # clock tree delay of a whole period. The tree built here estimates the insertion delay that the
     # top must allow for until the block is routed.
+    # The clock pin's diode (port_diodes.tcl) leaves the clock's net in this session only, since the tree builder
+    # takes every input off that net and odb refuses to disconnect a dont_touch cell (ODB-0370).
+    set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+    foreach iterm [$clock_net getITerms] {
+      if {[odb::dbStringProperty_find [$iterm getInst] port_pin] ne "NULL"} {
+        [$iterm getInst] setDoNotTouch 0
+        $iterm disconnect
+      }
+    }
     clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
     estimate_parasitics -placement
   }
