@@ -66,5 +66,12 @@ at 773ab19 with the same inputs): exit status 0, 2 h 8 min for the last invocati
 Every other project check passes on run 28: scan shift (tile 1 chain of 1,187; strip 8 chains, 1,187 x 4, 730 x 3,
 728, PLL unlocked), reset simulation (45 signals) and power-up (16 cases, latest 133 periods), loss of lock (9 cases),
 AXI reset (150 + 150 points whole), keep-out 25.40 um, congestion without overflow or report entry at both levels,
-spares, and every ``-fails`` test failed its bad input. ``signoff run --release`` and ``make views`` were not run on
-this build.
+spares, and every ``-fails`` test failed its bad input. ``make views NUM_CORES=6 ROUTE_CORES=8 SIGNOFF_CORES=4`` on
+the same build ended with exit status 0: 64 files, the pin tables equal to ``doc/pins_north.csv`` and
+``doc/pins_south.csv``, summary in ``handoff-summary-run28.txt``; its tile LEF has 717 antenna lines and its strip LEF
+none. ``signoff run --release`` was not run on this build.
+
+``make ci`` at 1c8d961 stopped in the tile's abstract on the placed tile (``ODB-0370``: the estimating session's tree
+builder took the clock pin's diode off the clock net, and odb refused a dont_touch cell). Commit 77e91e2 takes that
+diode off the clock net in that session only; the routed tile's abstract, which the strip is built on, is written as
+in run 28.

@@ -90,8 +90,12 @@ commit 11d8b8e, ended with exit status 0 in 2 h 8 min: the tile SIGNOFF PASS (28
 +0.080 ns at ff), the strip SIGNOFF PASS (32 checks; setup +0.351 ns at ss, hold +0.104 ns at ff in func and in shift),
 and every project check passing, the boundary antenna check among them: 1,284 strip nets into the tiles, 4,611 parts
 checked, worst 5,877 against 6,460 (0.91 of the limit, `u_tile2/cfg_mask[9]` on met3); the six nets above read 430.7
-and 343.4 on met3 against 3,130 with the pin diodes. `signoff run --release` and `make views` were not run on it, so
-the head is no release (`runs/tile-antenna.rst`).
+and 343.4 on met3 against 3,130 with the pin diodes. `make views NUM_CORES=6 ROUTE_CORES=8 SIGNOFF_CORES=4` on the same
+build ended with exit status 0 (64 files, the pin tables equal to the committed ones; `runs/handoff-summary-run28.txt`),
+and the strip's hand-off LEF in it has no antenna value. `signoff run --release` was not run on it, so the head is no
+release (`runs/tile-antenna.rst`). Commit 77e91e2, after run 28, changes only the abstract's session on the placed
+tile that `make ci` uses (the clock pin's diode leaves the clock net before the estimating tree is built); the routed
+tile's abstract is written as in run 28.
 
 ## Targets and results
 
